@@ -80,9 +80,16 @@ export SCAN_CHAINS = 4
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
+# The tree builder characterizes only sg13g2_buf_16 unless given a list, and
+# put it on every leaf of eight flops (115,000 um2 of clock buffers in
+# route1). Leaves get sg13g2_buf_4. The double-spacing rule on the root nets
+# is left off, because global routing dropped it net by net under congestion
+# and started its rounds again for each.
+export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -distance_between_buffers $(CTS_BUF_DISTANCE) \
-  -macro_clustering_size 4 -repair_clock_nets
+  -macro_clustering_size 4 -repair_clock_nets -buf_list "$(CTS_BUFFERS)" -root_buf sg13g2_buf_16 \
+  -sink_clustering_buffer sg13g2_buf_4 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Routing

@@ -55,7 +55,8 @@ foreach inst [$block getInsts] {
 utl::info FLW 802 "$moved SRAM clock pins moved to clknet_macro_root"
 
 clock_tree_synthesis -clk_nets clknet_macro_root -sink_clustering_enable -sink_clustering_size 4 \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets -buf_list $::env(CTS_BUFFERS) \
+  -root_buf sg13g2_buf_16 -apply_ndr none
 global_connect
 detailed_placement
 

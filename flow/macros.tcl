@@ -48,13 +48,60 @@ proc bank_index {inst} {
   return $index
 }
 
-proc place_at {inst x y orient} {
+# The global router's tiles are 7.2 um (15 Metal2 pitches) from the die's
+# origin. A macro edge deep inside a tile leaves that tile a sliver of
+# tracks, and route1 overflowed in exactly those tiles along the spine and the
+# pin edges. Those edges are moved, within a few sites or rows, to a tile
+# boundary or just past one, at most seven sites or rows away.
+set gcell 7.2
+
+proc edge_intrusion {low high edge} {
+  global gcell
+  if {$edge eq "low"} {
+    set offset [expr {fmod($low, $gcell)}]
+    return [expr {$offset < 1e-6 ? 0.0 : $gcell - $offset}]
+  }
+  return [expr {fmod($high + 1e-6, $gcell) - 1e-6}]
+}
+
+proc best_shift {origin size step edge} {
+  set best_shift 0
+  set best_cost 1e9
+  for {set k -7} {$k <= 7} {incr k} {
+    set low [expr {$origin + $k * $step}]
+    set cost [expr {[edge_intrusion $low [expr {$low + $size}] $edge] + 0.01 * abs($k)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best_shift $k
+    }
+  }
+  return [expr {$best_shift * $step}]
+}
+
+# x and y from the core's south-west corner; x_edge and y_edge (low, high or
+# none) name the edges that go on a tile boundary
+proc place_at {inst x y orient {x_edge none} {y_edge none}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set x [expr {double([[$block getCoreArea] xMin]) / $dbu + [snap $x 0.48]}]
   set y [expr {double([[$block getCoreArea] yMin]) / $dbu + [snap $y 3.78]}]
+  set master [$inst getMaster]
+  set width [expr {double([$master getWidth]) / $dbu}]
+  set height [expr {double([$master getHeight]) / $dbu}]
+  if {$orient in {R90 R270 MXR90 MYR90}} {
+    lassign [list $height $width] width height
+  }
+  if {$x_edge ne "none"} {
+    set x [expr {$x + [best_shift $x $width 0.48 $x_edge]}]
+  }
+  if {$y_edge ne "none"} {
+    set y [expr {$y + [best_shift $y $height 3.78 $y_edge]}]
+  }
   place_macro -macro_name [$inst getName] -orientation $orient -exact -location [list $x $y]
   $inst setPlacementStatus FIRM
+  utl::info FLW 206 [format "%s at (%.2f, %.2f) %s, tile intrusion x %.2f y %.2f" [$inst getName] $x $y $orient \
+    [expr {$x_edge eq "none" ? 0 : [edge_intrusion $x [expr {$x + $width}] $x_edge]}] \
+    [expr {$y_edge eq "none" ? 0 : [edge_intrusion $y [expr {$y + $height}] $y_edge]}]]
 }
 
 # Page buffers
@@ -77,7 +124,9 @@ foreach inst $page_buffers {
   set index [bank_index $inst]
   set row [expr {$index / 2}]
   set orient [expr {$row % 2 == 0 ? "MX" : "R0"}]
-  place_at $inst [lindex $column_x [expr {$index % 2}]] [lindex $row_y $row] $orient
+  set column [expr {$index % 2}]
+  place_at $inst [lindex $column_x $column] [lindex $row_y $row] $orient \
+    [expr {$column == 0 ? "high" : "low"}] [expr {$orient eq "MX" ? "high" : "low"}]
 }
 
 # Stack budget below the keep-out
@@ -99,12 +148,12 @@ if {[llength $queue] != 1 || [llength $spares] != 2} {
 }
 set band_height [expr {double([[[lindex $queue 0] getMaster] getHeight]) / $dbu}]
 set band_y [expr {$core_height - $north_margin - $band_height}]
-place_at [lindex $queue 0] $halo_x $band_y R0
+place_at [lindex $queue 0] $halo_x $band_y R0 none low
 
 set spare_width [expr {double([[[lindex $spares 0] getMaster] getWidth]) / $dbu}]
 set spare_x [expr {$core_width - $keepout - 2 * $halo_x - $spare_width}]
 foreach inst [lreverse $spares] {
-  place_at $inst $spare_x $band_y R0
+  place_at $inst $spare_x $band_y R0 none low
   set spare_x [expr {$spare_x - $spare_width - 3 * $halo_x}]
 }
 

@@ -66,3 +66,57 @@ reason = "the 8 pF board load lies above the output pads' Liberty capacitance li
 [[timing.macro_pin]]
 name = ["u_core.u_crossbar.g_pb*.u_bank.g_main.u_pb.u_macro/A_DOUT*", "u_core.u_cmd_queue.u_cmdq.u_macro/A_DOUT*"]
 reason = "the kit's Liberty of these two macros gives A_DOUT a limit of 6.4e-14 pF, a unit slip for the 0.064 pF of the 256x32 view, which the SDC sets instead"
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_channel*.u_*_fifo.wr_gray", "u_core.u_channel*.u_*_fifo.rd_gray", "u_core.u_channel*.u_*_fifo.wr_binary", "u_core.u_channel*.u_*_fifo.rd_binary"]
+to = ["u_core.u_channel*.u_*_fifo.u_*_gray_sync.stage1"]
+reason = "Gray-coded write and read pointers of the eight channel FIFOs, each bit into a two-flop fsa_sync on the other clock. Synthesis merges the top Gray bit with the equal top bit of the binary count, so that bit leaves from the binary register."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_regs.request_toggle", "u_core.u_spi_regs.acknowledge_toggle"]
+to = ["u_core.u_spi_regs.u_request_sync.stage1", "u_core.u_spi_regs.u_acknowledge_sync.stage1"]
+reason = "Request and acknowledge toggles of the SPI register handshake, each into a two-flop fsa_sync. The request toggles at most once in eight SCK periods, and the core answers each toggle with one acknowledge toggle a cycle after it has seen it."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["tgt_dq", "tgt_ce_n", "tgt_cle", "tgt_ale", "tgt_we_n", "tgt_re_n", "tgt_wp_n"]
+to = ["u_core.u_target.u_strobe.u_sync_dq.stage1", "u_core.u_target.u_strobe.u_sync_strobe.stage1"]
+reason = "The emulator drives the target pins from its own clock at a few MHz. Every tgt_ input is oversampled on core_clk through a two-flop fsa_sync, and the emulator's minimum times of two core cycles around each WE# rising edge keep CLE, ALE and DQ settled when the edge is seen."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ch0_rb_n", "ch1_rb_n"]
+to = ["u_core.u_channel*.u_sequencer.u_ready_sync.stage1"]
+reason = "R/B# changes when the die's array operation ends, with no relation to nand_clk. Each channel engine takes it through a two-flop fsa_sync and looks at it only after tWB."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_channel*.u_*_fifo.g_entry[*].entry_data"]
+reason = "FIFO storage words are read on the other clock only once the synchronized write pointer shows them, through a select from the read pointer, and are not written again until the synchronized read pointer has passed them."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_regs.request_write", "u_core.u_spi_regs.request_addr", "u_core.u_spi_regs.request_wdata", "u_core.u_spi_regs.core_read_data"]
+reason = "The SPI side changes the request's write flag, address and data only together with its request toggle, and the core changes its read data only on a request. Each side takes them only after the other side's toggle has passed its fsa_sync."
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "u_core.u_core_reset.stage2", "u_core.u_nand*_reset.stage2", "u_core.u_spi_reset.stage2", "u_core.u_channel*.u_*reset_to_*.stage2", "u_core.u_spi_regs.reset_bits"]
+reason = "rst_n asserts every domain at once and each domain releases through its own fsa_reset_sync. A domain's synchronized reset, and the RESET register bits in the SPI domain, reach another domain only at the asynchronous reset of that domain's fsa_reset_sync, so each side of a FIFO or of the handshake releases on its own clock."
+
+[[crossing]]
+scheme = "reset"
+modes = ["bist"]
+from = ["rst_n", "u_core.u_core_reset.stage2", "u_core.u_nand*_reset.stage2", "u_core.u_spi_reset.stage2", "u_core.u_channel*.u_*reset_to_*.stage2", "u_core.u_spi_regs.reset_bits"]
+reason = "BIST runs with test_mode at 0, so the resets pass through the same fsa_reset_sync chains as in func."
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n"]
+reason = "In shift, test_mode bypasses every fsa_reset_sync and rst_n resets every register directly, bounded by set_max_delay. The tester holds rst_n high through the shift."

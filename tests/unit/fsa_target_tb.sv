@@ -776,6 +776,38 @@ module fsa_target_tb;
     wait_ready(0);
     queue_held = 0;
 
+    // First waiter: the pool runs dry again with LUN 1 waiting about 70
+    // cycles before LUN 0, so the one freed buffer must go to LUN 1. A
+    // fixed preference for LUN 0 would pass the case above but not this one.
+    for (int i = 0; i < 8; i++) begin
+      program_page(1 - i % 2, 0, 110 + i, 0, 0, 8, 0, 8'h10, 70 + i);
+      cycles(8);
+      expect_descriptor(OP_PROGRAM, 1 - i % 2, 0, 1'b0, 110 + i, 0, 0, held_buffers[i]);
+      if (i < 6) begin
+        wait_ready(1 - i % 2);
+      end
+    end
+    cycles(T_PROG + 40);
+    check(rb_n === 1'b0 && buffer_waits == 5, $sformatf("both LUNs should wait again (%0d waits)", buffer_waits));
+    send_event(0, EV_PROGRAM_SENT, 0, held_buffers[1], 1'b0);
+    cycles(4);
+    read_status(0, value);
+    check(value[6] == 1'b0, "LUN 0 took the freed buffer ahead of LUN 1, which waited first");
+    read_status(1, value);
+    check(value[6] == 1'b1, "LUN 1 did not get the freed buffer");
+    send_event(0, EV_PROGRAM_SENT, 0, held_buffers[3], 1'b0);
+    wait_ready(0);
+    check(buffer_waits == 5, "a wait was counted twice");
+    for (int i = 0; i < 8; i++) begin
+      if (i != 1 && i != 3) begin
+        send_event(1 - i % 2, EV_PROGRAM_SENT, 0, held_buffers[i], 1'b0);
+      end
+    end
+    send_event(0, EV_OP_DONE, 0, 0, 1'b0);
+    send_event(1, EV_OP_DONE, 0, 0, 1'b0);
+    cycles(2);
+    check(buffer_busy == '0, "buffers still busy after every program went out");
+
     // FFh during a busy time: both LUNs busy for 64 cycles
     command(8'h60);
     address_row(row_of(1, 0, 80, 0));

@@ -640,15 +640,25 @@ module fsa_channel_tb;
   assign xbar_rsp_valid = response_valid[3];
   assign xbar_rsp_data = response_data[3];
 
-  // Events
+  // Events. A read's completion must follow the page-ready event of each
+  // of its planes, because the die counts as busy until then.
   int             sector_of [8];
   channel_event_t events [$];
   realtime        event_times [$];
+  bit             read_open [2];
+  bit [1:0]       pages_due [2];
 
   always @(posedge core_clk) begin
     if (event_valid) begin
       events.push_back(event_data);
       event_times.push_back($realtime);
+      if (event_data.kind == EV_PAGE_READY) begin
+        pages_due[event_data.die] &= ~event_data.planes;
+      end
+      if (event_data.kind == EV_OP_DONE && read_open[event_data.die]) begin
+        check(pages_due[event_data.die] == 2'b00, $sformatf("die %0d read done before its page-ready", event_data.die));
+        read_open[event_data.die] = 1'b0;
+      end
       if (event_data.kind == EV_SECTOR_READY) begin
         for (int word = 0; word < 64; word++) begin
           check(word_written[event_data.buffer][sector_of[event_data.buffer] * 64 + word], "sector ready before its words");
@@ -702,6 +712,8 @@ module fsa_channel_tb;
     next.plane[1].page = 7'(page);
     next.plane[1].buffer = 3'(buffer1);
     next.plane[1].sector = 3'(sector1);
+    read_open[die] = op == OP_READ;
+    pages_due[die] = (op == OP_READ) ? planes : 2'b00;
     if (op == OP_READ) begin
       if (planes[0]) begin
         first_word[buffer0] = -1;
@@ -936,6 +948,22 @@ module fsa_channel_tb;
     check_read(1, 0, 34, 8, 5);
     wait_idle(1000);
     $display("core reset in mid-read done at %0t", $realtime);
+
+    // Read whose last words wait at the crossbar. Its completion reaches the
+    // core side meanwhile and must wait for the page-ready event, and must
+    // still go out after it.
+    issue(OP_READ, 0, 2'b01, 40, 2, 1, 0, 0, 0);
+    wait (g_die[0].model.output_column == 4352);
+    grant_percent = 0;
+    #1000;
+    grant_percent = 70;
+    expect_event(EV_SECTOR_READY, 0, 1, 1000, found, at);
+    expect_event(EV_PAGE_READY, 0, 1, 1000, found, at);
+    expect_event(EV_OP_DONE, 0, -1, 1000, found, at_done);
+    check(at_done > at, "read done before its page ready");
+    check_read(0, 0, 40, 2, 1);
+    wait_idle(1000);
+    $display("read held at the crossbar done at %0t", $realtime);
 
     // Results
     for (int die = 0; die < 2; die++) begin

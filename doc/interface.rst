@@ -8,7 +8,7 @@ starts BIST and reads the counters through SPI on the north pads. Internal
 structure appears here only where it decides an outcome at a port.
 
 Times are given in cycles of the clock that the port belongs to. A core cycle
-is 8.696 ns (``core_clk``, 115 MHz), a NAND cycle 20 ns (``nand_clk``,
+is 8.695 ns (``core_clk``, 115 MHz), a NAND cycle 20 ns (``nand_clk``,
 50 MHz) and an SPI bit 50 ns (``spi_sck``, 20 MHz).
 
 Pads and ports

@@ -12,7 +12,7 @@ engine may report completions, and the channel may be reset. Another rule lets
 the front end and queue present the next descriptor between cycles, so the
 queue may run ahead of the window or fall behind it.
 
-The model has the tables of the RTL and nothing else:
+The model has the tables of the RTL as first written:
 
 =====================  =========================================================
 Table                  Contents in the model
@@ -158,6 +158,27 @@ its operation section.
 What the model leaves out
 -------------------------
 
+* The registers that the RTL put around the loop after the model was run, to
+  shorten its paths (specification, Scheduler pipeline). The model fills the
+  window straight from the queue's read-ahead register, has the die start at
+  issue, and switches loopback in the cycle it chooses. It has none of these:
+
+  - the fill stage between the read-ahead register and the window, whose
+    compare against the window is made one cycle ahead;
+  - the registered free-entry flag, which sees an entry freed by an issue one
+    cycle late;
+  - each channel's command register between the held registers and the
+    engine, which the engine sees two cycles after the issue and which a
+    channel reset empties;
+  - the registered copy of the loopback setting.
+
+  So the model's results do not cover them. Each of them delays a step by one
+  cycle, and the model already lets a descriptor arrive late and loopback
+  switch on in any cycle, so we expect the results to carry over, but no model
+  run shows it. The fill stage's early compare is checked instead by an RTL
+  assertion against a direct compare, which the scheduler's unit testbench
+  runs, and the command registers by the same testbench, which takes every
+  command from them.
 * The second channel. The channels share only the queue head and the window's
   free entries, and a full window of one channel's entries drains as its dies
   complete.

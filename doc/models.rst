@@ -405,3 +405,9 @@ model". ``make -C model scheduler`` builds and runs it with the same recipe,
 with rumur's deadlock detection off because its liveness property covers
 deadlock. The run as written gave 3,000,731 states and 6,787,813 rules
 fired in 133 s, with no error.
+
+It describes the loop as first written. The fill stage, the registered
+free-entry flag, the channels' command registers and the registered loopback
+setting, which the RTL added later to shorten its paths, are not in it, so
+its results do not cover them. The scheduler model document lists them with
+what checks them instead.

@@ -35,12 +35,13 @@ the buffer. The emulator reads the buffer after its own timer expires, and the
 buffer stays with the emulated plane until the LUN's next array command. An
 erase needs no buffer.
 
-The descriptor's sector field has three bits, so a read whose column lies in
-the spare area is sent with sector 7. Its page then arrives as sector 7, the
-spare run and sectors 0 to 6, so the requested spare bytes are not first
-and arrive one sector run (31.2 us) late. This is a weakness of the descriptor
-format. It costs latency only, because a read passes only when its whole
-page has arrived.
+The descriptor's sector field has three bits, so the front end sends a read
+whose column lies in the spare area (column 4096 or above) with sector 7. Its
+page then arrives as sector 7, the spare run and sectors 0 to 6. This is the
+intended behaviour. A read passes only when its whole page has arrived, and
+the core does not act on the sector-ready event, so the order of the runs is
+not seen at any port. The nine runs take the same bus time in any order, so
+starting at sector 7 does not delay the page.
 
 A real die runs one array operation at a time, on one plane or, as a two-plane
 operation, on both. The scheduler therefore keeps its busy table per die. The
@@ -143,6 +144,65 @@ below). The model also showed that, while the front end writes each group's
 descriptors back to back, the oldest-first pick per die already keeps every
 block in order. The dependency matrix is kept because it still keeps block
 order if that rule of the front end is broken.
+
+Scheduler pipeline
+~~~~~~~~~~~~~~~~~~
+
+The select, issue and mark loop above takes one cycle. On each side of it
+the scheduler has one more register, added to shorten the path from the
+command queue's read-ahead register into the window and the path from the
+held commands to the channel engines. A descriptor therefore takes two cycles
+more from the queue to its engine than the loop alone would give. With an
+empty window and an idle die it moves as follows:
+
+=====  ==========================================================  =======================
+Cycle  Step                                                        Register at its end
+=====  ==========================================================  =======================
+n      descriptor in the queue's read-ahead register, compared     fill stage
+       with the window and with the fill stage
+n+1    fill stage fills the first free entry or merges into its    window entry
+       partner
+n+2    select, issue and mark (the earliest issue)                 held register, busy
+n+3    held command copied into the channel's command register     command register
+n+4    ``cmd_valid`` to the channel engine, command FIFO write     command FIFO
+=====  ==========================================================  =======================
+
+The fill stage holds one descriptor with the result of its compare. The
+compare in cycle n is made against the window as it will stand after that
+cycle's fill or merge, and against the descriptor already in the stage, so
+the stage needs no compare of its own. When the stage is taken, its
+dependency row is the registered block match less the entries that have
+issued since the compare, and less those that issue in the same cycle, which
+keeps the same-cycle rule for the dependency matrix above. An RTL assertion
+checks that the registered compare equals a direct compare against the
+window in every cycle in which the stage is full.
+
+The stage is taken when its partner waits in the window or when a registered
+free-entry flag is set. The flag is formed from the entries free in the
+cycle before, less the entry being filled, so an entry freed by an issue is
+filled one cycle later than it could be. This lets the queue's ready come
+straight from flops. A descriptor still enters the window every cycle while
+the window has room.
+
+An issue still writes its die's held register and marks the die busy in the
+cycle of its select. Each channel then copies the held commands of its two
+dies, in issue order, into its own command register, once that register is
+empty or its command is being taken. The engine sees a command two cycles
+after its issue at the earliest, one cycle later than it would straight from
+the held register. A channel reset drops a command that is still in the
+command register, and its held copy is reported as aborted like any other
+issued command.
+
+The ``ISSUE_LOOPBACK`` setting is registered beside the scheduler as well, so
+issue loopback starts and ends one cycle after the ``CONTROL`` register
+changes. The power test asks for ``ISSUE_COUNT`` to reach only
+``LOOPBACK_CYCLES`` less 2, which allows for this cycle and for the registered
+issue pulse that the counter takes (interface document, Power test).
+
+None of these registers lowers the throughput. The fill stage takes one
+descriptor a cycle and each command register passes one command a cycle. The
+two extra cycles from queue to engine (17.4 ns) lie within the 0.2 us given
+to crossings and issue in the worst read path below.
 
 Memories
 --------
@@ -726,9 +786,13 @@ tables, pairing by merge, a channel reset and issue loopback. It checks
 R1, R7 and S5, per-block order, loss and double issue, the busy table, the
 abort report, an issue every cycle in loopback, and liveness. As written it
 ends without error after 3,000,731 states, and the loopback run after
-352,526. The scheduler rules above are the rules it decided. Its tables,
-planted faults, counterexamples and what it leaves out (the second channel
-among them) are in the scheduler model document.
+352,526. The scheduler rules above are the rules it decided. The model fills
+the window straight from the queue's read-ahead register and starts the die
+at issue, so it does not describe the fill stage, the registered free-entry
+flag, the command registers or the registered loopback setting (Scheduler
+pipeline above). Its tables, planted faults, counterexamples and what it
+leaves out (the second channel among them) are in the scheduler model
+document.
 
 ``model/fsa_operation.m`` models the operation and page-buffer ownership
 protocol between front end, queue, scheduler and channel engines, with domain

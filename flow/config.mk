@@ -45,14 +45,15 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 export CORNERS = slow fast
 export HOLD_SLACK_MARGIN = 0.05
 
-# Floorplan: the core side follows the floorplan's utilization formula with
-# the placed cell area at WINDOW 17 (0.772 mm2), until RTL freeze fixes it.
-# The core is 2071.68 um wide (4316 sites of 0.48) and 2071.44 um high (548
-# rows of 3.78), inside the pad ring of a 2872 um die, its corner on the site
-# and row grid.
+# Floorplan, fixed at RTL freeze: 857,870 um2 of cells after scan, the
+# clock trees and hold repair (route2's tree, WINDOW 17) and 1,370,646 um2 of
+# macros at 52% of the core less the 400 um keep-out give a side of
+# sqrt(2,228,516 / 0.52 + 400^2) = 2108.5 um. The core is 2108.64 um wide
+# (4393 sites of 0.48) and 2109.24 um high (558 rows of 3.78), its corner on
+# the site and row grid, inside the pad ring of a 2910 um die.
 export FOOTPRINT_TCL = $(FLOW_DIR)/pads.tcl
-export DIE_AREA = 0 0 2872 2872
-export CORE_AREA = 399.84 400.68 2471.52 2472.12
+export DIE_AREA = 0 0 2910 2910
+export CORE_AREA = 399.84 400.68 2508.48 2509.92
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export KEEPOUT_SIZE = 400
@@ -81,15 +82,15 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 # The tree builder characterizes only sg13g2_buf_16 unless given a list, and
-# put it on every leaf of eight flops (115,000 um2 of clock buffers in
-# route1). Leaves get sg13g2_buf_4. The double-spacing rule on the root nets
+# put it on every leaf of eight flops and every branch (115,000 um2 of clock
+# buffers in route1). Leaves get sg13g2_buf_4 and branches sg13g2_buf_8. The double-spacing rule on the root nets
 # is left off, because global routing dropped it net by net under congestion
 # and started its rounds again for each.
 export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -distance_between_buffers $(CTS_BUF_DISTANCE) \
   -macro_clustering_size 4 -repair_clock_nets -buf_list "$(CTS_BUFFERS)" -root_buf sg13g2_buf_16 \
-  -sink_clustering_buffer sg13g2_buf_4 -apply_ndr none
+  -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Routing

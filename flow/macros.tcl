@@ -19,8 +19,8 @@ set keepout $::env(KEEPOUT_SIZE)
 # Bands and channels (um, from the core's south-west corner)
 set west_band 140
 set south_band 120
-set spine 200
-set channel 160
+set spine 230
+set channel 200
 set hub 330
 set north_margin 40
 

@@ -100,7 +100,7 @@ export ROUTING_LAYER_ADJUSTMENT = 0.3
 # Global routing still leaves some gcells over after 20 rounds (see
 # flow/fastroute.tcl); without -allow_congestion the step stops there
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/port_pins.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 export SKIP_REPORT_METRICS = 1
 

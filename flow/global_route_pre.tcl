@@ -1,4 +1,4 @@
-# Ports and clock nets for the router
+# Ports, clock nets and incremental rounds for the router
 #
 # place_io_terminals gives each pad port two TopMetal2 pins, the strip on the
 # pad's pin and the bond pad above it, and the router's pin access stops on
@@ -43,3 +43,22 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 902 "non-default rule taken off $cleared nets"
+
+# Incremental global routing after repair
+#
+# The flow's incremental rounds after repair_design and repair_timing run
+# without -allow_congestion and with the first call's 20 congestion rounds.
+# With a few dozen tiles one track over at the channel mouths, each round
+# reroutes far more than the repaired nets, and in route1 and route2 the first
+# incremental call had not ended after 25 minutes. Those calls get
+# -allow_congestion and three rounds; the detailed router takes the last
+# single-track overflow.
+if {[info commands ::flow_global_route] eq ""} {
+  rename ::global_route ::flow_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args} {
+      lappend args -allow_congestion -congestion_iterations 3
+    }
+    uplevel 1 [list ::flow_global_route {*}$args]
+  }
+}

@@ -104,7 +104,14 @@ module fsa_target_data
         pack_full <= byte_last;
         pack_buffer <= write_buffer;
         pack_word <= word_of(write_pointer);
-        pack_data[8 * byte_lane +: 8] <= data_value;
+        // A loop over the lanes rather than an indexed part-select: Yosys
+        // writes the latter as a partly out-of-range select, which Verilator
+        // reads wrongly in the mutants model
+        for (int lane = 0; lane < 8; lane++) begin
+          if (byte_lane == 3'(lane)) begin
+            pack_data[8 * lane +: 8] <= data_value;
+          end
+        end
         pack_strobe[byte_lane] <= 1'b1;
       end
     end

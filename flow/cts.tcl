@@ -168,5 +168,8 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 
+# Hold buffers and the tree's delay buffers on the supplies
+global_connect
+
 orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc

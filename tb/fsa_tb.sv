@@ -661,6 +661,7 @@ module fsa_tb;
   // Basic commands
   task automatic run_basic();
     logic [7:0] values[$];
+    logic [7:0] more_values[$];
     logic [7:0] want[];
     logic [7:0] table_bytes[];
     logic [7:0] status;
@@ -673,16 +674,21 @@ module fsa_tb;
     want = '{8'h4f, 8'h4e, 8'h46, 8'h49, 8'h00};
     expect_bytes(values, want, "READ ID 20h");
 
-    // parameter page, read past its end to see it repeat
+    // parameter page, read past its end to see it repeat. BFh is no command
+    // of the target, so the byte after it is the next one of the page.
     parameter_page(table_bytes);
     if (onfi_crc(table_bytes, 254) !== 16'h2c89) flag("bench: parameter page table does not give CRC 2C89h");
     emu.acquire();
     emu.command(8'hec);
     emu.address(8'h00);
     emu.turnaround(TGT_WHR_STATUS);
-    emu.read_bytes(260, values);
+    emu.read_bytes(130, values);
+    emu.command(8'hbf);
+    emu.turnaround(TGT_WHR_STATUS);
+    emu.read_bytes(130, more_values);
     emu.deselect();
     emu.release_port();
+    values = {values, more_values};
     want = new[260];
     foreach (want[i]) want[i] = table_bytes[i % 256];
     expect_bytes(values, want, "parameter page");
@@ -758,12 +764,10 @@ module fsa_tb;
         emu.wait_ready(1, status);
         ref_model.check_status(1, status, 1'b0, "program with 85h");
         read_page(1, 2, 2, 1, 0, 100, 0, cycles_of(1.0e6), status);
-        emu.acquire();
-        emu.status_enhanced(1, status);
-        emu.resume_data();
-        read_more(1, 2, 2, 1, 4000, 352, 1'b0);
-        emu.deselect();
-        emu.release_port();
+
+        // plane 0 holds no read buffer, then back to the page of plane 2
+        read_plane(1, 0, 2, 1, 0, 8, 1'b1);
+        read_plane(1, 2, 2, 1, 4000, 352, 1'b0);
       end
     join
     expect_operations(1, 0, DIE_ERASE, 2'b11, -1, 1, "two-plane erase");
@@ -946,6 +950,23 @@ module fsa_tb;
     if (!value[1]) flag("BIST did not finish");
   endtask
 
+  task automatic expect_bist_refused(logic [31:0] mask, string what);
+    logic [31:0] value;
+    logic [7:0] status;
+    spi.write(REG_BIST_MASK, mask);
+    spi.write(REG_BIST_CONTROL, 32'h1);
+    spi.read(REG_BIST_STATUS, value);
+    if (value !== 32'h4) begin
+      flag($sformatf("BIST_STATUS %08h after a start on %s, expected a refused start", value, what));
+      if (value[0]) begin
+        wait_bist_done(value);
+        core_reset();
+        emu.wait_ready(0, status);
+        emu.wait_ready(1, status);
+      end
+    end
+  endtask
+
   task automatic run_bist();
     logic [31:0] value;
     logic [7:0] status;
@@ -987,7 +1008,27 @@ module fsa_tb;
       end
     end
 
-    // FFh discards it; then every macro runs
+    // Five program members with data, three on LUN 0 and two on LUN 1, hold
+    // five buffers, so each spare bank serves a buffer that is neither free
+    // nor reserved without data
+    for (int member = 0; member < 5; member++) begin
+      int lun;
+      int plane;
+      lun = (member < 3) ? 0 : 1;
+      plane = (member < 3) ? member : member - 3;
+      emu.acquire();
+      emu.program_setup((plane == 0) ? 8'h80 : 8'h81, lun, plane, 42, 0, 0);
+      emu.data_pattern(page_seed(lun, plane, 42, 0, 0), 0, 16);
+      emu.confirm(8'h11);
+      emu.deselect();
+      emu.release_port();
+      emu.wait_ready(lun, status);
+    end
+    expect_bist_refused(32'h100, "spare bank 0 with open program members");
+    expect_bist_refused(32'h200, "spare bank 1 with open program members");
+    spi.write(REG_BIST_MASK, 32'h7ff);
+
+    // FFh drops the open members and discards the read; then every macro runs
     emu.acquire();
     emu.confirm(8'hff);
     emu.deselect();
@@ -1454,6 +1495,12 @@ module fsa_tb;
         // the emulated tR ends before the page is in: FAIL, the pattern, also
         // after a change of read column to the spare area
         read_page(1, 0, 101, 0, 0, 64, 1, cycles_of(120e3), status1, 64);
+
+        // the failed read gave up its buffer, so the plane still reads A5h
+        // once the page is in
+        while (die10.output_bytes < PAGE_BYTES) #(1000.0);
+        #(2000.0);
+        read_plane(1, 0, 101, 0, 0, 16, 1'b1);
         read_page(1, 0, 101, 0, MAIN_BYTES, 64, 0, cycles_of(650e3), status1);
         read_page(1, 0, 101, 0, MAIN_BYTES, 64, 1, cycles_of(20e3), status1);
       end

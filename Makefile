@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 MACRO_LIBS = $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist, \
 	$(foreach corner,typ_1p20V_25C slow_1p08V_125C fast_1p32V_m55C,$(WORK_HOME)/lib/$(macro)_$(corner).lib))
 
-.PHONY: ci ci-function unit synth floorplan place cts route gds handoff checks model ci-flow check-floorplan-fails check-place-fails maps cells signoff clean-flow constraints
+.PHONY: ci ci-function unit synth floorplan place cts route eco gds handoff checks model ci-flow check-floorplan-fails check-place-fails maps cells signoff clean-flow constraints
 
 synth: $(MACRO_LIBS) constraints
 	$(ORFS) synth
@@ -36,6 +36,14 @@ cts: $(MACRO_LIBS) constraints
 route: cts
 	$(ORFS) route
 
+# Timing ECO on the routed database (flow/eco.tcl), which takes the place of
+# 5_route.odb before the finish step; the routed original stays as 5_3_fillcell.odb
+eco: route
+	if [ ! -f $(RESULTS)/5_4_eco.done ] || [ $(RESULTS)/5_3_fillcell.odb -nt $(RESULTS)/5_4_eco.done ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc && \
+	  touch $(RESULTS)/5_4_eco.done; fi
+
 # GDS: the flow's stream with the kit's seal ring, then density fill in the
 # top cell. 6_1_merged.gds stays without fill; 6_final.gds is the chip.
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
@@ -45,7 +53,7 @@ $(WORK_HOME)/sealring.gds: flow/config.mk
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 		-rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) -rd output=$@
 
-gds: route $(WORK_HOME)/sealring.gds
+gds: eco $(WORK_HOME)/sealring.gds
 	$(ORFS) finish
 	if [ ! -f $(RESULTS)/6_2_fill.done ] || [ $(RESULTS)/6_1_merged.gds -nt $(RESULTS)/6_2_fill.done ]; then \
 	  klayout -b -r flow/fill.drc -rd input=$(RESULTS)/6_1_merged.gds -rd output=$(RESULTS)/6_2_fill.gds \

@@ -409,25 +409,25 @@ decap) plus macros over the core area less the keep-out:
 
 with areas in mm2 and the core side S in mm. The plan's estimate was 0.75 mm2
 of cells after scan, clock tree and repair plus 1.37 mm2 of macros, which gave
-S = 2.058 mm. The outline now comes from the placed cell area at ``WINDOW`` =
-17, 0.772 mm2 (runs, placement at 17, commit c0fe1bd):
+S = 2.058 mm. At RTL freeze the outline was redone with the cell area measured
+after scan, the clock trees and hold repair, 0.858 mm2 (runs, route2, the
+tree with sg13g2_buf_8 branches):
 
 .. math::
 
-   S = \sqrt{\frac{0.772 + 1.371}{0.52} + 0.16} = 2.069
+   S = \sqrt{\frac{0.858 + 1.371}{0.52} + 0.16} = 2.1085
 
-The core is 2071.68 um wide (4316 sites of 0.48 um) and 2071.44 um high (548
+The core is 2108.64 um wide (4393 sites of 0.48 um) and 2109.24 um high (558
 rows of 3.78 um), with its lower corner at (399.84, 400.68) in a die of
-2872 um (flow configuration, commit a073dda). Placed on it, the design is at
-51.8% (runs, core outline at 17, commit a073dda). The outline is fixed at RTL
-freeze, when the formula is redone with the cell area of the routed pass.
-RTL freeze has not been declared, so the outline may still change.
+2910 um. The outline is fixed from here on. Placed on it, before the clock
+trees, the design is at about 49.9%, and the trees and hold repair bring it
+to 52%.
 
 Each side of the die holds a 320 um pad row (70 um seal-ring offset, 70 um
 bond pads and 180 um pad cells), then the core ring, 50 um wide (two 20 um
 rings with 5 um spacing and offset), and about 30 um of clearance to the
 core. The die side is therefore S + 800 um, rounded up to the micron. Each
-edge holds 22 pads at a pitch of (2872 - 640) / 22 = 101.45 um between its
+edge holds 22 pads at a pitch of (2910 - 640) / 22 = 103.18 um between its
 corner cells, with pad filler in the gaps.
 
 Placement
@@ -474,34 +474,37 @@ Stack height
 
 The macro placement script sets the columns and bands. The west column starts
 140 um from the core's west edge, behind the front end's band, and the east
-column ends 1,908.96 um from it, past the keep-out's west edge at 1,671.68 um.
-The whole stack must therefore end below the keep-out, at 2071.44 - 400 =
-1,671.44 um above the core's south edge. Every macro keeps a 20 um halo, and
+column ends 1,938.96 um from it, past the keep-out's west edge at 1,708.64 um.
+The whole stack must therefore end below the keep-out, at 2109.24 - 400 =
+1,709.24 um above the core's south edge. Every macro keeps a 20 um halo, and
 the channel and hub heights below include the halos on both of their sides.
+The spine between the columns is 230 um wide.
 
-==============================================  ===========
-Band, from the south                            Height (um)
-==============================================  ===========
-south band: channel engine 0, FIFOs, halo       120
-PB0, PB1                                        191.34
-channel C1: bank ports 0 to 3, two halos        160
-PB2, PB3                                        191.34
-hub, two halos                                  330
-PB4, PB5                                        191.34
-channel C2: bank ports 4 to 7, two halos        160
-PB6, PB7                                        191.34
-halo above PB6, PB7                             20
-total as written                                1,555.36
-total as placed                                 1,553.24
-budget below the keep-out                       1,671.44
-margin below the keep-out                       118.20
-==============================================  ===========
+==============================================  ===========  ==========
+Band, from the south                            As written   As placed
+                                                (um)         (um)
+==============================================  ===========  ==========
+south band: channel engine 0, FIFOs, halo       120          120.96
+PB0, PB1                                        191.34       191.34
+channel C1: bank ports 0 to 3, two halos        200          194.22
+PB2, PB3                                        191.34       191.34
+hub, two halos                                  330          330.30
+PB4, PB5                                        191.34       191.34
+channel C2: bank ports 4 to 7, two halos        200          194.22
+PB6, PB7                                        191.34       191.34
+halo above PB6, PB7                             20           20
+total                                           1,635.36     1,625.06
+budget below the keep-out                       1,709.24     1,709.24
+margin below the keep-out                       73.88        84.18
+==============================================  ===========  ==========
 
-Each row's origin is snapped down to the 3.78 um row grid, which is why the
-placed stack is 2.12 um lower than the sum. The placement script stops on a
-stack above the budget, and the floorplan check in CI measures the placed
-one (``PASS stack_height: 1553.24 um of 1671.44 um`` on the placement of
-commit a073dda).
+Each row is placed on the 3.78 um row grid and then moved by up to seven rows
+(and each column by up to seven sites) so that the macro's pin edge, and the
+edge that faces the spine, lies on a boundary of the global router's 7.2 um
+tiles or within 0.72 um past one. An edge deep inside a tile leaves that tile
+only a sliver of tracks, and the first routed pass overflowed in exactly those
+tiles (runs, route1 and route2). The placement script stops on a stack above
+the budget, and the floorplan check in CI measures the placed one.
 
 The hub was sized for the plan's 12,000 scheduler cells, 0.29 mm2, which at
 70% local density over the 1,769 um stack width needs 234 um. At ``WINDOW`` =
@@ -514,8 +517,8 @@ constrained. The worst path of that placement is the scheduler's loop, at
 +0.17 ns (runs, core outline at 17).
 
 The north band holds the command queue and both spare banks, 118.78 um high,
-40 um below the core's north edge and west of the keep-out. With their halo
-they reach down to 1,892.66 um, which leaves 339 um of rows between the
+about 40 um below the core's north edge and west of the keep-out. With their
+halo they reach down to 1,919.14 um, which leaves 294 um of rows between the
 stack and the band for the SPI registers, the BIST controller and the
 scheduler.
 
@@ -524,8 +527,8 @@ Spine
 
 Over a 512x64 macro Metal1 to Metal4 are blocked and Metal5 runs horizontally,
 so every vertical wire between C1, the hub and C2 runs in the spine between the
-two columns. The spine is 200 um wide. With the vertical layers Metal2 and
-Metal4 at a 0.42 um pitch it has 2 x 476 = 952 tracks.
+two columns. The spine is 230 um wide. With the vertical layers Metal2 and
+Metal4 on the 0.48 um site pitch it has 2 x 479 = 958 tracks.
 
 =============================================  =====
 Wires in the busiest segment (hub to C1)       Count
@@ -539,7 +542,7 @@ clock gate enables, resets                     6
 total                                          484
 =============================================  =====
 
-The segment uses 51% of its tracks, against 108% in the first plan with a
+The segment needs 51% of its tracks, against 108% in the first plan with a
 100 um spine. The global-route congestion map of each placed trial is kept
 with its run record.
 

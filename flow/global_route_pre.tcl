@@ -44,13 +44,17 @@ foreach net [$block getNets] {
 }
 utl::info FLW 902 "non-default rule taken off $cleared nets"
 
+# Routing blockage over the pad ring (flow/ring_blockage.tcl), set here after
+# the grid and placement so that neither sees it
+source [file join [file dirname [info script]] ring_blockage.tcl]
+
 # Incremental global routing after repair
 #
 # The flow's incremental rounds after repair_design and repair_timing run
 # without -allow_congestion and with the first call's 20 congestion rounds.
 # With a few dozen tiles one track over at the channel mouths, each round
-# reroutes far more than the repaired nets, and in route1 and route2 the first
-# incremental call had not ended after 25 minutes. Those calls get
+# reroutes far more than the repaired nets, and the first incremental call had
+# not ended after 20 minutes in route1 and 13 minutes in route2. Those calls get
 # -allow_congestion and three rounds; the detailed router takes the last
 # single-track overflow.
 if {[info commands ::flow_global_route] eq ""} {

@@ -25,6 +25,8 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 `ci_flow`_ rerun  2026-12-22  a073dda  early sign-off    +0.17    0          -0.28     --        --        768,645  51.8%
 `route1`_         2026-12-22  67e974a  global route      +0.01    0          +0.05     132       --        898,433  54.9%
 `ci_flow`_ clone  2026-12-22  5895ee8  early sign-off    +0.01    0          --        --        --        765,971  51.7%
+`route2`_         2026-12-22  002cf76  global route      --       --         --        59        --        857,870  53.9%
+`route5`_         2026-12-22  58169ac  global route      -0.39    -9.1       -0.19     747       --             --  52.3%
 ================  ==========  =======  ================  =======  =========  ========  ========  =====  ==========  ===========
 
 .. _synth_w16: synth_w16.rst
@@ -36,3 +38,5 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 .. _place_w17: place_w17.rst
 .. _place4: place4.rst
 .. _route1: route1.rst
+.. _route2: route2.rst
+.. _route5: route5.rst

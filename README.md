@@ -12,9 +12,10 @@ pads with a 400 um keep-out at its northeast corner for the analog team.
 ![Placed chip, run place4](runs/img/place4_place.png)
 
 The design is **not signed off**. Placed timing closes at the slow corner and
-the clock trees close setup and hold at both corners, but the first routed
-pass stopped in global routing with 132 gcells of overflow, so there is no
-routed database, GDS or whole sign-off run yet. Every miss that has a figure
+on the frozen outline the tree database reaches 52.33% utilization, but the
+latest routed pass (route5, 58169ac) stopped in global routing with 747
+overflowing tiles and a congestion stop in antenna repair, so there is no
+routed database, GDS or whole sign-off run yet. The RTL is not frozen. Every miss that has a figure
 stands in `signoff/pending`; the checks that need the routed database
 (routing, antennas, power, IR drop, DRC, LVS, extracted timing, equivalence,
 gate simulation) have not run.
@@ -28,7 +29,7 @@ gate simulation) have not run.
 | SRAM clock lead over the register leaves | about 1 ns | 1.03 ns (slow corner, mean) | route1, 67e974a | closed at the tree |
 | Logic cells at the first synthesis | about 31,000, `WINDOW` 8 to 32 | 30,871 at `WINDOW` = 17 | window, aabb156 | closed |
 | Utilization (cells and macros over the core less the keep-out) | 52% | 51.8% placed (51.7% at 5895ee8), 54.9% after the clock trees | place4 a073dda, ci_flow 5895ee8, route1 67e974a | open |
-| Global-route overflow | 0 | 0 placed; 132 gcells after the trees and repair | place4, route1 | open |
+| Global-route overflow | 0 | 0 placed; 747 tiles in the first route on the frozen outline | place4, route5 58169ac | open |
 | Die-plane busy share on the sustained workload | >= 90% | 32.8% (derived 32.8) | bench `+test=workload`, 3eab6d9 | open: the specification's derivation shows the cause |
 | Scheduler select, issue and mark | one core cycle | RTL assertion and unit bench pass | tests/unit | closed |
 | Page-buffer read to channel FIFO | <= 5 core cycles | 5, RTL assertion and unit bench | tests/unit | closed |
@@ -36,7 +37,8 @@ gate simulation) have not run.
 | Static IR drop per rail at the virus power | <= 1.6% (24 mV at 1.25 times) | not measured yet | | open |
 | DRC, LVS, antennas | clean | not run yet | | open |
 | Bench runs on RTL | 12 pass, under 40 s | 12 pass, 38.8 s | sign-off bench, 3eab6d9 | closed |
-| Mutants | 26 of 30 and 14 of 20 caught | not drawn: run `basic` fails on the RTL as Yosys reads it | sign-off mutants, 3eab6d9 | open |
+| Mutants | 26 of 30 and 14 of 20 caught | 21 of 30 (3 equivalent) and 17 of 20 | sign-off mutants, 58169ac | open |
+| Coverage | 90% of lines and branches | passes (3 of 3 items) | sign-off coverage, 58169ac | closed |
 | Protocol models | no error, each under 5 min | operation model 3 runs, scheduler model 1 run, no error; planted faults caught | `make model` | closed |
 
 The figures come from the run records in `runs/`, each of which names its

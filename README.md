@@ -28,7 +28,7 @@ gate simulation) have not run.
 | Setup and hold after the clock trees | >= 0 | setup +0.012 ns slow, hold +0.050 ns fast (placement parasitics) | route1, 67e974a | not routed |
 | SRAM clock lead over the register leaves | about 1 ns | 1.03 ns (slow corner, mean) | route1, 67e974a | closed at the tree |
 | Logic cells at the first synthesis | about 31,000, `WINDOW` 8 to 32 | 30,871 at `WINDOW` = 17 | window, aabb156 | closed |
-| Utilization (cells and macros over the core less the keep-out) | 52% | 51.8% placed (51.7% at 5895ee8), 54.9% after the clock trees | place4 a073dda, ci_flow 5895ee8, route1 67e974a | open |
+| Utilization (cells and macros over the core less the keep-out) | 52% | 52.33% after the clock trees on the frozen outline (54.9% on the first outline) | route5 58169ac, route1 67e974a | open until routed |
 | Global-route overflow | 0 | 0 placed; 747 tiles in the first route on the frozen outline | place4, route5 58169ac | open |
 | Die-plane busy share on the sustained workload | >= 90% | 32.8% (derived 32.8) | bench `+test=workload`, 3eab6d9 | open: the specification's derivation shows the cause |
 | Scheduler select, issue and mark | one core cycle | RTL assertion and unit bench pass | tests/unit | closed |

@@ -26,6 +26,8 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 `route1`_         2026-12-22  67e974a  global route      +0.01    0          +0.05     132       --        898,433  54.9%
 `ci_flow`_ clone  2026-12-22  5895ee8  early sign-off    +0.01    0          --        --        --        765,971  51.7%
 `route2`_         2026-12-22  002cf76  global route      --       --         --        59        --        857,870  53.9%
+`route3`_         2026-12-22  0e21dfe  global route      -0.26    --         -0.31     52        --             --  51.9%
+`route4`_         2026-12-22  36f21b4  global route      --       --         -4.77     2,218     --             --  --
 `route5`_         2026-12-22  58169ac  global route      -0.39    -9.1       -0.19     747       --             --  52.3%
 ================  ==========  =======  ================  =======  =========  ========  ========  =====  ==========  ===========
 
@@ -39,4 +41,6 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 .. _place4: place4.rst
 .. _route1: route1.rst
 .. _route2: route2.rst
+.. _route3: route5.rst
+.. _route4: route5.rst
 .. _route5: route5.rst

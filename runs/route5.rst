@@ -7,16 +7,18 @@ new machine with an empty build folder. Synthesis to the clock trees took
 minutes; the global-route step ran for 2 h 03 min and stopped with
 GRT-0232 in the incremental route of antenna repair.
 
-Two runs before it, route3 and route4, were stopped by hand and have no
-record of their own. Their findings went into this run's flow:
+Two runs before it, route3 and route4, were stopped by hand, and this
+record stands for them too (their rows in the runs table come from the
+figures below). Their findings went into this run's flow:
 
 - route3 (flow of 0e21dfe, RTL of 5509628) reached 52 overflowing tiles in the
   first global route and 51.94% utilization after the trees. Repair on
-  global-route parasitics took setup from -3.5 to -0.26 ns, and the
+  global-route parasitics took setup from -3.5 to -0.26 ns and left hold at
+  -0.308 ns on scan inputs, and the
   incremental route inside antenna repair (20 rounds) had not ended after
   40 minutes. Its placement picture and RUDY map are ``img/route3_*.png``.
 - route4 (RTL of 36f21b4) overflowed 2,218 tiles, most on Metal3 over the
-  west pads. The router used the band between the pads and the die edge,
+  west pads, with hold at -4.77 ns on global-route parasitics. The router used the band between the pads and the die edge,
   which holds no obstruction in the database, as a road around the core
   (clock nets of page buffer 4, repair-buffer nets 880 um long). The same
   global route on route3's tree database with Metal1 to Metal5 blocked over
@@ -54,7 +56,7 @@ Figure                             after tree   global route, after repair
 ================================  ===========  ===========
 setup WNS, slow (ns)               -0.221       -0.391
 setup TNS, slow (ns)               -0.6         -9.1
-hold WNS, fast (ns)                -1.140       -0.188
+hold WNS (ns)                      -1.140       -0.188
 cells                              --           43,123
 utilization                        52.33%       --
 ================================  ===========  ===========

@@ -15,7 +15,8 @@ The design is **not signed off**. Placed timing closes at the slow corner and
 on the frozen outline the tree database reaches 52.33% utilization, but the
 latest routed pass (route5, 58169ac) stopped in global routing with 747
 overflowing tiles and a congestion stop in antenna repair, so there is no
-routed database, GDS or whole sign-off run yet. The RTL is not frozen. Every miss that has a figure
+routed database, GDS or whole sign-off run yet. The RTL is not frozen.
+Every miss that has a figure
 stands in `signoff/pending`; the checks that need the routed database
 (routing, antennas, power, IR drop, DRC, LVS, extracted timing, equivalence,
 gate simulation) have not run.
@@ -25,7 +26,7 @@ gate simulation) have not run.
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Core clock, slow corner with 5% OCV | 8.695 ns, WNS >= 0 | WNS +0.17 ns at a073dda; +0.013 ns at 5895ee8 after the RTL timing fixes, the scheduler loop binding (placed, ideal clocks) | place4; ci_flow clone | placed only |
-| Setup and hold after the clock trees | >= 0 | setup +0.012 ns slow, hold +0.050 ns fast (placement parasitics) | route1, 67e974a | not routed |
+| Setup and hold after the clock trees | >= 0 | setup -0.221 ns, hold -1.140 ns (target strobe synchronizer) on the frozen outline; setup -0.391 ns, hold -0.188 ns after repair at global route | route5, 58169ac | open |
 | SRAM clock lead over the register leaves | about 1 ns | 1.03 ns (slow corner, mean) | route1, 67e974a | closed at the tree |
 | Logic cells at the first synthesis | about 31,000, `WINDOW` 8 to 32 | 30,871 at `WINDOW` = 17 | window, aabb156 | closed |
 | Utilization (cells and macros over the core less the keep-out) | 52% | 52.33% after the clock trees on the frozen outline (54.9% on the first outline) | route5 58169ac, route1 67e974a | open until routed |

@@ -96,8 +96,8 @@ SPI domain needs SCK pulses to leave it. Bring-up over SPI:
 4. Read ``ID`` (00h), which returns 4653_4101h.
 5. Write ``T_READ`` (04h), ``T_PROG`` (05h) and ``T_BERS`` (06h) in core
    cycles: the real part's time times the emulator's slow-down, divided by
-   8.696 ns. At a slow-down of 20, for example, ``T_PROG`` is
-   600 us x 20 / 8.696 ns = 1,379,945. Each write takes effect within 8 core
+   8.695 ns, rounded to the nearest cycle. At a slow-down of 20, for
+   example, ``T_PROG`` is 600 us x 20 / 8.695 ns = 1,380,104. Each write takes effect within 8 core
    cycles of the frame's 48th rising SCK edge.
 6. Start the emulator. Both LUNs show ready once they have reserved their
    page buffer and queue entries, at most 16 core cycles after the core

@@ -165,6 +165,51 @@ set ::clock_tree_built 1
 read_sdc $::env(FSA_SDC)
 estimate_parasitics -placement
 repair_timing_helper
+
+# Target input hold
+#
+# The target inputs are timed against the core clock's pin with no hold
+# allowance, and the register tree reaches their synchronizers 1.6 ns after
+# the pin at the fast corner. The resizer stops after three delay cells on
+# these pad nets (-1.14 ns left in route5), so delay cells go in behind each
+# pad here, one at a time, while its loads keep 0.8 ns of setup slack.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set delay_cells 0
+foreach port [get_ports {tgt_ale tgt_ce_n tgt_cle tgt_re_n tgt_we_n tgt_wp_n tgt_dq[*]}] {
+  set pad_net NULL
+  foreach iterm [[[[ord::get_db_block] findBTerm [get_full_name $port]] getNet] getITerms] {
+    set pad [$iterm getInst]
+    if {[string match sg13g2_IOPad* [[$pad getMaster] getName]]} {
+      set pad_net [[$pad findITerm p2c] getNet]
+    }
+  }
+  if {$pad_net eq "NULL"} {
+    utl::error FLW 807 "no pad on [get_full_name $port]"
+  }
+  set name [string map {[ _ ] {}} [get_full_name $port]]
+  for {set count 0} {$count < 12} {incr count} {
+    set loads [get_pins -of_objects [get_nets [$pad_net getName]] -filter "direction == input"]
+    set hold 1e9
+    set setup 1e9
+    set x 0
+    set y 0
+    foreach load $loads {
+      set hold [expr {min($hold, [get_property $load slack_min])}]
+      set setup [expr {min($setup, [get_property $load slack_max])}]
+      lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] load_x load_y
+      set x [expr {$x + double($load_x) / $dbu / [llength $loads]}]
+      set y [expr {$y + double($load_y) / $dbu / [llength $loads]}]
+    }
+    if {$hold >= $::env(HOLD_SLACK_MARGIN) || $setup < 0.8} {
+      break
+    }
+    insert_buffer -net [$pad_net getName] -buffer_cell sg13g2_dlygate4sd3_1 \
+      -buffer_name hold_${name}_$count -net_name hold_net_${name}_$count -location [list $x $y]
+    incr delay_cells
+  }
+  utl::info FLW 808 [format "%s: %d delay cells, hold %.3f ns, setup %.3f ns" [get_full_name $port] $count $hold $setup]
+}
+utl::info FLW 809 "$delay_cells delay cells behind the target input pads"
 detailed_placement
 check_placement -verbose
 

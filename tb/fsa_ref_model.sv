@@ -18,6 +18,7 @@ module fsa_ref_model;
   int unsigned bytes_checked = 0;
   int unsigned read_fails_expected = 0;
   int unsigned program_fails_expected = 0;
+  int unsigned buffer_waits_expected = 0;
 
   function automatic int key(int lun, int plane, int block, int page);
     return (lun << 24) | (plane << 20) | (block << 8) | page;

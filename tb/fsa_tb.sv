@@ -363,6 +363,7 @@ module fsa_tb;
   task automatic check_fail_counters();
     check_counter(REG_READ_FAIL_COUNT, ref_model.read_fails_expected, "READ_FAIL_COUNT");
     check_counter(REG_PROGRAM_FAIL_COUNT, ref_model.program_fails_expected, "PROGRAM_FAIL_COUNT");
+    check_counter(REG_BUFFER_WAIT_COUNT, ref_model.buffer_waits_expected, "BUFFER_WAIT_COUNT");
   endtask
 
   // Resets
@@ -422,6 +423,7 @@ module fsa_tb;
     spi.write(REG_RESET, 32'h0);
     ref_model.read_fails_expected = 0;
     ref_model.program_fails_expected = 0;
+    ref_model.buffer_waits_expected = 0;
   endtask
 
   // Busy time of a LUN seen on tgt_rb_n while the other LUN is idle
@@ -770,6 +772,18 @@ module fsa_tb;
         read_plane(1, 2, 2, 1, 4000, 352, 1'b0);
       end
     join
+
+    // The erase confirm of LUN 0 clears the front end's read cache; page data
+    // of LUN 1 right after it must still be there after the 16-cycle turnaround
+    emu.acquire();
+    emu.erase_setup(0, 0, 13, 8'hd0);
+    emu.change_read_column_enhanced(1, 2, 2, 1, 40);
+    emu.read_bytes(16, values);
+    emu.deselect();
+    emu.release_port();
+    ref_model.erase_block(0, 0, 13);
+    ref_model.check_read(1, 2, 2, 1, 40, values, 1'b0, TGT_FILL);
+
     expect_operations(1, 0, DIE_ERASE, 2'b11, -1, 1, "two-plane erase");
     expect_operations(0, 1, DIE_ERASE, 2'b10, -1, 1, "single-plane erase");
     expect_operations(0, 0, DIE_PROGRAM, 2'b01, 0, 1, "single-plane program");
@@ -975,23 +989,55 @@ module fsa_tb;
 
     spi_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS at reset");
 
-    // a start during a read is refused
-    lock_timers();
-    spi.write(REG_T_READ, cycles_of(400e3));
-    emu.acquire();
-    emu.read_setup(0, 0, 40, 0, 0, 8'h30);
-    emu.deselect();
-    emu.release_port();
-    unlock_timers();
-    spi.write(REG_BIST_CONTROL, 32'h1);
-    spi_expect(REG_BIST_STATUS, 32'h4, "BIST_STATUS after a start during traffic");
-    emu.wait_ready(0, status, 1'b1);
-    ref_model.check_status(0, status, 1'b0, "read during a refused BIST start");
-    emu.resume_data();
-    emu.read_bytes(64, values);
-    emu.deselect();
-    emu.release_port();
-    ref_model.check_read(0, 0, 40, 0, 0, values, 1'b0, TGT_FILL);
+    // LUN 1 meanwhile programs plane 3, whose die fails the program right
+    // after its data, and then reads that plane until a reset of channel 1
+    // cuts the read. Both buffers must be back in the pool for the accepted
+    // start further down.
+    inject_fail(1, 3, 43, 2000.0);
+    fork
+      begin
+        // a start during a read is refused
+        lock_timers();
+        spi.write(REG_T_READ, cycles_of(400e3));
+        emu.acquire();
+        emu.read_setup(0, 0, 40, 0, 0, 8'h30);
+        emu.deselect();
+        emu.release_port();
+        unlock_timers();
+        spi.write(REG_BIST_CONTROL, 32'h1);
+        spi_expect(REG_BIST_STATUS, 32'h4, "BIST_STATUS after a start during traffic");
+        emu.wait_ready(0, status, 1'b1);
+        ref_model.check_status(0, status, 1'b0, "read during a refused BIST start");
+        emu.resume_data();
+        emu.read_bytes(64, values);
+        emu.deselect();
+        emu.release_port();
+        ref_model.check_read(0, 0, 40, 0, 0, values, 1'b0, TGT_FILL);
+      end
+      begin
+        logic [7:0] status1;
+        int unsigned counts[4];
+        program_group(1, 4'b1000, 43, 0, 0, status1, TGT_SHORT_BUSY);
+        ref_model.check_status(1, status1, 1'b0, "program ahead of its real FAIL");
+        ref_model.program_lost(1, 3, 43, 0);
+        ref_model.program_fails_expected++;
+        while (die_operations(1, 1, DIE_PROGRAM, 2'b10, 0, 43) == 0 || die11.busy) #(2000.0);
+        fork
+          read_page(1, 3, 43, 1, 0, 16, 1, cycles_of(60e3), status1);
+          begin
+            while (die_operations(1, 1, DIE_READ, 2'b10, 1, 43) == 0) #(1000.0);
+            #(5000.0);
+            snapshot_resets(counts);
+            set_lenient(1, 1'b1);
+            spi.write(REG_RESET, 32'h4);
+            check_channel_in_reset(1);
+            spi.write(REG_RESET, 32'h0);
+            wait_dies_reset(counts, 2);
+            set_lenient(1, 1'b0);
+          end
+        join
+      end
+    join
 
     // the read buffer still holds its page
     spi.write(REG_BIST_CONTROL, 32'h1);
@@ -1109,6 +1155,7 @@ module fsa_tb;
     ref_model.program_lost(0, 0, 30, 0);
     ref_model.read_fails_expected = 0;
     ref_model.program_fails_expected = 0;
+    ref_model.buffer_waits_expected = 0;
 
     // the first access, as soon as the write can have taken effect
     #(2.0 * period_ns);
@@ -1214,6 +1261,7 @@ module fsa_tb;
     rst_n = 1'b1;
     ref_model.read_fails_expected = 0;
     ref_model.program_fails_expected = 0;
+    ref_model.buffer_waits_expected = 0;
     spi.pulses(2);
     spi_expect(REG_ID, CHIP_ID, "first frame after rst_n");
     spi_expect(REG_T_READ, T_READ_RESET, "T_READ after rst_n");
@@ -1378,6 +1426,10 @@ module fsa_tb;
         emu.deselect();
         emu.release_port();
         emu.wait_ready(0, status);
+
+        // the program's four buffers wait for channel 0, so this member finds
+        // no buffer to reserve
+        ref_model.buffer_waits_expected++;
         erase_group(0, 4'b0001, 64, status);
         ref_model.check_status(0, status, 1'b0, "erase after an abandoned program group");
       end
@@ -1445,8 +1497,78 @@ module fsa_tb;
     logic [7:0] status;
     logic [7:0] status1;
     real ready_at;
+    int unsigned counts[4];
+    int unsigned output_before[2];
 
     set_timers(cycles_of(400e3), TGT_SHORT_BUSY, TGT_SHORT_BUSY);
+
+    // Channel 0 writes the seventh buffer too. Six open program members first
+    // leave data in six buffers, the seventh among them, and a core reset
+    // drops them. Then LUN 1 holds an open read group of four members and
+    // LUN 0 a program member, so LUN 0's next read gets the seventh buffer,
+    // and its erased page must read back as FFh over the old data.
+    for (int member = 0; member < 6; member++) begin
+      int lun;
+      int plane;
+      lun = (member < 4) ? 1 : 0;
+      plane = (member < 4) ? member : member - 4;
+      emu.acquire();
+      emu.program_setup((plane == 0) ? 8'h80 : 8'h81, lun, plane, 98, 0, 0);
+      emu.data_pattern(page_seed(lun, plane, 98, 0, 0), 0, 64);
+      emu.confirm(8'h11);
+      emu.deselect();
+      emu.release_port();
+      emu.wait_ready(lun, status);
+    end
+    snapshot_resets(counts);
+    core_reset();
+    wait_dies_reset(counts, 3);
+    emu.wait_ready(0, status);
+    emu.wait_ready(1, status1);
+
+    for (int plane = 0; plane < 4; plane++) read_member(1, plane, 95, 0, 8'h32);
+    emu.acquire();
+    emu.program_setup(8'h80, 0, 0, 97, 1, 0);
+    emu.data_pattern(page_seed(0, 0, 97, 1, 0), 0, 16);
+    emu.confirm(8'h11);
+    emu.deselect();
+    emu.release_port();
+    emu.wait_ready(0, status);
+    read_page(0, 0, 97, 0, 0, 64, 0, cycles_of(330e3), status, 0, 300e3);
+    emu.acquire();
+    emu.confirm(8'hff);
+    emu.deselect();
+    emu.release_port();
+    emu.wait_ready(0, status);
+    emu.wait_ready(1, status1);
+
+    // LUN 1 holds three members of a read group and LUN 0 the four of a read,
+    // so LUN 0 has no reservation after its last member and LUN 1's fourth
+    // member finds the pool dry and waits. The first page of LUN 0's read
+    // then counts as LUN 0's reservation, so LUN 0 ends its busy time (with
+    // FAIL, the other pages being late) without waiting, although LUN 1
+    // waits.
+    for (int plane = 0; plane < 3; plane++) read_member(1, plane, 95, 0, 8'h32);
+    for (int plane = 0; plane < 3; plane++) read_member(0, plane, 96, 0, 8'h32);
+    read_member(0, 3, 96, 0, 8'h30, cycles_of(330e3));
+    emu.acquire();
+    emu.read_setup(1, 3, 95, 0, 0, 8'h32);
+    emu.deselect();
+    emu.release_port();
+    ref_model.buffer_waits_expected++;
+    emu.wait_ready(0, status, 1'b0, 3.0e6, 300e3);
+    ref_model.check_status(0, status, 1'b1, "four-plane read with one page in");
+    ref_model.read_fails_expected++;
+    expect_lun_status(1, 8'h80, "LUN 1 waiting for a buffer");
+    check_fail_counters();
+
+    // a core reset drops LUN 1's open group and the rest of LUN 0's read
+    snapshot_resets(counts);
+    core_reset();
+    wait_dies_reset(counts, 3);
+    emu.wait_ready(0, status);
+    emu.wait_ready(1, status1);
+    output_before = '{die00.output_bytes, die10.output_bytes};
 
     // LUN 1's four-plane read fails while channel 1 still fills its buffers
     read_group(1, 4'b1111, 91, 0, 0, status1, cycles_of(100e3));
@@ -1464,9 +1586,10 @@ module fsa_tb;
     ref_model.check_status(0, status, 1'b1, "three-plane read with the pool dry");
     ref_model.read_fails_expected++;
     if (ready_at < emu.confirm_at + 100e3 + 100.0 * period_ns) flag("buffers: LUN 0 did not wait for a buffer");
-    if (die00.output_bytes < PAGE_BYTES && die10.output_bytes < PAGE_BYTES)
+    if (die00.output_bytes - output_before[0] < PAGE_BYTES && die10.output_bytes - output_before[1] < PAGE_BYTES)
       flag("buffers: LUN 0 reserved a buffer before any channel finished writing a discarded one");
     check_counter(REG_BUFFER_WAIT_COUNT, 1, "BUFFER_WAIT_COUNT");
+    ref_model.buffer_waits_expected = 1;
     read_plane(0, 0, 91, 0, 0, 8, 1'b1);
     read_plane(1, 3, 91, 0, 0, 8, 1'b1);
 
@@ -1554,6 +1677,45 @@ module fsa_tb;
         ref_model.check_status(0, status, 1'b0, "program after the latch cleared");
       end
     join
+    erase_burst();
+  endtask
+
+  // Single-plane erases on both dies of channel 1, queued while each die is
+  // held by a first erase of 100 us, fill the scheduler window and leave more
+  // than 32 descriptors in the command queue. Every erase must still reach its
+  // die, once and on its own block. The blocks fail at once, so the burst
+  // drains quickly, and the LUN's status is not checked because its latched
+  // FAIL moves with the real side.
+  localparam int BURST_ERASES = 62;
+  localparam int BURST_BLOCK = 140;
+
+  task automatic erase_burst();
+    logic [7:0] status;
+    real started;
+    bit missing;
+
+    lock_timers();
+    spi.write(REG_T_BERS, TGT_SHORT_BUSY);
+    for (int i = 0; i < BURST_ERASES; i++) begin
+      inject_fail(1, 2 * (i % 2), BURST_BLOCK + i, (i < 2) ? 100e3 : 1000.0);
+      emu.acquire();
+      emu.erase_setup(1, 2 * (i % 2), BURST_BLOCK + i, 8'hd0);
+      emu.deselect();
+      emu.release_port();
+      emu.wait_ready(1, status);
+      ref_model.block_lost(1, 2 * (i % 2), BURST_BLOCK + i);
+      ref_model.program_fails_expected++;
+    end
+    unlock_timers();
+
+    started = $realtime;
+    do begin
+      #(5000.0);
+      missing = die10.busy || die11.busy;
+      for (int i = 0; i < BURST_ERASES; i++) if (die_operations(1, i % 2, DIE_ERASE, 2'b01, -1, BURST_BLOCK + i) == 0) missing = 1'b1;
+    end while (missing && $realtime - started < 400e3);
+    #(5000.0);
+    for (int i = 0; i < BURST_ERASES; i++) expect_operations(1, i % 2, DIE_ERASE, 2'b01, -1, 1, "erase burst", BURST_BLOCK + i);
   endtask
 
   // Requests that meet on one resource

@@ -32,6 +32,16 @@ foreach {clock ports} $shift_ports {
   set_output_delay -clock $clock -min 0.0 [get_ports $outputs]
 }
 
-# The reset fans out to every register through the test bypass
-set reset_bound 20.0
-source constraints/reset.tcl
+# The tester holds rst_n high while the chains shift, and the reset
+# synchronizers are bypassed, so a low rst_n would clear every chain
+set_case_analysis 1 [get_ports rst_n]
+
+# Functional crossings
+#
+# The three clock pads share the tester's waveform here, so paths between
+# them are timed as between one clock. Functional data that crosses between
+# domains lands on D pins, which load nothing while scan_en is high, and keeps
+# the same bound and missing hold check as in the functional mode. The chain
+# that changes domain does so through its lockup latch onto SCD pins, which
+# these exceptions do not reach.
+source constraints/crossings.tcl

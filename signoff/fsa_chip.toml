@@ -115,11 +115,11 @@ modes = ["bist"]
 from = ["rst_n", "u_core.u_core_reset.stage2", "u_core.u_nand*_reset.stage2", "u_core.u_spi_reset.stage2", "u_core.u_channel*.u_*reset_to_*.stage2", "u_core.u_spi_regs.reset_bits"]
 reason = "BIST runs with test_mode at 0, so the resets pass through the same fsa_reset_sync chains as in func."
 
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n"]
-reason = "In shift, test_mode bypasses every fsa_reset_sync and rst_n resets every register directly, bounded by set_max_delay. The tester holds rst_n high through the shift."
+# The scan stitch's lockup latch between the NAND and SPI parts of chain 3
+[[allow]]
+what = "latch"
+names = ["scan_lockup_3"]
+reason = "lockup latch of scan chain 3, transparent while nand_clk is low, so that the first SPI-domain flop takes the last NAND-domain bit of the same shift cycle"
 
 # IR drop feed points
 

@@ -37,7 +37,9 @@ route: cts
 	$(ORFS) route
 
 # Timing ECO on the routed database (flow/eco.tcl), which takes the place of
-# 5_route.odb before the finish step; the routed original stays as 5_3_fillcell.odb
+# 5_route.odb before the finish step; the routed original stays as
+# 5_3_fillcell.odb. It stays out of the gds chain until its detailed route
+# completes (route6 stopped it with 729,979 violations in the first round).
 eco: route
 	if [ ! -f $(RESULTS)/5_4_eco.done ] || [ $(RESULTS)/5_3_fillcell.odb -nt $(RESULTS)/5_4_eco.done ]; then \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
@@ -53,7 +55,7 @@ $(WORK_HOME)/sealring.gds: flow/config.mk
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 		-rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) -rd output=$@
 
-gds: eco $(WORK_HOME)/sealring.gds
+gds: route $(WORK_HOME)/sealring.gds
 	$(ORFS) finish
 	if [ ! -f $(RESULTS)/6_2_fill.done ] || [ $(RESULTS)/6_1_merged.gds -nt $(RESULTS)/6_2_fill.done ]; then \
 	  klayout -b -r flow/fill.drc -rd input=$(RESULTS)/6_1_merged.gds -rd output=$(RESULTS)/6_2_fill.gds \

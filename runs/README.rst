@@ -29,6 +29,7 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 `route3`_         2026-12-22  0e21dfe  global route      -0.26    --         -0.31     52        --             --  51.9%
 `route4`_         2026-12-22  36f21b4  global route      --       --         -4.77     2,218     --             --  --
 `route5`_         2026-12-22  58169ac  global route      -0.39    -9.1       -0.19     747       --             --  52.3%
+`route6`_         2026-12-22  4b55bae  sign-off          -3.75    -191.9     -0.12     0         --           894,751  52.8%
 ================  ==========  =======  ================  =======  =========  ========  ========  =====  ==========  ===========
 
 .. _synth_w16: synth_w16.rst
@@ -44,3 +45,4 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 .. _route3: route5.rst
 .. _route4: route5.rst
 .. _route5: route5.rst
+.. _route6: route6.rst

@@ -95,7 +95,9 @@ structure, crossings                 fail in this run on the chain 3 lockup latc
                                      a shift-mode reset entry that the new case
                                      analysis left matching nothing; both entries
                                      were corrected in the configuration after the
-                                     run started, and no check has run on them since
+                                     run started; a run of these two checks alone
+                                     on the same database then passed (7 of 7 and
+                                     12 of 12 items)
 ===================================  ===================================================
 
 The worst setup path runs from the target data unit's crossbar request to
@@ -165,5 +167,28 @@ The routed picture is of the final GDS; the RUDY map (20 um bins, peak 1.17)
 is of the global-route database. ``img/route6_place.png`` shows its
 placement.
 
-Not run: the project's checks on the final netlist (``make checks``), and
-sign-off of an ECO database.
+Project checks
+--------------
+
+``make checks`` on the final netlist and database:
+
+=====================  ====================================================
+Check                  Result
+=====================  ====================================================
+scan shift             pass: chains of 2,290, 2,290, 2,290 and 1,129 flops
+                       (one lockup latch in chain 3), every chain flushed
+four-state reset       pass: 1,173 samples over 10 us after reset, no
+                       unknown control output
+utilization            pass: 52.84% (894,751 um2 of cells, 43,942 cells)
+power ratio            fail: the bench ran to BENCH PASS on the final
+                       netlist, but the script reads window_start_ns and
+                       window_end_ns, which the bench has printed as
+                       workload_start_ns and workload_end_ns (and its own
+                       names for the virus run) since 8db7105
+clock skew             fail: the script stopped with STA-2204 (get_property
+                       on an instance handle, line 93), no figure
+IR maps                fail: no virus activity, since the power-ratio
+                       script wrote none
+=====================  ====================================================
+
+Not run: sign-off of an ECO database.

@@ -40,7 +40,7 @@ TopMetal2, as wires above Metal5, so the detailed router's layer summary
 | Die-plane busy share on the sustained workload | >= 90% | 32.8% (derived 32.8) | bench `+test=workload`, 3eab6d9 | open: the specification's derivation shows the cause |
 | Scheduler select, issue and mark | one core cycle | RTL assertion and unit bench pass | tests/unit | closed |
 | Page-buffer read to channel FIFO | <= 5 core cycles | 5, RTL assertion and unit bench | tests/unit | closed |
-| Virus power against the workload | >= 1.3 | virus 22.5 mW (sign-off power); the ratio script (`make checks`) not run on the routed netlist | route6, 4b55bae | open |
+| Virus power against the workload | >= 1.3 | virus 22.5 mW (sign-off power); the ratio script (`make checks`) fails on the bench's renamed window figures, so no ratio | route6, 4b55bae | open |
 | Static IR drop per rail at the virus power | <= 1.6% (24 mV at 1.25 times) | VDD 0.09% (1.07 mV), VSS 0.08% (1.01 mV); passes | route6 sign-off, 4b55bae | closed |
 | DRC, LVS, antennas | clean | LVS passes (27 of 27 items), antennas pass; DRC had not finished when the run was recorded, and its partial reports list density, TopMetal2 spacing and slit items | route6 sign-off, 4b55bae | open: DRC |
 | Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL; gate simulation 24 of 24 on the synthesized and final netlists; the 12 runs took 90 s in a loaded CI run | route6 sign-off, d76b7b4 | open: time |

@@ -4,11 +4,10 @@
 # the Makefile puts in place of 5_route.odb ahead of the finish step. With no
 # miss on the extracted wires it changes nothing.
 #
-# The platform's layer RC, which placement and global routing repair against,
-# gives about a third of the capacitance that extraction finds on this die's
-# routed wires (route6: 0.55 pF on a net that the estimate held under
-# 0.3 pF). Slew, capacitance and setup misses that repair never saw are
-# repaired here on the extracted wires.
+# In route6 the extracted wires of nets that repair at global route had
+# closed carried up to 0.6 pF (the estimate per micrometre agrees with
+# extraction on average, so those nets' routes differ), and slew,
+# capacitance and setup missed. They are repaired here on the extracted wires.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -20,11 +19,8 @@ read_sdc $::env(FSA_SDC)
 set_propagated_clock [all_clocks]
 
 # Global routes for every net, from which the resizer estimates the nets
-# that it changes, with the adjustments of flow/global_route_pre.tcl
-set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.05
-set_global_routing_layer_adjustment Metal5 0.15
+# that it changes
+source [file join [file dirname [info script]] route_layers.tcl]
 global_route -congestion_iterations 20 -allow_congestion
 
 # Extracted parasitics of the routed wires
@@ -44,6 +40,14 @@ proc report_slack {label} {
   report_check_types -max_slew -max_capacitance -violators
 }
 report_slack "before ECO"
+
+if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && [sta::max_slew_violation_count] == 0 &&
+    [sta::max_capacitance_violation_count] == 0} {
+  utl::info FLW 1002 "no miss on the routed wires, nothing changed"
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+  exit
+}
 
 remove_fillers
 global_route -start_incremental
@@ -102,38 +106,30 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Wires of every net on a new, resized or moved cell are routed afresh
-set rerouted 0
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-}
-
+# Wires of every net on a new, resized or moved cell are routed afresh.
 # The detailed router cannot read back the wires that end off its grid on
-# SRAM and pad pins (DRT-1010 in route6's ECO), so those nets route again too
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && ![[$inst getMaster] isPad]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
+# SRAM and pad pins (DRT-1010 in route6's ECO), so those nets route again too.
+proc destroy_wires {insts} {
+  set count 0
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+      }
       odb::dbWire_destroy [$net getWire]
-      incr rerouted
+      incr count
     }
+  }
+  return $count
+}
+set edge_insts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} {
+    lappend edge_insts $inst
   }
 }
+set rerouted [expr {[destroy_wires $changed] + [destroy_wires $edge_insts]}]
 utl::info FLW 1004 "$rerouted nets to route again"
 
 # The detailed router keeps the wires that are left and routes the rest

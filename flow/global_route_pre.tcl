@@ -1,16 +1,4 @@
-# Layer adjustments for global routing
-#
-# The SRAMs close Metal2 to Metal4 over their area, so every vertical wire
-# between the hub and the channels runs in the west band or the spine. With
-# the placement's adjustments (0.65 on Metal2, 0.15 on Metal4) route5's
-# first route overflowed 747 tiles, 660 of them vertical, most in the west
-# band beside page buffer 4. The router gets more of the vertical layers
-# (0.4 and 0.05), which routed the same tree database without overflow in
-# under three minutes. The placer keeps the scarcer figures of the floorplan.
-set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.05
-set_global_routing_layer_adjustment Metal5 0.15
+source [file join [file dirname [info script]] route_layers.tcl]
 
 # Ports, clock nets and incremental rounds for the router
 #

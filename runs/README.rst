@@ -10,6 +10,9 @@ three clocks, and hold is read at the fast corner. Area is the standard-cell
 area without fill and decap, and at synthesis without ABC's buffers.
 Utilization counts cells and macros over the core less the keep-out. A dash
 means that the stage was not reached or the figure was not taken.
+From route6 on, a run that reached sign-off gives sign-off's figures, on
+extracted wires with propagated clocks; its hold is the worst at the fast corner
+in the functional mode.
 
 ================  ==========  =======  ================  =======  =========  ========  ========  =====  ==========  ===========
 Run               Date        Commit   Stage reached     WNS      TNS        Hold      Overflow  DRC    Area (um2)  Utilization

@@ -104,7 +104,7 @@ variables stops Verilator 5.046 with an internal error.
 
 Each of ``+test=workload`` and ``+test=virus`` runs twice. The first run must
 end with BENCH PASS, and gives the measurement window that the bench prints
-(``FIGURE window_start_ns`` and ``window_end_ns``). The second run dumps a
+(``FIGURE workload_start_ns`` and ``workload_end_ns``, or ``virus_start_ns`` and ``virus_end_ns``). The second run dumps a
 SAIF file inside that window. OpenSTA then reads the final netlist, the
 typical corner's Liberty, ``constraints/func.sdc``, the extracted SPEF and the
 SAIF, and reports the power. The simulator's SAIF counts toggles only inside
@@ -218,8 +218,8 @@ DRT-0302 (several pins on one port).
      - routed copy of the trial
      - FAIL: ``workload run does not pass`` (see below)
 
-Clock insertion delay of the routed trial copy at the slow corner, from the
-flow's SPEF (extracting the wires in the script gave the same figures):
+Clock insertion delay of route6 (commit 4b55bae) at the slow corner, from the
+flow's SPEF of the routed database:
 
 .. list-table::
    :header-rows: 1
@@ -233,56 +233,59 @@ flow's SPEF (extracting the wires in the script gave the same figures):
      - Skew (ns)
    * - core_clk
      - registers
-     - 297
-     - 1.664
-     - 1.799
-     - 1.865
-     - 0.201
+     - 6870
+     - 2.663
+     - 3.102
+     - 4.086
+     - 1.424
    * - core_clk
      - macros
      - 11
-     - 1.161
-     - 1.208
-     - 1.247
-     - 0.085
+     - 1.644
+     - 1.714
+     - 1.819
+     - 0.175
    * - core_clk
      - port registers
-     - 22
-     - 1.665
-     - 1.812
-     - 1.864
-     - 0.199
+     - 24
+     - 2.798
+     - 3.058
+     - 3.215
+     - 0.417
    * - nand_clk
      - registers
-     - 43
-     - 1.689
-     - 1.811
-     - 2.037
-     - 0.348
+     - 1001
+     - 1.906
+     - 2.466
+     - 3.145
+     - 1.239
    * - nand_clk
      - port registers
-     - 32
-     - 1.689
-     - 1.790
-     - 1.959
-     - 0.271
+     - 52
+     - 2.236
+     - 2.326
+     - 2.556
+     - 0.319
    * - spi_sck
      - registers
-     - 10
-     - 0.475
-     - 0.478
-     - 0.482
-     - 0.007
+     - 129
+     - 1.094
+     - 1.106
+     - 1.128
+     - 0.035
    * - spi_sck
      - port registers
-     - 8
-     - 0.475
-     - 0.478
-     - 0.482
-     - 0.007
+     - 82
+     - 1.094
+     - 1.105
+     - 1.128
+     - 0.034
 
-The macros lead the registers by 0.59 ns on ``core_clk`` in the trial, where
-the plan asks for about 1 ns.
+The macros lead the registers by 1.39 ns on ``core_clk``, where the plan asks
+for about 1 ns. The register skew is large on both core and NAND clocks
+because the registers behind clock gates, and those that the tree hung far
+apart on one branch buffer, arrive up to 1 ns after the rest. The routed
+trial copy had given 0.201 ns on 297 core registers.
 
 What was not run
 ----------------

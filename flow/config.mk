@@ -41,9 +41,16 @@ export ADDITIONAL_SLOW_LIBS = $(foreach m,$(MACRO_NAMES),$(MACRO_LIB_DIR)/$(m)_s
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(MACRO_NAMES),$(MACRO_LIB_DIR)/$(m)_fast_1p32V_m55C.lib) $(SPARE_DIR)/lib/$(SPARE)_fast_1p32V_m55C.lib
 export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 
+# Wire parasitics for every estimate, per corner, fitted to sign-off's
+# extraction (see the file's header)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # Timing corners: the flow repairs against both
 export CORNERS = slow fast
 export HOLD_SLACK_MARGIN = 0.05
+# Estimated wires still differ from routed ones by their detours, so repair
+# leaves 0.1 ns of setup for them
+export SETUP_SLACK_MARGIN = 0.1
 
 # Floorplan, fixed at RTL freeze: 857,870 um2 of cells after scan, the
 # clock trees and hold repair (route2's tree, WINDOW 17) and 1,370,646 um2 of

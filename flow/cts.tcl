@@ -159,6 +159,8 @@ foreach clock {core_clk nand_clk} {
 }
 detailed_placement
 
+source [file join [file dirname [info script]] clock_slew.tcl]
+
 # Port budgets follow the tree, so the constraints are read again with the
 # tree built before timing repair
 set ::clock_tree_built 1
@@ -166,16 +168,19 @@ read_sdc $::env(FSA_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 
-# Target input hold
+# Input hold at the pads
 #
 # The target inputs are timed against the core clock's pin with no hold
 # allowance, and the register tree reaches their synchronizers 1.6 ns after
-# the pin at the fast corner. The resizer stops after three delay cells on
-# these pad nets (-1.14 ns left in route5), so delay cells go in behind each
-# pad here, one at a time, while its loads keep 0.8 ns of setup slack.
+# the pin at the fast corner. The channel inputs have none either in scan
+# shift, where the NAND tree reaches their registers about 2 ns after the pin
+# (route6: -2.18 ns at the slow corner). The resizer stops after three delay
+# cells on these pad nets (-1.14 ns left in route5), so delay cells go in
+# behind each pad here, one at a time, while its loads keep 0.8 ns of setup
+# slack.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set delay_cells 0
-foreach port [get_ports {tgt_ale tgt_ce_n tgt_cle tgt_re_n tgt_we_n tgt_wp_n tgt_dq[*]}] {
+foreach port [get_ports {tgt_ale tgt_ce_n tgt_cle tgt_re_n tgt_we_n tgt_wp_n tgt_dq[*] ch0_dq[*] ch0_rb_n[*] ch1_dq[*] ch1_rb_n[*]}] {
   set pad_net NULL
   foreach iterm [[[[ord::get_db_block] findBTerm [get_full_name $port]] getNet] getITerms] {
     set pad [$iterm getInst]
@@ -209,7 +214,7 @@ foreach port [get_ports {tgt_ale tgt_ce_n tgt_cle tgt_re_n tgt_we_n tgt_wp_n tgt
   }
   utl::info FLW 808 [format "%s: %d delay cells, hold %.3f ns, setup %.3f ns" [get_full_name $port] $count $hold $setup]
 }
-utl::info FLW 809 "$delay_cells delay cells behind the target input pads"
+utl::info FLW 809 "$delay_cells delay cells behind the input pads"
 detailed_placement
 check_placement -verbose
 

@@ -42,6 +42,11 @@ foreach {clock ports} $scan_ports {
   }
 }
 
+# Channel inputs at the shift mode's budget. The tester drives them with no
+# hold allowance against nand_clk's pin (constraints/shift.sdc), where the
+# NAND devices give 2 ns, so the flow repairs their hold for the lesser.
+set_input_delay -clock nand_clk -min 0.0 [get_ports {ch0_dq[*] ch0_rb_n[*] ch1_dq[*] ch1_rb_n[*]}]
+
 # The scan enable settles while the tester holds the clocks, so like the
 # reset it is bounded (half a shift period) and has no hold check
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports scan_en]

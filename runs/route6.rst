@@ -129,6 +129,11 @@ router lengthened, and why the global-route estimate missed them, was not
 found in this run. The clock leaves behind the same kind of wires reach
 399 ps at the typical corner, against 150 ps.
 
+The average hid the cause, which route7 found by fitting sign-off's
+extraction layer by layer: Metal5 carries 0.188 fF a micrometre at the
+typical corner against the platform's 0.086, and the long nets run mostly on
+Metal4 and Metal5 (see route7).
+
 The ECO stage
 -------------
 

@@ -89,7 +89,13 @@ set at_ports {}
 set ends [find_timing_paths -from [get_ports $data_inputs] -path_delay max -unconstrained \
             -group_path_count 1000000 -endpoint_path_count 1]
 foreach end $ends {
-  dict set at_ports [get_full_name [get_cells -of_objects [get_property $end endpoint]]] 1
+  set pin [get_property $end endpoint]
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  foreach cell [get_cells -of_objects $pin] {
+    dict set at_ports [get_full_name $cell] 1
+  }
 }
 set ends [find_timing_paths -to [get_ports $data_outputs] -path_delay max -unconstrained \
             -group_path_count 1000000 -endpoint_path_count 10000 -unique_paths_to_endpoint]
@@ -98,7 +104,9 @@ foreach end $ends {
   if {[get_property $start is_port]} {
     continue
   }
-  dict set at_ports [get_full_name [get_cells -of_objects $start]] 1
+  foreach cell [get_cells -of_objects $start] {
+    dict set at_ports [get_full_name $cell] 1
+  }
 }
 
 proc summary {values} {

@@ -59,8 +59,8 @@ for run in workload virus; do
   "$out/obj/Vpower_ratio_top" "+test=$run" "+period_ns=$period_ns" > "$out/$run.log" 2>&1 || true
   grep -q '^BENCH PASS$' "$out/$run.log" && ! grep -q 'BENCH FAIL' "$out/$run.log" \
     || { tail -5 "$out/$run.log"; fail "$run run does not pass on $netlist"; }
-  from=$(awk '$1 == "FIGURE" && $2 == "window_start_ns" { print $3 }' "$out/$run.log" | tail -1)
-  to=$(awk '$1 == "FIGURE" && $2 == "window_end_ns" { print $3 }' "$out/$run.log" | tail -1)
+  from=$(awk -v run="$run" '$1 == "FIGURE" && $2 == run "_start_ns" { print $3 }' "$out/$run.log" | tail -1)
+  to=$(awk -v run="$run" '$1 == "FIGURE" && $2 == run "_end_ns" { print $3 }' "$out/$run.log" | tail -1)
   [ -n "$from" ] && [ -n "$to" ] || fail "$run run prints no window"
 
   "$out/obj/Vpower_ratio_top" "+test=$run" "+period_ns=$period_ns" \

@@ -134,6 +134,57 @@ proc cut_around {pieces boxes area} {
   return $pieces
 }
 
+# Pieces end at least the layer's spacing short of the net's own shapes that
+# lie beside them: route6's straps stopped 1.4 um short of the TopMetal2
+# mesh (TM2.b). Merging into the mesh instead would widen the metal past the
+# slit limit where the two meet.
+proc keep_space {pieces boxes span space} {
+  global least_width
+  lassign $span span_x0 span_y0 span_x1 span_y1
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$y1 <= $span_y0 || $y0 >= $span_y1} {
+      continue
+    }
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece left right
+      if {$x0 >= $right && $x0 - $right < $space} {
+        set right [expr {$x0 - $space}]
+      }
+      if {$left >= $x1 && $left - $x1 < $space} {
+        set left [expr {$x1 + $space}]
+      }
+      if {$right - $left >= $least_width} {
+        lappend kept [list $left $right]
+      }
+    }
+    set pieces $kept
+  }
+  return $pieces
+}
+
+# TopMetal1 and TopMetal2 wider than 30 um need slits (Slt.c): a wider piece
+# becomes several side by side, 3 um apart, on the 10 nm grid
+proc split_wide {pieces widest gap} {
+  set kept {}
+  foreach piece $pieces {
+    lassign $piece left right
+    set width [expr {$right - $left}]
+    if {$width <= $widest} {
+      lappend kept $piece
+      continue
+    }
+    set count [expr {int(ceil(double($width + $gap) / ($widest + $gap)))}]
+    set each [expr {(($width - ($count - 1) * $gap) / $count) / 10 * 10}]
+    for {set index 0} {$index < $count} {incr index} {
+      set start [expr {$left + $index * ($each + $gap)}]
+      lappend kept [list $start [expr {$start + $each}]]
+    }
+  }
+  return $kept
+}
+
 # Via array template: a TopMetal1 to TopMetal2 via that pdngen generated
 set template NULL
 foreach via [$block getVias] {
@@ -256,6 +307,9 @@ foreach inst [$block getInsts] {
   set span_y1 [expr {max($pin_y1, $ring_y1)}]
   set span [list $pin_x0 $span_y0 $pin_x1 $span_y1]
   set pieces [cut_around [list [list $pin_x0 $pin_x1]] [$frame [boxes_of $other $layer]] $span]
+  set space [expr {round(($layer eq "TopMetal2" ? 2.1 : 1.74) * $dbu)}]
+  set pieces [keep_space $pieces [$frame [boxes_of $net $layer]] $span $space]
+  set pieces [split_wide $pieces [expr {round(30.0 * $dbu)}] [expr {round(3.0 * $dbu)}]]
   if {![llength $pieces]} {
     utl::error FLW 705 "no room for a strap at pad [$inst getName]"
   }

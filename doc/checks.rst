@@ -107,7 +107,9 @@ end with BENCH PASS, and gives the measurement window that the bench prints
 (``FIGURE workload_start_ns`` and ``workload_end_ns``, or ``virus_start_ns`` and ``virus_end_ns``). The second run dumps a
 SAIF file inside that window. OpenSTA then reads the final netlist, the
 typical corner's Liberty, ``constraints/func.sdc``, the extracted SPEF and the
-SAIF, and reports the power. The simulator's SAIF counts toggles only inside
+SAIF, and reports the power of the core: the design less its 88 pad cells,
+which draw on the I/O supply rather than on the core rails that the virus
+loads (sign-off's power figure leaves the pads out as well). The simulator's SAIF counts toggles only inside
 the window but gives the duration from time zero, so the script cuts the
 duration and the time at 0 and 1 to the window before reading it. At least
 95% of the pins must carry activity from the SAIF. The check passes when the

@@ -90,7 +90,7 @@ set total [lindex [sta::design_power [sta::cmd_scene]] 3]
 if {!($total > 0.0)} {
   fail "no power from the activity in $activity"
 }
-puts [format "virus power %.2f mW, maps at %.2f mW" [expr {$total * 1e3}] [expr {$total * 1e3 * $scale}]]
+puts [format "virus power %.2f mW, pads included; maps at 1.25 times it" [expr {$total * 1e3}]]
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 

@@ -73,5 +73,18 @@ if {[catch {read_saif -scope power_ratio_top/bench/dut $::env(POWER_OUT)} messag
 }
 report_activity_annotation
 report_power
-set power [sta::design_power [sta::cmd_scene]]
-puts [format "POWER %.4f mW" [expr {[lindex $power 3] * 1e3}]]
+
+# The pads draw on the I/O supply, not on the core rails that the virus
+# loads, so the figure is the core's: the design less its pad cells
+set scene [sta::cmd_scene]
+set total [lindex [sta::design_power $scene] 3]
+set pads [get_cells -filter "ref_name =~ sg13g2_IOPad*"]
+if {[llength $pads] == 0} {
+  fail "no pad cells in $::env(POWER_NETLIST)"
+}
+set pad_power 0.0
+foreach pad $pads {
+  set pad_power [expr {$pad_power + [lindex [sta::instance_power $pad $scene] 3]}]
+}
+puts [format "total %.4f mW, %d pads %.4f mW" [expr {$total * 1e3}] [llength $pads] [expr {$pad_power * 1e3}]]
+puts [format "POWER %.4f mW" [expr {($total - $pad_power) * 1e3}]]

@@ -166,6 +166,8 @@ source [file join [file dirname [info script]] clock_slew.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(FSA_SDC)
 estimate_parasitics -placement
+source [file join [file dirname [info script]] gate_skew.tcl]
+estimate_parasitics -placement
 repair_timing_helper
 
 # Input hold at the pads

@@ -73,3 +73,52 @@ for {set round 0} {$round < 3} {incr round} {
   detailed_placement
 }
 utl::info FLW 810 "$slew_buffers clock buffers beside sinks over $clock_slew_bound ns of slew"
+
+# Clock fanout
+#
+# The tree builder can give one of its branch buffers more loads than the
+# kit's fanout limit of 8 (route7: 16 branch buffers under each of the
+# return path gates' first buffers). Every load of such a net moves to a
+# new buffer, eight at most to each, so that all branches gain the same
+# delay.
+set fanout_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [$inst findITerm X] eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -real -index 1 $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set sx 0.0
+    set sy 0.0
+    foreach member $members {
+      set sx [expr {$sx + [lindex $member 1]}]
+      set sy [expr {$sy + [lindex $member 2]}]
+    }
+    set name [string map {[ _ ] _ . _ / _ \\ {}} [$net getName]]_fanout_$group
+    insert_buffer -net [$net getName] -load_pins [lmap member $members {lindex $member 0}] \
+      -buffer_cell sg13g2_buf_16 -buffer_name clkbuf_$name -net_name clknet_$name \
+      -location [list [expr {$sx / [llength $members] / $dbu}] [expr {$sy / [llength $members] / $dbu}]]
+    incr fanout_buffers
+  }
+}
+utl::info FLW 813 "$fanout_buffers clock buffers for nets over the fanout limit"
+if {$fanout_buffers > 0} {
+  detailed_placement
+}

@@ -2,18 +2,19 @@ Integration notes
 =================
 
 Dabola-FSA is delivered as one flat level, ``fsa_chip``: the 88-pad ring and
-the core in one layout, 2910 um square, with the core 2108.64 um wide and
-2109.24 um high at (399.84, 400.68). This outline is the one fixed for the
-RTL freeze (specification, Floorplan). The design is not signed off: the
+the core in one layout, 2929 um square, with the core 2128.32 um wide and
+2128.14 um high at (399.84, 400.68). This outline is the one fixed at RTL
+freeze (specification, Floorplan); the routed runs so far (route6, route7)
+used the previous one, 2108.64 x 2109.24 um in a 2910 um die. The design is not signed off: the
 routed runs and what they still miss are listed in the README.
 
 Pad ring
 --------
 
-Each edge holds 22 pads at a pitch of 103.18 um. Position 1 is the pad
+Each edge holds 22 pads at a pitch of 104.05 um. Position 1 is the pad
 nearest the die's origin: the west end of the south and north edges and the
 south end of the east and west edges. The centre of position p lies about
-320 + 103.18 (p - 0.5) um from the origin along its edge. The order is that
+320 + 104.05 (p - 0.5) um from the origin along its edge. The order is that
 of the pad placement script (``flow/pads.tcl``).
 
 ========  ===============  ===============  ===============  =============
@@ -109,8 +110,8 @@ Keep-out
 --------
 
 The analog team's process monitor and temperature sensor go into a 400 um
-square at the northeast corner of the core, from (2108.48, 2109.92) to
-(2508.48, 2509.92) in die coordinates. The square
+square at the northeast corner of the core, from (2128.16, 2128.82) to
+(2528.16, 2528.82) in die coordinates. The square
 holds no cells and no macros, and every routing layer below TopMetal2 is
 blocked over it, so it carries no signal wires and no Metal1 to TopMetal1
 straps. Only the horizontal TopMetal2 mesh crosses it, in VDD and VSS pairs

@@ -409,25 +409,28 @@ decap) plus macros over the core area less the keep-out:
 
 with areas in mm2 and the core side S in mm. The plan's estimate was 0.75 mm2
 of cells after scan, clock tree and repair plus 1.37 mm2 of macros, which gave
-S = 2.058 mm. At RTL freeze the outline was redone with the cell area measured
-after scan, the clock trees and hold repair, 0.858 mm2 (runs, route2, the
-tree with sg13g2_buf_8 branches):
+S = 2.058 mm. The first outline was redone with the cell area measured after
+scan, the clock trees and hold repair of route2, 0.858 mm2, which gave
+S = 2.1085 mm. At RTL freeze, with the RTL of commit 36f21b4, the outline was
+redone once more with the routed cell area of the first passes that reached
+sign-off. Route7 ends with 0.901 mm2 of cells after scan, the clock trees,
+repair at global route and antenna diodes (runs, route7):
 
 .. math::
 
-   S = \sqrt{\frac{0.858 + 1.371}{0.52} + 0.16} = 2.1085
+   S = \sqrt{\frac{0.901 + 1.371}{0.52} + 0.16} = 2.1279
 
-The core is 2108.64 um wide (4393 sites of 0.48 um) and 2109.24 um high (558
+The core is 2128.32 um wide (4434 sites of 0.48 um) and 2128.14 um high (563
 rows of 3.78 um), with its lower corner at (399.84, 400.68) in a die of
-2910 um. The outline is fixed from here on. Placed on it, before the clock
-trees, the design is at about 49.9%, and the trees and hold repair bring it
-to 52%.
+2929 um. The outline is fixed from here on. Route6 and route7 ran on the
+previous outline (2108.64 x 2109.24 um in a 2910 um die), at 52.84% and
+52.97%.
 
 Each side of the die holds a 320 um pad row (70 um seal-ring offset, 70 um
 bond pads and 180 um pad cells), then the core ring, 50 um wide (two 20 um
 rings with 5 um spacing and offset), and about 30 um of clearance to the
 core. The die side is therefore S + 800 um, rounded up to the micron. Each
-edge holds 22 pads at a pitch of (2910 - 640) / 22 = 103.18 um between its
+edge holds 22 pads at a pitch of (2929 - 640) / 22 = 104.05 um between its
 corner cells, with pad filler in the gaps.
 
 Placement
@@ -474,9 +477,9 @@ Stack height
 
 The macro placement script sets the columns and bands. The west column starts
 140 um from the core's west edge, behind the front end's band, and the east
-column ends 1,938.96 um from it, past the keep-out's west edge at 1,708.64 um.
-The whole stack must therefore end below the keep-out, at 2109.24 - 400 =
-1,709.24 um above the core's south edge. Every macro keeps a 20 um halo, and
+column ends 1,938.96 um from it, past the keep-out's west edge at 1,728.32 um.
+The whole stack must therefore end below the keep-out, at 2128.14 - 400 =
+1,728.14 um above the core's south edge. Every macro keeps a 20 um halo, and
 the channel and hub heights below include the halos on both of their sides.
 The spine between the columns is 230 um wide.
 
@@ -494,8 +497,8 @@ channel C2: bank ports 4 to 7, two halos        200          194.22
 PB6, PB7                                        191.34       191.34
 halo above PB6, PB7                             20           20
 total                                           1,635.36     1,625.06
-budget below the keep-out                       1,709.24     1,709.24
-margin below the keep-out                       73.88        84.18
+budget below the keep-out                       1,728.14     1,728.14
+margin below the keep-out                       92.78        103.08
 ==============================================  ===========  ==========
 
 Each row is placed on the 3.78 um row grid and then moved by up to seven rows
@@ -517,7 +520,7 @@ constrained. The worst path of that placement is the scheduler's loop, at
 +0.17 ns (runs, core outline at 17).
 
 The north band holds the command queue and both spare banks, 118.78 um high,
-about 40 um below the core's north edge and west of the keep-out. With their
+about 70 um below the core's north edge and west of the keep-out. With their
 halo they reach down to 1,919.14 um, which leaves 294 um of rows between the
 stack and the band for the SPI registers, the BIST controller and the
 scheduler.

@@ -52,15 +52,15 @@ export HOLD_SLACK_MARGIN = 0.05
 # leaves 0.1 ns of setup for them
 export SETUP_SLACK_MARGIN = 0.1
 
-# Floorplan, fixed at RTL freeze: 857,870 um2 of cells after scan, the
-# clock trees and hold repair (route2's tree, WINDOW 17) and 1,370,646 um2 of
-# macros at 52% of the core less the 400 um keep-out give a side of
-# sqrt(2,228,516 / 0.52 + 400^2) = 2108.5 um. The core is 2108.64 um wide
-# (4393 sites of 0.48) and 2109.24 um high (558 rows of 3.78), its corner on
-# the site and row grid, inside the pad ring of a 2910 um die.
+# Floorplan, fixed at RTL freeze: route7's routed cells, 900,688 um2 after
+# scan, the clock trees and repair, and 1,370,646 um2 of macros at 52% of
+# the core less the 400 um keep-out give a side of
+# sqrt(2,271,334 / 0.52 + 400^2) = 2127.9 um. The core is 2128.32 um wide
+# (4434 sites of 0.48) and 2128.14 um high (563 rows of 3.78), its corner on
+# the site and row grid, inside the pad ring of a 2929 um die.
 export FOOTPRINT_TCL = $(FLOW_DIR)/pads.tcl
-export DIE_AREA = 0 0 2910 2910
-export CORE_AREA = 399.84 400.68 2508.48 2509.92
+export DIE_AREA = 0 0 2929 2929
+export CORE_AREA = 399.84 400.68 2528.16 2528.82
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export KEEPOUT_SIZE = 400

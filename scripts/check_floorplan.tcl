@@ -241,9 +241,10 @@ foreach net [$block getNets] {
 check routed_layers [expr {$high_wires == 0}] "$high_wires signal wire shapes above $::env(MAX_ROUTING_LAYER)"
 
 # Utilization as the floorplan defines it: cells (no fill or decap) and
-# macros over the core less the keep-out. The 52% holds after the clock trees
-# and hold repair, which added 2.1 points in route2, so the placed database
-# must lie at 49.9% within half a point either way.
+# macros over the core less the keep-out. The 52% holds once routed, and
+# route7 added 2.8 points from placement to its routed database (the clock
+# trees, hold repair and repair on the global routes), so the placed database
+# must lie at 49.2% within half a point either way.
 set macro_area 0.0
 foreach inst $macros {
   set master [$inst getMaster]
@@ -251,7 +252,7 @@ foreach inst $macros {
 }
 set usable [expr {double([$core dx]) * [$core dy] - double($keepout) * $keepout}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $usable}]
-check utilization [expr {abs($utilization - (52.0 - 2.1)) <= 0.5}] [format "%.1f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2)" \
+check utilization [expr {abs($utilization - (52.0 - 2.8)) <= 0.5}] [format "%.1f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2)" \
   $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] [expr {$usable / $dbu / $dbu}]]
 
 # Stack height: page buffers and their halo end below the keep-out

@@ -220,7 +220,7 @@ DRT-0302 (several pins on one port).
      - routed copy of the trial
      - FAIL: ``workload run does not pass`` (see below)
 
-Clock insertion delay of route6 (commit 4b55bae) at the slow corner, from the
+Clock insertion delay of route7 (commit c7f304f) at the slow corner, from the
 flow's SPEF of the routed database:
 
 .. list-table::
@@ -236,73 +236,101 @@ flow's SPEF of the routed database:
    * - core_clk
      - registers
      - 6870
-     - 2.663
-     - 3.102
-     - 4.086
-     - 1.424
+     - 2.667
+     - 3.202
+     - 4.238
+     - 1.571
    * - core_clk
      - macros
      - 11
-     - 1.644
-     - 1.714
-     - 1.819
-     - 0.175
+     - 1.848
+     - 2.001
+     - 2.345
+     - 0.497
    * - core_clk
      - port registers
      - 24
-     - 2.798
-     - 3.058
-     - 3.215
-     - 0.417
+     - 3.274
+     - 3.382
+     - 3.470
+     - 0.196
    * - nand_clk
      - registers
      - 1001
-     - 1.906
-     - 2.466
-     - 3.145
-     - 1.239
+     - 2.541
+     - 2.993
+     - 3.598
+     - 1.057
    * - nand_clk
      - port registers
      - 52
-     - 2.236
-     - 2.326
-     - 2.556
-     - 0.319
+     - 2.791
+     - 2.938
+     - 3.251
+     - 0.460
    * - spi_sck
      - registers
      - 129
-     - 1.094
-     - 1.106
-     - 1.128
-     - 0.035
+     - 0.995
+     - 1.011
+     - 1.027
+     - 0.032
    * - spi_sck
      - port registers
      - 82
-     - 1.094
-     - 1.105
-     - 1.128
-     - 0.034
+     - 0.995
+     - 1.010
+     - 1.027
+     - 0.032
 
-The macros lead the registers by 1.39 ns on ``core_clk``, where the plan asks
-for about 1 ns. The register skew is large on both core and NAND clocks
-because the registers behind clock gates, and those that the tree hung far
-apart on one branch buffer, arrive up to 1 ns after the rest. The routed
-trial copy had given 0.201 ns on 297 core registers.
+The macros lead the registers by 1.20 ns on ``core_clk`` (route6: 1.39 ns),
+where the plan asks for about 1 ns. The register spread is large on both the
+core and the NAND clock: registers behind clock gates, and those that the
+tree hung far apart on one branch buffer, arrive up to 1 ns after the rest.
+Sign-off's clock checks fail on the port skew of one core_clk port register
+(0.524 ns against 0.5). The routed trial copy had given 0.201 ns on 297 core
+registers.
 
-What was not run
-----------------
+Results on the chip
+-------------------
 
-None of the scripts has run on the full-size final netlist or database yet,
-so none of the figures above is the chip's. The four-state check passed only
-on the synthesized netlist, without a clock tree, so the 0.1 ns on the kit's
-flop outputs is not yet shown to hold behind a real tree. The IR solver was tried only on a scratch copy
-of the script that fed each rail at the pad centres, to check the CSV output,
-because the trial database lacks the straps that the script needs.
+``make checks`` ran every script on route7's final results (commit c7f304f,
+the scripts of 26fcf44) in 57 minutes, most of it the power ratio's
+Verilator build, and all passed:
 
-The power ratio has no figure yet. The trial netlist is older than the bench,
-which stops at 284 ns on it (``ch0 die0: data cycle outside a program``), so
-the script fails there with ``workload run does not pass``, as it must. The
-build, the windowed SAIF dump and the power report were tried piece by piece
-on a 200 ns window of that run: 13,198 pins annotated and none left out,
-17.7 mW. The Verilator build of the trial netlist with the bench took
-7.7 minutes on two threads.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Script
+     - Result on route7
+   * - scan shift
+     - PASS: chains of 2290, 2290, 2290 and 1129 flops (chain 3 with one
+       lockup latch), 2,354 to 3,515 bits checked on each
+   * - four-state
+     - PASS: 1,173 samples over 10 us after reset, 4 WE# edges, behind the
+       routed clock trees
+   * - power ratio
+     - PASS: virus 39.43 mW, workload 22.11 mW of core power, 1.783; all
+       pins annotated from the windowed SAIF in both runs
+   * - utilization
+     - PASS: 52.97% (900,688 um2 of cells), square side 2127.90 um for 52%
+   * - clock skew
+     - DONE: the table above
+   * - IR maps
+     - DONE: at 1.25 times the virus activity, worst drop 9.85 mV on VDD and
+       17.87 mV on VSS (limit 24 mV), both in the north band between the
+       command queue and the first spare bank, where route6 had 6.47 and
+       5.07 mV
+
+On route6 (4b55bae) the power ratio first failed because the bench had
+renamed its window figures, and then, once it read them, on the whole
+design's power (1.19): the pads draw 17.2 mW in the workload against
+6.9 mW in the virus, from the I/O supply. The core's power gave 1.83, and the
+script now compares that. The clock skew script stopped there with STA-2204
+on a path end with two cells, and the IR maps had no activity file; both ran
+on route6 once mended.
+
+The IR maps' worst VSS drop nearly tripled from route6 to route7 on the same
+grid. The cause was not looked into; sign-off's own IR check on route7 reads
+0.17% (2.0 mV) at the virus power.

@@ -33,6 +33,7 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 `route4`_         2026-12-22  36f21b4  global route      --       --         -4.77     2,218     --             --  --
 `route5`_         2026-12-22  58169ac  global route      -0.39    -9.1       -0.19     747       --             --  52.3%
 `route6`_         2026-12-22  4b55bae  sign-off          -3.75    -191.9     -0.12     0         --           894,751  52.8%
+`route7`_         2026-12-23  c7f304f  sign-off          -0.49    -1.5       -0.12     0         open         900,688  53.0%
 ================  ==========  =======  ================  =======  =========  ========  ========  =====  ==========  ===========
 
 .. _synth_w16: synth_w16.rst
@@ -49,3 +50,4 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 .. _route4: route5.rst
 .. _route5: route5.rst
 .. _route6: route6.rst
+.. _route7: route7.rst

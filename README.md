@@ -9,44 +9,60 @@ two sides through eight 4 KiB page buffers. The core runs at 115 MHz, holds
 about 31,000 logic cells and eleven SRAM macros, and sits in a ring of 88
 pads with a 400 um keep-out at its northeast corner for the analog team.
 
-![Routed chip, run route6](runs/img/route6_routed.png)
+![Routed chip, run route7](runs/img/route7_routed.png)
 
-The design is **not signed off**. The frozen outline routes: in route6
-(4b55bae) global routing ended with no overflow, detailed routing with no
-violation, and the filled GDS with its seal ring went through a whole
-`signoff` run in all three modes at both corners. That run passes the
-function, equivalence, gate simulation, power, IR, grid, placement and antenna
-checks, but its extracted wires miss setup by 3.75 ns at the slow corner and
-break the slew, capacitance and clock-slew limits on nets that repair at
-global route had closed. The ECO stage (`flow/eco.tcl`) repairs them on the
-extracted wires; its detailed route has not completed yet, so it stays outside `make gds`. Every miss
-stands in `signoff/pending` with its figure. One is the command's own: its
-routing check counts the signal pads' bond pads, the ports' pins on
-TopMetal2, as wires above Metal5, so the detailed router's layer summary
-(no wire on TopMetal1 or TopMetal2) stands in for it. The RTL is not frozen.
+The design is **not signed off**. In route7 (c7f304f) the chip went from
+synthesis through global routing with no overflow, detailed routing with no
+violation, and fill to a GDS with its seal ring, and then through a whole
+`signoff` run in all three modes at every corner (its latch-up DRC decks
+had not finished when the run was recorded). The flow's wire estimates
+now follow sign-off's extraction layer by layer, which took setup on the
+extracted wires from -3.75 ns (route6) to -0.49 ns on five endpoints, and
+cleared the shift-mode hold misses. What still fails stands in
+`signoff/pending` with its figure and cause: setup and hold on a handful of
+scheduler paths, slew and capacitance on some long nets, clock-pin slew,
+DRC density and the pad straps' spacing and slits. The flow changes made
+after route7 for these (later clocks on clock gates with late enables, split
+clock fanout, pad straps, the new outline) have not yet been through a
+routed run, and no ECO has run on the routed database.
+
+The RTL is frozen at 36f21b4: the misses that route7 leaves are layout
+ones, and none asks for an RTL change. From here on an RTL change needs a
+reason from a report, a review finding or a failing test. With the freeze
+the core outline was derived again from route7's routed cell area: the core
+is 2128.32 x 2128.14 um in a 2929 um die (`die_area_um2` 8,579,041). Route6
+and route7 ran on the previous outline, 2108.64 x 2109.24 um in 2910 um.
+
+The chip is one flat level, so its timing is flat already: sign-off times the
+whole netlist, pads included, with no block models.
+
+Sign-off's routing check counts the signal pads' bond pads, the ports' pins
+on TopMetal2, as nets above Metal5. Tried again with sign-off 1.6d, it still
+does; the detailed router's layer summary (no wire on TopMetal1 or TopMetal2)
+stands in for it, and the item is a `tool:` row in the pending list.
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Core clock, slow corner with 5% OCV | 8.695 ns, WNS >= 0 | WNS +0.17 ns at a073dda; +0.013 ns at 5895ee8 after the RTL timing fixes, the scheduler loop binding (placed, ideal clocks) | place4; ci_flow clone | placed only |
-| Setup and hold after the clock trees | >= 0 | setup +0.018 ns, target input hold +0.06 ns after the delay cells; after repair at global route setup +0.006 ns, hold at the 0.05 ns margin | route6, 4b55bae | closed before routing |
-| Setup and hold on extracted wires, every mode | >= 0 | func and bist: setup -3.747 ns slow (233 endpoints), recovery -0.082 ns, hold -0.207 / -0.098 / -0.116 ns slow / typical / fast; shift: hold -2.18 ns slow on NAND inputs | route6 sign-off, 4b55bae | open, ECO stage |
-| Slew, capacitance, clock-pin slew | Liberty, 300 fF, 150 ps at typical | 389 pins over slew, 144 over capacitance, 174 clock pins up to 399 ps | route6 sign-off, 4b55bae | open, ECO stage |
-| SRAM clock lead over the register leaves | about 1 ns | 1.03 ns (slow corner, mean) | route1, 67e974a | closed at the tree |
+| Setup and hold after the clock trees | >= 0 | setup +0.115 ns (repair margin 0.1), hold at its 0.05 ns margin; after repair at global route setup -0.194 ns on 7 clock-gate enables, hold -0.065 ns | route7, c7f304f | open |
+| Setup and hold on extracted wires, every mode | >= 0 | func and bist: setup -0.490 ns slow (5 endpoints, TNS -1.54 ns), hold -0.073 / -0.118 ns typical / fast (2 and 6 endpoints); shift: hold -0.118 ns fast (8 endpoints); recovery met | route7 sign-off, c7f304f | open, flow change and ECO |
+| Slew, capacitance, fanout, clock-pin slew | Liberty, 300 fF, 8, 150 ps at typical | 67 pins over slew (4.06 ns), 40 over capacitance (615 fF), 3 clock buffers at fanout 16, 42 clock pins up to 660 ps | route7 sign-off, c7f304f | open |
+| SRAM clock lead over the register leaves | about 1 ns | 1.20 ns (slow corner, mean of the 11 macro pins against the 6,870 registers) | route7, `scripts/clock_skew.tcl` | closed |
 | Logic cells at the first synthesis | about 31,000, `WINDOW` 8 to 32 | 30,871 at `WINDOW` = 17 | window, aabb156 | closed |
-| Utilization (cells and macros over the core less the keep-out) | 52% | 52.84% routed (`scripts/utilization.tcl`, 894,751 um2 of cells) | route6, 4b55bae | closed |
-| Global-route overflow, router violations | 0 | 0 tiles; 0 violations after detailed routing and antenna repair | route6, 4b55bae | closed |
+| Utilization (cells and macros over the core less the keep-out) | 52% | 52.97% routed on the former outline (`scripts/utilization.tcl`, 900,688 um2 of cells); the frozen outline is sized for 52.0% with these cells | route7, c7f304f | closed |
+| Global-route overflow, router violations | 0 | 0 tiles; 0 violations after detailed routing and antenna repair | route7, c7f304f | closed |
 | Die-plane busy share on the sustained workload | >= 90% | 32.8% (derived 32.8) | bench `+test=workload`, 3eab6d9 | open: the specification's derivation shows the cause |
 | Scheduler select, issue and mark | one core cycle | RTL assertion and unit bench pass | tests/unit | closed |
 | Page-buffer read to channel FIFO | <= 5 core cycles | 5, RTL assertion and unit bench | tests/unit | closed |
-| Virus power against the workload | >= 1.3 | virus 22.5 mW (sign-off power); the ratio script (`make checks`) fails on the bench's renamed window figures, so no ratio | route6, 4b55bae | open |
-| Static IR drop per rail at the virus power | <= 1.6% (24 mV at 1.25 times) | VDD 0.09% (1.07 mV), VSS 0.08% (1.01 mV); passes | route6 sign-off, 4b55bae | closed |
-| DRC, LVS, antennas | clean | LVS passes (27 of 27 items), antennas pass; DRC had not finished when the run was recorded, and its partial reports list density, TopMetal2 spacing and slit items | route6 sign-off, 4b55bae | open: DRC |
-| Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL; gate simulation 24 of 24 on the synthesized and final netlists; the 12 runs took 90 s in a loaded CI run | route6 sign-off, d76b7b4 | open: time |
-| Mutants | 26 of 30 and 14 of 20 caught | 24 of 30 (2 equivalent) and 19 of 20 | route6 sign-off, d76b7b4 | open |
-| Equivalence, RTL to final netlist | equal | passes (6 of 6 items, scan held off) | route6 sign-off, 4b55bae | closed |
-| Coverage | 90% of lines and branches | passes (3 of 3 items) | route6 sign-off, d76b7b4 | closed |
+| Virus power against the workload | >= 1.3 | 1.78: virus 39.43 mW, workload 22.11 mW of core power (sign-off's power reads 23.3 mW on the virus) | route7, `scripts/power_ratio.sh` | closed |
+| Static IR drop per rail at the virus power | <= 1.6% (24 mV at 1.25 times) | VDD 0.12% (1.50 mV), VSS 0.17% (2.00 mV); the hand-off maps at 1.25 times the virus read 9.85 and 17.87 mV | route7 sign-off and `scripts/ir_maps.tcl`, c7f304f | closed |
+| DRC, LVS, antennas | clean | LVS passes (27 of 27 items), antennas pass; DRC without a verdict (the latch-up decks had not finished): density (global Activ and GatPoly, Metal2, Metal3 and Metal5 in 800 um windows), pad strap spacing and slits | route7 sign-off, c7f304f | open: DRC |
+| Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL; gate simulation 24 of 24 on the synthesized and final netlists; the 12 runs took 99 s beside a loaded machine | route7 sign-off, d76b7b4 | open: time |
+| Mutants | 26 of 30 and 14 of 20 caught | 25 of 30 (3 equivalent), control passes | route7 sign-off, d76b7b4 | open |
+| Equivalence, RTL to final netlist | equal | passes (6 of 6 items, scan held off) | route7 sign-off, c7f304f | closed |
+| Coverage | 90% of lines and branches | passes (3 of 3 items) | route7 sign-off | closed |
 | Protocol models | no error, each under 5 min | operation model 3 runs, scheduler model 1 run, no error; planted faults caught | `make model` | closed |
 
 The figures come from the run records in `runs/`, each of which names its
@@ -57,7 +73,8 @@ commit.
 The project needs the machine's sign-off command `signoff` (its verdict is the
 only sign-off), OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys
 with read_slang, Verilator 5, Icarus Verilog, KLayout, the IHP SG13G2 kit in
-`$PDK_ROOT`, and rumur for the protocol models (Debian package).
+`$PDK_ROOT`, rumur for the protocol models (Debian package), and Python 3 with
+numpy for the wire parasitics fit (`scripts/rc_fit.py`, outside CI).
 
 ## Test
 

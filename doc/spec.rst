@@ -14,6 +14,9 @@ ring and the core ``fsa_core`` form one layout, with the core clock at
 115 MHz. Everything seen at the pads and registers is specified in the
 interface document (Ports and registers).
 
+The RTL is frozen at commit 36f21b4. A later change to it needs a reason from
+a timing or sign-off report, a review finding or a failing test.
+
 Operation
 ---------
 

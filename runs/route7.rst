@@ -78,7 +78,9 @@ Sign-off
 
 ``signoff run signoff/fsa_chip.toml -j 8 --record`` on this database, with
 every check in the three modes at the three corners (the lock check had
-nothing to compare in the clean clone; the limits are the same file):
+nothing to compare in the clean clone; the limits are the same file). The
+run was stopped in its DRC, so it wrote no report file and no record of its
+figures:
 
 ===================================  ===================================================
 Check                                Result
@@ -93,9 +95,11 @@ power, ir                            pass: virus 23.3 mW of core power; static d
                                      VDD 0.12% (1.50 mV), VSS 0.17% (2.00 mV), limit
                                      1.6%
 lvs                                  pass (27 of 27 items)
-drc                                  no verdict: the latch-up decks (LU rules) had not
-                                     finished 70 minutes in when this record was
-                                     written. Front-end and well decks clean;
+drc                                  no verdict: two of the six extra decks (one with
+                                     the latch-up rule LU.c) had not finished after
+                                     106 minutes on one thread each, and the run was
+                                     stopped there. Front-end, well and the other
+                                     extra decks clean;
                                      density fails global Activ (AFil.g) and GatPoly
                                      (GFil.g) and Metal2, Metal3 and Metal5 in 8, 5
                                      and 3 windows of 800 um; TM2.b 8 and Slt.c 10 at

@@ -14,8 +14,8 @@ pads with a 400 um keep-out at its northeast corner for the analog team.
 The design is **not signed off**. In route7 (c7f304f) the chip went from
 synthesis through global routing with no overflow, detailed routing with no
 violation, and fill to a GDS with its seal ring, and then through a whole
-`signoff` run in all three modes at every corner (its latch-up DRC decks
-had not finished when the run was recorded). The flow's wire estimates
+`signoff` run in all three modes at every corner (two of its DRC decks had
+not finished after 106 minutes, when the run was stopped). The flow's wire estimates
 now follow sign-off's extraction layer by layer, which took setup on the
 extracted wires from -3.75 ns (route6) to -0.49 ns on five endpoints, and
 cleared the shift-mode hold misses. What still fails stands in
@@ -58,7 +58,7 @@ stands in for it, and the item is a `tool:` row in the pending list.
 | Page-buffer read to channel FIFO | <= 5 core cycles | 5, RTL assertion and unit bench | tests/unit | closed |
 | Virus power against the workload | >= 1.3 | 1.78: virus 39.43 mW, workload 22.11 mW of core power (sign-off's power reads 23.3 mW on the virus) | route7, `scripts/power_ratio.sh` | closed |
 | Static IR drop per rail at the virus power | <= 1.6% (24 mV at 1.25 times) | VDD 0.12% (1.50 mV), VSS 0.17% (2.00 mV); the hand-off maps at 1.25 times the virus read 9.85 and 17.87 mV | route7 sign-off and `scripts/ir_maps.tcl`, c7f304f | closed |
-| DRC, LVS, antennas | clean | LVS passes (27 of 27 items), antennas pass; DRC without a verdict (the latch-up decks had not finished): density (global Activ and GatPoly, Metal2, Metal3 and Metal5 in 800 um windows), pad strap spacing and slits | route7 sign-off, c7f304f | open: DRC |
+| DRC, LVS, antennas | clean | LVS passes (27 of 27 items), antennas pass; DRC without a verdict (two decks unfinished after 106 minutes): density (global Activ and GatPoly, Metal2, Metal3 and Metal5 in 800 um windows), pad strap spacing and slits | route7 sign-off, c7f304f | open: DRC |
 | Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL; gate simulation 24 of 24 on the synthesized and final netlists; the 12 runs took 99 s beside a loaded machine | route7 sign-off, d76b7b4 | open: time |
 | Mutants | 26 of 30 and 14 of 20 caught | 25 of 30 (3 equivalent), control passes | route7 sign-off, d76b7b4 | open |
 | Equivalence, RTL to final netlist | equal | passes (6 of 6 items, scan held off) | route7 sign-off, c7f304f | closed |

@@ -98,8 +98,8 @@ lvs                                  pass (27 of 27 items)
 drc                                  no verdict: two of the six extra decks (one with
                                      the latch-up rule LU.c) had not finished after
                                      106 minutes on one thread each, and the run was
-                                     stopped there. Front-end, well and the other
-                                     extra decks clean;
+                                     stopped there. Front-end and well decks and
+                                     three extra decks clean;
                                      density fails global Activ (AFil.g) and GatPoly
                                      (GFil.g) and Metal2, Metal3 and Metal5 in 8, 5
                                      and 3 windows of 800 um; TM2.b 8 and Slt.c 10 at

@@ -32,8 +32,9 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 `route3`_         2026-12-22  0e21dfe  global route      -0.26    --         -0.31     52        --             --  51.9%
 `route4`_         2026-12-22  36f21b4  global route      --       --         -4.77     2,218     --             --  --
 `route5`_         2026-12-22  58169ac  global route      -0.39    -9.1       -0.19     747       --             --  52.3%
-`route6`_         2026-12-22  4b55bae  sign-off          -3.75    -191.9     -0.12     0         --           894,751  52.8%
-`route7`_         2026-12-23  c7f304f  sign-off          -0.49    -1.5       -0.12     0         open         900,688  53.0%
+`route6`_         2026-12-22  4b55bae  sign-off          -3.75    -191.9     -0.12     0         --        894,751  52.8%
+`route7`_         2026-12-23  c7f304f  sign-off          -0.49    -1.5       -0.12     0         open      900,688  53.0%
+`outline8`_       2026-12-23  0e0e396  detailed place    +0.15    0          --        --        --        778,532  49.2%
 ================  ==========  =======  ================  =======  =========  ========  ========  =====  ==========  ===========
 
 .. _synth_w16: synth_w16.rst
@@ -51,3 +52,4 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 .. _route5: route5.rst
 .. _route6: route6.rst
 .. _route7: route7.rst
+.. _outline8: outline8.rst

@@ -38,7 +38,8 @@ fetches the word at the old column. It was found by a scratch bench run
 five seeds tried, and has no check in the bench yet, because a failing run
 there would stop the mutants check from counting. With the freeze
 the core outline was derived again from route7's routed cell area: the core
-is 2128.32 x 2128.14 um in a 2929 um die (`die_area_um2` 8,579,041). Route6
+is 2128.32 x 2128.14 um in a 2929 um die (`die_area_um2` 8,579,041), placed
+once so far (outline8: 49.2%, setup +0.15 ns, floorplan check 23 of 23). Route6
 and route7 ran on the previous outline, 2108.64 x 2109.24 um in 2910 um.
 
 The chip is one flat level, so its timing is flat already: sign-off times the

@@ -61,17 +61,28 @@ end
 
 activ_keepout = outlines.sized(1.1.um) + gate_poly.sized(1.1.um) + contact.sized(1.1.um) + activ.sized(0.42.um) +
   trans.sized(1.0.um) + edge_band(nwell, 1.0.um) + edge_band(pwell_block, 1.5.um) + no_fill(1)
-poly_keepout = activ.sized(1.1.um) + gate_poly.sized(1.1.um) + contact.sized(1.1.um) +
-  input(14, 0).sized(1.1.um) + input(7, 21).sized(1.1.um) + input(28, 0).sized(1.1.um) +
-  trans.sized(1.1.um) + edge_band(nwell, 1.1.um) + no_fill(5)
+# GatPoly bars reach their cell's edge, so the keepout is 0.1 um over the
+# rules' 1.1 um to stay off markers at the exact limit
+poly_keepout = activ.sized(1.2.um) + gate_poly.sized(1.2.um) + contact.sized(1.2.um) +
+  input(14, 0).sized(1.2.um) + input(7, 21).sized(1.2.um) + input(28, 0).sized(1.2.um) +
+  trans.sized(1.2.um) + edge_band(nwell, 1.2.um) + no_fill(5)
 front_keepout = activ_keepout + poly_keepout
 
-# GatPoly bars go only where no Activ square fits, 1.1 um clear of the
-# squares' cells, because a bar over a square would make a transistor
-activ_cell = fill_pattern("activ_fill").shape(1, 22, box(0.0, 0.0, 3.4, 3.4)).origin(-0.8, -0.8).dim(5.0, 5.0)
+# Activ and GatPoly share one 5 um cell, as the kit's own filler lays them
+# over each other: a 3.8 um Activ square, a 1.4 um GatPoly bar across it
+# with 0.6 um of end cap (GFil.j asks for 0.18), and a 0.8 um bar in the
+# gap to the next row. Bars of neighbouring cells join into stripes. The
+# former 3.4 um squares, with bars only where no square fit, left route7 at
+# 33.8% Activ and 9.8% GatPoly (AFil.g and GFil.g ask for 35% and 15%).
+# Where no cell fits, plain bars go 1.1 um clear of the placed cells.
+front_cell = fill_pattern("front_fill").
+  shape(1, 22, box(0.6, 0.2, 4.4, 4.0)).
+  shape(5, 22, box(0.0, 1.4, 5.0, 2.8)).
+  shape(5, 22, box(0.0, 4.2, 5.0, 5.0)).
+  origin(0.0, 0.0).dim(5.0, 5.0)
 poly_cell = fill_pattern("poly_fill").shape(5, 22, box(0.0, 0.0, 5.0, 1.4)).origin(0.0, -1.0).dim(5.0, 3.4)
-activ_left = (area - front_keepout).fill_with_left(activ_cell, hstep(5.0), vstep(5.0))
-activ_left.sized(-1.1.um).fill(poly_cell, hstep(10.0), vstep(2.5))
+front_left = (area - front_keepout).fill_with_left(front_cell, hstep(5.0), vstep(5.0))
+front_left.sized(-1.1.um).fill(poly_cell, hstep(10.0), vstep(2.5))
 
 # Metal1 to Metal5: 3 um squares where they fit, 1 um squares in what is left
 [[8, 1.5], [10, 1.5], [30, 2.0], [50, 2.0], [67, 2.0]].each do |number, distance|

@@ -309,7 +309,10 @@ module fsa_target
   assign cache_clear = reset_request | sequence_open | confirm_valid;
 
   // Data source of the selected LUN, registered to keep the LUN select off
-  // the cache lookup path
+  // the cache lookup path. A column change moves the LUN select a cycle
+  // ahead of that LUN's read column and plane, so the source reads as
+  // invalid for that cycle. Otherwise the cache would start a fetch for the
+  // stale column and delay the new column's first word past the RE# turnaround.
   logic                   source_valid_selected;
   logic [2:0]             source_buffer_selected;
   logic [COLUMN_BITS-1:0] source_column_selected;
@@ -320,7 +323,7 @@ module fsa_target
       source_buffer_selected <= '0;
       source_column_selected <= '0;
     end else begin
-      source_valid_selected <= source_valid[selected_lun];
+      source_valid_selected <= source_valid[selected_lun] & ~column_change;
       source_buffer_selected <= source_buffer[selected_lun];
       source_column_selected <= read_column[selected_lun];
     end

@@ -7,6 +7,12 @@ synth = "build/flow/results/ihp-sg13g2/fsa_chip/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/fsa_chip/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/fsa_chip/base/6_final.gds"
 
+# The kit's extra rules run as at a release, which leaves them out for a
+# design of over 10,000 cells. Two of them (one with the latch-up rule LU.c)
+# ran on one thread each for over 106 minutes on route7 and did not finish.
+[decks]
+extra_rules = false
+
 # The pads' own Liberty joins every corner
 [[corner]]
 name = "slow_1p08V_125C"

@@ -261,19 +261,19 @@ module fsa_emulator (
     turnaround(TGT_WHR_DATA);
   endtask
 
-  task automatic change_read_column(int column);
+  task automatic change_read_column(int column, int turnaround_cycles = TGT_WHR_DATA);
     command(8'h05);
     column_address(column);
     command(8'he0);
-    turnaround(TGT_WHR_DATA);
+    turnaround(turnaround_cycles);
   endtask
 
-  task automatic change_read_column_enhanced(int lun, int plane, int block, int page, int column);
+  task automatic change_read_column_enhanced(int lun, int plane, int block, int page, int column, int turnaround_cycles = TGT_WHR_DATA);
     command(8'h06);
     column_address(column);
     row_address(row_of(lun, plane, block, page));
     command(8'he0);
-    turnaround(TGT_WHR_DATA);
+    turnaround(turnaround_cycles);
   endtask
 
 endmodule

@@ -222,6 +222,18 @@ module fsa_nand_die #(
     return count;
   endfunction
 
+  function automatic void erase_times(int block, output real start_ns, output real end_ns);
+    start_ns = -1.0;
+    end_ns = -1.0;
+    foreach (history[i]) begin
+      if (history[i].kind == OP_ERASE && (history[i].block[0] == block || history[i].block[1] == block)) begin
+        start_ns = history[i].start_ns;
+        end_ns = history[i].end_ns;
+        return;
+      end
+    end
+  endfunction
+
   function automatic void written_keys(ref int keys[$]);
     keys.delete();
     foreach (array_pages[key]) keys.push_back(key);

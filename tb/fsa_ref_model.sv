@@ -109,9 +109,11 @@ module fsa_ref_model;
   endfunction
 
   // Scoreboard for one read burst
-  function automatic void check_read(int lun, int plane, int block, int page, int column, ref logic [7:0] values[$], input bit failed, input logic [7:0] fail_pattern);
+  function automatic void check_read(int lun, int plane, int block, int page, int column, ref logic [7:0] values[$], input bit failed, input logic [7:0] fail_pattern, input string what = "");
     int mismatches;
+    string lead;
     mismatches = 0;
+    lead = (what == "") ? "" : {what, ", "};
     reads_checked++;
     if (!failed && !is_known(lun, plane, block, page)) return;
     foreach (values[i]) begin
@@ -122,10 +124,10 @@ module fsa_ref_model;
       if (values[i] !== want[7:0]) begin
         mismatches++;
         if (mismatches <= 4)
-          flag($sformatf("scoreboard: LUN %0d plane %0d block %0d page %0d column %0d read %02h, expected %02h%s", lun, plane, block, page, column + i, values[i], want[7:0], failed ? " (fail pattern)" : ""));
+          flag($sformatf("scoreboard: %sLUN %0d plane %0d block %0d page %0d column %0d read %02h, expected %02h%s", lead, lun, plane, block, page, column + i, values[i], want[7:0], failed ? " (fail pattern)" : ""));
       end
     end
-    if (mismatches > 4) flag($sformatf("scoreboard: %0d mismatching bytes in that read", mismatches));
+    if (mismatches > 4) flag($sformatf("scoreboard: %s%0d mismatching bytes in that read", lead, mismatches));
   endfunction
 
   // Status outcome of a completed operation

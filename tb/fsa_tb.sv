@@ -210,6 +210,16 @@ module fsa_tb;
     endcase
   endfunction
 
+  // Start and end of the first erase of a block on a die, -1 if none
+  function automatic void die_erase_times(int channel, int die, int block, output real start_ns, output real end_ns);
+    case ({channel[0], die[0]})
+      2'b00: die00.erase_times(block, start_ns, end_ns);
+      2'b01: die01.erase_times(block, start_ns, end_ns);
+      2'b10: die10.erase_times(block, start_ns, end_ns);
+      default: die11.erase_times(block, start_ns, end_ns);
+    endcase
+  endfunction
+
   // Emulated plane p of LUN n is die p[1], plane p[0] of channel n
   function automatic void inject_fail(int lun, int plane, int block, real duration_ns = 0.0);
     case ({lun[0], plane[1]})
@@ -641,6 +651,49 @@ module fsa_tb;
     ref_model.check_read(lun, plane, block, page, column, values, failed, TGT_FILL);
   endtask
 
+  // One column change and its first bytes, checked against the reference
+  // model. The bench also checks that the turnaround it drove is exact.
+  localparam int TURNAROUND_BYTES = 8;
+
+  task automatic turnaround_read(int lun, int plane, int block, int page, int column, bit enhanced, int cycles, string what);
+    logic [7:0] first[$];
+    logic [7:0] values[$];
+    real gap_ns;
+    if (enhanced) emu.change_read_column_enhanced(lun, plane, block, page, column, cycles);
+    else emu.change_read_column(column, cycles);
+    emu.read_bytes(1, first);
+    gap_ns = emu.re_fall_at - emu.we_rise_at;
+    emu.read_bytes(TURNAROUND_BYTES - 1, values);
+    values.push_front(first[0]);
+    if (gap_ns < cycles * period_ns - 0.001 || gap_ns > cycles * period_ns + 0.001)
+      flag($sformatf("bench: %s drove %0.3f ns from E0h to RE#, wanted %0d core cycles", what, gap_ns, cycles));
+    ref_model.check_read(lun, plane, block, page, column, values, 1'b0, TGT_FILL, $sformatf("%s at a %0d-cycle turnaround", what, cycles));
+  endtask
+
+  // Column changes across LUNs, across planes and within a plane, at one
+  // E0h to RE# turnaround, from LUN 0 back to LUN 0. The emulator's jitter
+  // is switched off so that every gap is exactly that many core cycles, and
+  // the strobes start a quarter period after a clock edge to stay clear of it.
+  task automatic column_change_turnaround(int cycles);
+    int jitter;
+    jitter = emu.jitter_ps;
+    emu.jitter_ps = 0;
+    emu.acquire();
+    @(posedge core_clk);
+    #(period_ns / 4.0);
+    turnaround_read(1, 2, 2, 1, 0, 1'b1, cycles, "06h-E0h from LUN 0 to LUN 1");
+    turnaround_read(0, 0, 2, 0, 16, 1'b1, cycles, "06h-E0h from LUN 1 to LUN 0");
+    turnaround_read(0, 1, 2, 0, 24, 1'b1, cycles, "06h-E0h from plane 0 to plane 1");
+    turnaround_read(0, 0, 2, 0, 32, 1'b1, cycles, "06h-E0h from plane 1 to plane 0");
+    turnaround_read(0, 0, 2, 0, 48, 1'b0, cycles, "05h-E0h on LUN 0");
+    turnaround_read(1, 2, 2, 1, 64, 1'b1, cycles, "06h-E0h from LUN 0 to LUN 1");
+    turnaround_read(1, 2, 2, 1, 88, 1'b0, cycles, "05h-E0h on LUN 1");
+    turnaround_read(0, 0, 2, 0, 96, 1'b1, cycles, "06h-E0h from LUN 1 to LUN 0");
+    emu.deselect();
+    emu.release_port();
+    emu.jitter_ps = jitter;
+  endtask
+
   task automatic read_id(logic [7:0] address, int count, ref logic [7:0] values[$]);
     emu.acquire();
     emu.command(8'h90);
@@ -773,6 +826,14 @@ module fsa_tb;
       end
     join
 
+    // change read column at the minimum turnaround and one cycle more. LUN 0
+    // reads a two-plane pair on die 0, whose plane 1 page is erased, while
+    // LUN 1 keeps its plane 2 page.
+    read_group(0, 4'b0011, 2, 0, 0, status, cycles_of(650e3));
+    ref_model.check_status(0, status, 1'b0, "two-plane read");
+    column_change_turnaround(TGT_WHR_DATA);
+    column_change_turnaround(TGT_WHR_DATA + 1);
+
     // The erase confirm of LUN 0 clears the front end's read cache; page data
     // of LUN 1 right after it must still be there after the 16-cycle turnaround
     emu.acquire();
@@ -787,6 +848,7 @@ module fsa_tb;
     expect_operations(1, 0, DIE_ERASE, 2'b11, -1, 1, "two-plane erase");
     expect_operations(0, 1, DIE_ERASE, 2'b10, -1, 1, "single-plane erase");
     expect_operations(0, 0, DIE_PROGRAM, 2'b01, 0, 1, "single-plane program");
+    expect_operations(0, 0, DIE_READ, 2'b11, 0, 1, "two-plane read");
   endtask
 
   // Sustained mixed workload of the specification
@@ -1635,6 +1697,8 @@ module fsa_tb;
     logic [7:0] status;
     logic [7:0] status1;
 
+    window_refill();
+
     // failing operations stop early, so the run needs no full tBERS
     inject_fail(1, 0, 112, 300e3);
     inject_fail(1, 2, 110, 100e3);
@@ -1659,7 +1723,14 @@ module fsa_tb;
         ref_model.check_status(0, status, 1'b0, "erase failing late, before its real status");
         ref_model.block_lost(0, 2, 113);
         ref_model.program_fails_expected++;
-        while (!(die01.history.size() > 0 && die01.history[0].end_ns > 0.0)) #(2000.0);
+        begin
+          real erase_start;
+          real erase_end;
+          do begin
+            #(2000.0);
+            die_erase_times(0, 1, 113, erase_start, erase_end);
+          end while (erase_end <= 0.0);
+        end
         #(20000.0);
         program_group(0, 4'b0010, 115, 0, 0, status, TGT_SHORT_BUSY);
         ref_model.check_status(0, status, 1'b1, "program after a late erase FAIL");
@@ -1716,6 +1787,95 @@ module fsa_tb;
     end while (missing && $realtime - started < 400e3);
     #(5000.0);
     for (int i = 0; i < BURST_ERASES; i++) expect_operations(1, i % 2, DIE_ERASE, 2'b01, -1, 1, "erase burst", BURST_BLOCK + i);
+  endtask
+
+  // A full window refilled while an older entry waits. Channel 0's dies are
+  // held long, so fifteen erases of LUN 0 stay in the window, and channel 1
+  // adds a waiting erase for each of its dies. Die 1 frees first, and the
+  // erase that was held back in the queue takes the entry it leaves. When
+  // die 0 frees, its two erases are the only ready ones on channel 1 and the
+  // older one was in the window first. Each must reach the die once, on its
+  // own block, the older first.
+  localparam int REFILL_BLOCK = 220;
+
+  task automatic erase_member(int lun, int plane, int block, real fail_ns);
+    logic [7:0] status;
+    inject_fail(lun, plane, block, fail_ns);
+    emu.acquire();
+    emu.erase_setup(lun, plane, block, 8'hd0);
+    emu.deselect();
+    emu.release_port();
+    emu.wait_ready(lun, status);
+    ref_model.block_lost(lun, plane, block);
+    ref_model.program_fails_expected++;
+  endtask
+
+  task automatic window_refill();
+    logic [7:0] status;
+    bit missing;
+    int fillers;
+    int older_block;
+    int newer_block;
+    real started;
+    real older_start;
+    real older_end;
+    real newer_start;
+    real newer_end;
+    real holder_start;
+    real holder_end;
+    real freed_start;
+    real freed_end;
+
+    fillers = SCHEDULER_WINDOW - 2;
+    older_block = REFILL_BLOCK + fillers + 6;
+    newer_block = REFILL_BLOCK + fillers + 7;
+    lock_timers();
+    spi.write(REG_T_BERS, TGT_SHORT_BUSY);
+
+    // channel 0 held, its erases fill all but two entries
+    erase_member(0, 0, REFILL_BLOCK, 100e3);
+    erase_member(0, 2, REFILL_BLOCK + 1, 100e3);
+    for (int i = 0; i < fillers; i++) erase_member(0, 2 * (i % 2), REFILL_BLOCK + 2 + i, 1000.0);
+
+    // channel 1: die 0 held longer than die 1, then one erase for die 1 and
+    // two for die 0, the last of which waits for a free entry
+    erase_member(1, 0, REFILL_BLOCK + fillers + 2, 45e3);
+    erase_member(1, 2, REFILL_BLOCK + fillers + 3, 15e3);
+    erase_member(1, 2, REFILL_BLOCK + fillers + 4, 1000.0);
+    erase_member(1, 0, older_block, 1000.0);
+    erase_member(1, 0, newer_block, 1000.0);
+    unlock_timers();
+
+    started = $realtime;
+    do begin
+      #(2000.0);
+      missing = die00.busy || die01.busy || die10.busy || die11.busy || die_operations(1, 0, DIE_ERASE, 2'b01, -1, newer_block) == 0;
+      for (int i = 0; i < fillers; i++) if (die_operations(0, i % 2, DIE_ERASE, 2'b01, -1, REFILL_BLOCK + 2 + i) == 0) missing = 1'b1;
+    end while (missing && $realtime - started < 200e3);
+    expect_operations(1, 0, DIE_ERASE, 2'b01, -1, 1, "window refill, older erase", older_block);
+    expect_operations(1, 0, DIE_ERASE, 2'b01, -1, 1, "window refill, newer erase", newer_block);
+    die_erase_times(1, 0, older_block, older_start, older_end);
+    die_erase_times(1, 0, newer_block, newer_start, newer_end);
+    if (older_start >= 0.0 && newer_start >= 0.0 && newer_start < older_start) flag("window refill: the newer erase reached die 0 before the older one");
+    for (int i = 0; i < fillers; i++) expect_operations(0, i % 2, DIE_ERASE, 2'b01, -1, 1, "window refill, waiting erase", REFILL_BLOCK + 2 + i);
+
+    // the arrangement held: die 1 of channel 1 freed while die 0 and channel 0 were busy
+    die_erase_times(1, 1, REFILL_BLOCK + fillers + 4, freed_start, freed_end);
+    die_erase_times(1, 0, REFILL_BLOCK + fillers + 2, holder_start, holder_end);
+    if (freed_start < 0.0 || holder_end < 0.0 || freed_start > holder_end) flag("window refill: channel 1 die 1 did not free while die 0 was held");
+    die_erase_times(0, 0, REFILL_BLOCK, holder_start, holder_end);
+    if (older_start < 0.0 || holder_end < 0.0 || older_start > holder_end) flag("window refill: channel 0 freed before the refilled entry issued");
+
+    // The last real FAILs came after their LUN's busy time, so each LUN has
+    // one latched. An erase that fails within its own busy time shows it and
+    // clears it, which leaves both LUNs clean for the rest of the run.
+    for (int lun = 0; lun < 2; lun++) begin
+      inject_fail(lun, 0, REFILL_BLOCK + fillers + 8 + lun, 1000.0);
+      erase_group(lun, 4'b0001, REFILL_BLOCK + fillers + 8 + lun, status, cycles_of(20e3));
+      ref_model.check_status(lun, status, 1'b1, "erase after the window refill");
+      ref_model.block_lost(lun, 0, REFILL_BLOCK + fillers + 8 + lun);
+      ref_model.program_fails_expected++;
+    end
   endtask
 
   // Requests that meet on one resource

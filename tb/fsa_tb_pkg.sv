@@ -62,6 +62,9 @@ package fsa_tb_pkg;
   localparam int TGT_RESET_BUSY = 64;
   localparam logic [7:0] TGT_FILL = 8'ha5;
 
+  // Scheduler window entries
+  localparam int SCHEDULER_WINDOW = 17;
+
   // Emulated timer reset values (core cycles)
   localparam int T_READ_RESET = 2875;
   localparam int T_PROG_RESET = 69000;

@@ -242,6 +242,15 @@ and the models are the Murphi models run by ``make model``.
        17th rising SCK edge, and the path is a 16-cycle path with that
        reason in the constraints.
      - sign-off timing in func and bist; ``+test=spi``
+   * - L9
+     - After the RTL freeze a 06h-E0h to the other LUN returned A5h for its
+       first data byte when RE# fell at the 16-cycle minimum after WE#. The
+       LUN select moved a cycle ahead of that LUN's read column, so the data
+       cache fetched the old column's word first.
+     - major
+     - The data source reads as invalid in the cycle of a column change
+       (02e4d65).
+     - ``+test=basic`` (eight column changes at 16 and 17 cycles)
 
 At commit 3eab6d9 all twelve bench runs pass. Two of the three failures seen
 at a58f085 were the bench's (its power-on dropped ``rst_n`` before any clock

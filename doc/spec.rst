@@ -15,7 +15,11 @@ ring and the core ``fsa_core`` form one layout, with the core clock at
 interface document (Ports and registers).
 
 The RTL is frozen at commit 36f21b4. A later change to it needs a reason from
-a timing or sign-off report, a review finding or a failing test.
+a timing or sign-off report, a review finding or a failing test. One change
+has been made since: 02e4d65 holds the target's data source invalid in the
+cycle of a column change, because a 06h-E0h to the other LUN returned A5h
+for its first byte at the 16-cycle turnaround (the bench's ``+test=basic``
+fails on 36f21b4 and passes on 02e4d65).
 
 Operation
 ---------
@@ -821,7 +825,9 @@ SystemVerilog is its scoreboard. The runs are:
 Run                   Shows
 ====================  ==================================================================
 ``+test=basic``       ID, parameter page, status, single-plane program, read and erase
-                      through to the dies and back, change read and write column
+                      through to the dies and back, change read and write column;
+                      05h-E0h and 06h-E0h across LUNs and planes at the 16-cycle
+                      minimum turnaround and at 17
 ``+test=workload``    the sustained mixed workload above; prints the figure and gives
                       the activity for the workload's power
 ``+test=virus``       the power test; BIST verdict and an issue every cycle
@@ -837,7 +843,8 @@ Run                   Shows
 ``+test=buffers``     buffer exhaustion, the reservation rule, reuse after a discard
 ``+test=lateread``    FAIL with the pattern when ``T_READ`` is short; no stale data
                       after a change of read column to the spare area
-``+test=diefail``     a real FAIL in time and latched, and its count
+``+test=diefail``     a real FAIL in time and latched, and its count; a full scheduler
+                      window refilled while an older entry waits
 ``+test=collisions``  two masters on a spare bank, a read behind a queued program to
                       its page, a command to a busy LUN
 ====================  ==================================================================

@@ -28,15 +28,14 @@ routed run, and no ECO has run on the routed database.
 
 The RTL is frozen at 36f21b4: the misses that route7 leaves are layout
 ones, and none asks for an RTL change. From here on an RTL change needs a
-reason from a report, a review finding or a failing test. One such reason
-is already known and not yet fixed: a 06h-E0h that changes LUN returns A5h
-for its first data byte when RE# falls at the specified minimum of 16 core
-cycles after WE# rises (it reads correctly at 17). The target's selected LUN
-changes one cycle before that LUN's read column, so the data cache first
-fetches the word at the old column. It was found by a scratch bench run
-(read LUN 1 from column 0, then 06h-E0h to LUN 0 plane 0), fails with all
-five seeds tried, and has no check in the bench yet, because a failing run
-there would stop the mutants check from counting. With the freeze
+reason from a report, a review finding or a failing test. One change has
+been made since, for a failing test: a 06h-E0h that changed LUN returned A5h
+for its first data byte when RE# fell at the specified minimum of 16 core
+cycles after WE# rose, because the target's LUN select moved one cycle ahead
+of that LUN's read column and the data cache first fetched the old column's
+word. In 02e4d65 the data source reads as invalid in that cycle, and
+`+test=basic` now makes eight column changes at 16 and at 17 cycles (it
+fails with A5h on every LUN switch at 36f21b4's RTL). With the freeze
 the core outline was derived again from route7's routed cell area: the core
 is 2128.32 x 2128.14 um in a 2929 um die (`die_area_um2` 8,579,041), placed
 once so far (outline8: 49.2%, setup +0.15 ns, floorplan check 23 of 23). Route6

@@ -11,7 +11,17 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -violators
+
+# The new buffers cost setup and hold (route8's first try: -0.540 to -0.709
+# ns of setup and -0.086 to -0.325 ns of hold), so timing is repaired again
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing2.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Antenna diodes after global routing, with a 30% margin on the ratio so
 # that the detailed routes, which differ from the guides, stay inside the rule

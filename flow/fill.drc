@@ -84,8 +84,11 @@ poly_cell = fill_pattern("poly_fill").shape(5, 22, box(0.0, 0.0, 5.0, 1.4)).orig
 front_left = (area - front_keepout).fill_with_left(front_cell, hstep(5.0), vstep(5.0))
 front_left.sized(-1.1.um).fill(poly_cell, hstep(10.0), vstep(2.5))
 
-# Metal1 to Metal5: 3 um squares where they fit, 1 um squares in what is left
-[[8, 1.5], [10, 1.5], [30, 2.0], [50, 2.0], [67, 2.0]].each do |number, distance|
+# Metal1 to Metal5: large squares where they fit, 1 um squares in what is
+# left, each layer's squares a set distance apart (the rule is 0.42 um).
+# Metal2, Metal3 and Metal5 sit closer than the kit's filler puts them,
+# because route7's windows of 800 um read 22.2%, 24.1% and 24.5% (25% needed)
+[[8, 1.5], [10, 1.0], [30, 1.5], [50, 2.0], [67, 1.5]].each do |number, distance|
   keepout = layer(number).sized(0.42.um) + trans.sized(1.0.um) + trans + no_fill(number) + no_metal_fill
   large = 2.0 + distance
   large_cell = fill_pattern("metal#{number}_large").shape(number, 22, box(0.0, 0.0, large, large))

@@ -11,20 +11,19 @@ pads with a 400 um keep-out at its northeast corner for the analog team.
 
 ![Routed chip, run route7](runs/img/route7_routed.png)
 
-The design is **not signed off**. In route7 (c7f304f) the chip went from
-synthesis through global routing with no overflow, detailed routing with no
-violation, and fill to a GDS with its seal ring, and then through a whole
-`signoff` run in all three modes at every corner (two of its DRC decks had
-not finished after 106 minutes, when the run was stopped). The flow's wire estimates
-now follow sign-off's extraction layer by layer, which took setup on the
-extracted wires from -3.75 ns (route6) to -0.49 ns on five endpoints, and
-cleared the shift-mode hold misses. What still fails stands in
-`signoff/pending` with its figure and cause: setup and hold on a handful of
-scheduler paths, slew and capacitance on some long nets, clock-pin slew,
-DRC density and the pad straps' spacing and slits. The flow changes made
-after route7 for these (later clocks on clock gates with late enables, split
-clock fanout, pad straps, the new outline) have not yet been through a
-routed run, and no ECO has run on the routed database.
+![Placement of route8](runs/img/route8_place.png)
+
+The design is **not signed off**. Route8 (f3d566e) is the first routed run
+on the frozen outline: no global-route overflow, no detailed-route violation,
+fill and a GDS with its seal ring. Its sign-off run had not finished when the
+session closed, so it has no verdict; the checks that finished read setup
+-0.336 ns on one scheduler clock-gate enable, hold -0.054 ns on a few scan
+inputs, 11 slew and 9 capacitance misses and 56 clock pins over 150 ps
+(`runs/route8.rst`). The project's own checks all pass on it: power ratio
+1.753, utilization 51.99%, IR maps at 1.25 times the virus power 8.01 mV
+(VDD) and 5.50 mV (VSS). What still fails stands in `signoff/pending`.
+Route7 (c7f304f) below is the last run with a whole sign-off pass apart from
+two DRC decks.
 
 The RTL is frozen at 36f21b4: the misses that route7 leaves are layout
 ones, and none asks for an RTL change. From here on an RTL change needs a

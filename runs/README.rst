@@ -35,6 +35,7 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 `route6`_         2026-12-22  4b55bae  sign-off          -3.75    -191.9     -0.12     0         --        894,751  52.8%
 `route7`_         2026-12-23  c7f304f  sign-off          -0.49    -1.5       -0.12     0         open      900,688  53.0%
 `outline8`_       2026-12-23  0e0e396  detailed place    +0.15    0          --        --        --        778,532  49.2%
+`mut8`_           2026-12-23  ab0d41e  mutants           --       --         --        --        --             --  --
 `route8`_         2026-12-23  f3d566e  sign-off (part)   -0.34    -0.3       -0.04     0         --        901,076  52.0%
 ================  ==========  =======  ================  =======  =========  ========  ========  =====  ==========  ===========
 
@@ -54,4 +55,5 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 .. _route6: route6.rst
 .. _route7: route7.rst
 .. _outline8: outline8.rst
+.. _mut8: mut8.rst
 .. _route8: route8.rst

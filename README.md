@@ -11,8 +11,6 @@ pads with a 400 um keep-out at its northeast corner for the analog team.
 
 ![Routed chip, run route7](runs/img/route7_routed.png)
 
-![Placement of route8](runs/img/route8_place.png)
-
 The design is **not signed off**. Route8 (f3d566e) is the first routed run
 on the frozen outline: no global-route overflow, no detailed-route violation,
 fill and a GDS with its seal ring. Its sign-off run had not finished when the
@@ -22,8 +20,9 @@ inputs, 11 slew and 9 capacitance misses and 56 clock pins over 150 ps
 (`runs/route8.rst`). The project's own checks all pass on it: power ratio
 1.753, utilization 51.99%, IR maps at 1.25 times the virus power 8.01 mV
 (VDD) and 5.50 mV (VSS). What still fails stands in `signoff/pending`.
-Route7 (c7f304f) below is the last run with a whole sign-off pass apart from
-two DRC decks.
+Route7 (c7f304f, the picture above) is the last run whose sign-off ran
+through, apart from two DRC decks; its DRC, LVS, IR and coverage results are
+the latest there are.
 
 The RTL is frozen at 36f21b4: the misses that route7 leaves are layout
 ones, and none asks for an RTL change. From here on an RTL change needs a
@@ -53,23 +52,23 @@ stands in for it, and the item is a `tool:` row in the pending list.
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Core clock, slow corner with 5% OCV | 8.695 ns, WNS >= 0 | WNS +0.17 ns at a073dda; +0.013 ns at 5895ee8 after the RTL timing fixes, the scheduler loop binding (placed, ideal clocks) | place4; ci_flow clone | placed only |
-| Setup and hold after the clock trees | >= 0 | setup +0.115 ns (repair margin 0.1), hold at its 0.05 ns margin; after repair at global route setup -0.194 ns on 7 clock-gate enables, hold -0.065 ns | route7, c7f304f | open |
-| Setup and hold on extracted wires, every mode | >= 0 | func and bist: setup -0.490 ns slow (5 endpoints, TNS -1.54 ns), hold -0.073 / -0.118 ns typical / fast (2 and 6 endpoints); shift: hold -0.118 ns fast (8 endpoints); recovery met | route7 sign-off, c7f304f | open, flow change and ECO |
-| Slew, capacitance, fanout, clock-pin slew | Liberty, 300 fF, 8, 150 ps at typical | 67 pins over slew (4.06 ns), 40 over capacitance (615 fF), 3 clock buffers at fanout 16, 42 clock pins up to 660 ps | route7 sign-off, c7f304f | open |
-| SRAM clock lead over the register leaves | about 1 ns | 1.20 ns (slow corner, mean of the 11 macro pins against the 6,870 registers) | route7, `scripts/clock_skew.tcl` | closed |
+| Setup and hold after the clock trees | >= 0 | setup +0.081 ns (repair margin 0.1); after the second repair at global route setup -0.324 ns on a scheduler clock-gate enable, hold -0.077 ns | route8, f3d566e | open |
+| Setup and hold on extracted wires, every mode | >= 0 | func and bist: setup -0.336 ns slow (1 endpoint); hold -0.054 / -0.038 ns slow / fast (2 and 3 scan inputs) in func, bist and shift | route8 sign-off (partial), f3d566e | open, ECO |
+| Slew, capacitance, fanout, clock-pin slew | Liberty, 300 fF, 8, 150 ps at typical | 11 pins over slew (2.579 ns; the nand_clk pad's core pin 1.449 ns against 1.2), 9 over capacitance (338 fF), 56 clock pins up to 250 ps | route8 sign-off (partial), f3d566e | open |
+| SRAM clock lead over the register leaves | about 1 ns | 1.187 ns (slow corner, mean of the 11 macro pins against the 6,870 registers) | route8, `scripts/clock_skew.tcl`, f3d566e | closed |
 | Logic cells at the first synthesis | about 31,000, `WINDOW` 8 to 32 | 30,871 at `WINDOW` = 17 | window, aabb156 | closed |
-| Utilization (cells and macros over the core less the keep-out) | 52% | 52.97% routed on the former outline (`scripts/utilization.tcl`, 900,688 um2 of cells); the frozen outline is sized for 52.0% with these cells | route7, c7f304f | closed |
-| Global-route overflow, router violations | 0 | 0 tiles; 0 violations after detailed routing and antenna repair | route7, c7f304f | closed |
+| Utilization (cells and macros over the core less the keep-out) | 52% | 51.99% on the frozen outline (`scripts/utilization.tcl`, 901,076 um2 of cells) | route8, f3d566e | closed |
+| Global-route overflow, router violations | 0 | 0 tiles; 0 violations after detailed routing and three antenna rounds | route8, f3d566e | closed |
 | Die-plane busy share on the sustained workload | >= 90% | 32.8% (derived 32.8) | bench `+test=workload`, 3eab6d9 | open: the specification's derivation shows the cause |
 | Scheduler select, issue and mark | one core cycle | RTL assertion and unit bench pass | tests/unit | closed |
 | Page-buffer read to channel FIFO | <= 5 core cycles | 5, RTL assertion and unit bench | tests/unit | closed |
-| Virus power against the workload | >= 1.3 | 1.78: virus 39.43 mW, workload 22.11 mW of core power (sign-off's power reads 23.3 mW on the virus) | route7, `scripts/power_ratio.sh` | closed |
-| Static IR drop per rail at the virus power | <= 1.6% (24 mV at 1.25 times) | VDD 0.12% (1.50 mV), VSS 0.17% (2.00 mV); the hand-off maps at 1.25 times the virus read 9.85 and 17.87 mV | route7 sign-off and `scripts/ir_maps.tcl`, c7f304f | closed |
-| DRC, LVS, antennas | clean | LVS passes (27 of 27 items), antennas pass; DRC without a verdict (two decks unfinished after 106 minutes): density (global Activ and GatPoly, Metal2, Metal3 and Metal5 in 800 um windows), pad strap spacing and slits | route7 sign-off, c7f304f | open: DRC |
-| Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL; gate simulation 24 of 24 on the synthesized and final netlists; the 12 runs took 99 s beside a loaded machine | route7 sign-off, d76b7b4 | open: time |
-| Mutants | 26 of 30 and 14 of 20 caught | 25 of 30 (3 equivalent), control passes | route7 sign-off, d76b7b4 | open |
-| Equivalence, RTL to final netlist | equal | passes (6 of 6 items, scan held off) | route7 sign-off, c7f304f | closed |
-| Coverage | 90% of lines and branches | passes (3 of 3 items) | route7 sign-off | closed |
+| Virus power against the workload | >= 1.3 | 1.753: virus 39.31 mW, workload 22.43 mW of core power (sign-off's power read 23.3 mW on the virus at route7) | route8, `scripts/power_ratio.sh`, f3d566e | closed |
+| Static IR drop per rail at the virus power | <= 1.6% (24 mV at 1.25 times) | sign-off: VDD 0.12% (1.50 mV), VSS 0.17% (2.00 mV) at route7, c7f304f; the hand-off maps at 1.25 times the virus read 8.01 (VDD) and 5.50 mV (VSS) at route8, f3d566e | route7 sign-off; route8 `scripts/ir_maps.tcl` | closed on route7; route8's sign-off IR not reached |
+| DRC, LVS, antennas | clean | route8: antennas pass, DRC and LVS not reached by the partial run. Route7: LVS passes (27 of 27 items); DRC without a verdict, density and pad strap spacing and slits failing, which route8's fill and straps address, not yet judged | route8 sign-off (partial), f3d566e; route7, c7f304f | open: DRC |
+| Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL, in 90 s; gate simulation 24 of 24 at route7 (d76b7b4), not reached in route8's partial run | route8 sign-off (partial), f3d566e | open: time |
+| Mutants | 26 of 30 and 14 of 20 caught | 24 of 30 (2 equivalent, replaced), control 19 of 20 passes | mut8, ab0d41e | open |
+| Equivalence, RTL to final netlist | equal | passes (6 of 6 items, scan held off) | route8 sign-off (partial), f3d566e | closed |
+| Coverage | 90% of lines and branches | passes (3 of 3 items) at route7; not reached in route8's partial run | route7 sign-off, c7f304f | closed on route7 |
 | Protocol models | no error, each under 5 min | operation model 3 runs, scheduler model 1 run, no error; planted faults caught | `make model` | closed |
 
 The figures come from the run records in `runs/`, each of which names its

@@ -164,14 +164,20 @@ checks:
 	tail -n 2 $(CHECKS)/*.log; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
 
-# Outside CI: rebuild the chip from synthesis to GDS, then sign-off and the
-# project's checks. Both run to the end, so one run gives every result.
+# Outside CI: rebuild the chip from synthesis to GDS, then sign-off (which
+# writes its figures to runs/signoff.csv) and the project's checks side by
+# side. Both run to the end, so one run gives every result; sign-off's own
+# output is in build/signoff/full.log.
 signoff:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory gds
+	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/fsa_chip.toml -j $(NUM_CORES) --out build/signoff/full || status=1; \
+	signoff run signoff/fsa_chip.toml -j $(NUM_CORES) --record --out build/signoff/full \
+	  > build/signoff/full.log 2>&1 & judge=$$!; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	wait $$judge || status=1; \
+	tail -n 40 build/signoff/full.log; \
 	exit $$status
 
 clean-flow:

@@ -36,18 +36,21 @@ cts: $(MACRO_LIBS) constraints
 route: cts
 	$(ORFS) route
 
-# Timing ECO on the routed database: extraction in a session of its own
-# (flow/eco_extract.tcl), then the repair and incremental route
-# (flow/eco.tcl), whose database takes the place of 5_route.odb before the
-# finish step; the routed original stays as 5_3_fillcell.odb. It stays out
-# of the gds chain while it leaves antenna misses on its new wires
-# (runs/route9.rst).
+# Timing ECO on the routed database in three passes (flow/eco.tcl), each
+# after an extraction in a session of its own (flow/eco_extract.tcl). The
+# first pass reads the routed original, 5_3_fillcell.odb, and the last one's
+# database takes the place of 5_route.odb before the finish step. The stage
+# runs again when its scripts or the routed original change in content.
+ECO_SCRIPTS = flow/eco.tcl flow/eco_extract.tcl
 eco: route
-	if [ ! -f $(RESULTS)/5_4_eco.done ] || [ $(RESULTS)/5_3_fillcell.odb -nt $(RESULTS)/5_4_eco.done ]; then \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-	  cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc && \
-	  touch $(RESULTS)/5_4_eco.done; fi
+	stamp=$$(cat $(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS) | sha1sum | cut -c1-40); \
+	if [ "$$(cat $(RESULTS)/5_4_eco.done 2>/dev/null)" != "$$stamp" ]; then \
+	  for pass in 1 2 3; do \
+	    $(ORFS) run ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco$${pass}_extract && \
+	    $(ORFS) run ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco$$pass || exit 1; \
+	  done; \
+	  cp $(RESULTS)/5_4_eco3.odb $(RESULTS)/5_route.odb && cp $(RESULTS)/5_4_eco3.sdc $(RESULTS)/5_route.sdc && \
+	  echo $$stamp > $(RESULTS)/5_4_eco.done; fi
 
 # GDS: the flow's stream with the kit's seal ring, then density fill in the
 # top cell. 6_1_merged.gds stays without fill; 6_final.gds is the chip.
@@ -58,7 +61,7 @@ $(WORK_HOME)/sealring.gds: flow/config.mk
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 		-rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) -rd output=$@
 
-gds: route $(WORK_HOME)/sealring.gds
+gds: eco $(WORK_HOME)/sealring.gds
 	$(ORFS) finish
 	if [ ! -f $(RESULTS)/6_2_fill.done ] || [ $(RESULTS)/6_1_merged.gds -nt $(RESULTS)/6_2_fill.done ]; then \
 	  klayout -b -r flow/fill.drc -rd input=$(RESULTS)/6_1_merged.gds -rd output=$(RESULTS)/6_2_fill.gds \

@@ -1,47 +1,43 @@
-# Timing and electrical ECO on the routed database
+# Timing and electrical ECO on the routed database, in three passes
 #
-# Runs on 5_route.odb in a session of its own and writes 5_4_eco.odb, which
-# the Makefile puts in place of 5_route.odb ahead of the finish step.
+# Each pass runs in a session of its own on the database that the last one
+# wrote (the routed original first) and writes 5_4_ecoN. flow/eco_extract.tcl
+# extracts that database beforehand in its own session.
 #
 # Sign-off extracts the routed wires once at the typical corner and scales
 # their capacitance by 1.12 at the slow corner and 0.88 at the fast one
-# (flow/layer_rc.tcl gives the same scale to the flow's estimates). The flow's
-# own extraction in the finish step is the typical one: on route8 it showed
-# setup +0.155 ns where sign-off showed -0.336 ns. flow/eco_extract.tcl
-# extracts in a session of its own; this stage writes the scaled copies and
-# times each corner on its own copy, which gave route8 sign-off's figures to
-# the picosecond (setup -0.336 ns, hold -0.054 and -0.038 ns), and repairs on
-# that view.
+# (flow/layer_rc.tcl gives the same scale to the flow's estimates). The
+# flow's own extraction in the finish step is the typical one: on route8 it
+# showed setup +0.155 ns where sign-off showed -0.336 ns. This stage writes
+# the scaled copies and times each corner on its own copy, which gave route8
+# sign-off's figures to the picosecond, and repairs on that view.
 #
-# What it repairs, in this order:
-#  1. Clock leaves: sign-off holds clock pins to 150 ps at the typical corner;
-#     a tree buffer whose sinks see more than 0.18 ns at the slow corner goes
-#     up a size (route8: worst clock pin 250 ps typical).
-#  2. Clock pads: a pad's core pin that drives a long wire to the tree root
-#     (route8: nand_clk, 0.50 pF over 1.7 mm, 1.45 ns against the pad
-#     library's 1.2 ns) gets a strong buffer at the core edge nearest the pad.
-#  3. Slew and capacitance (repair_design, 10% margins).
-#  4. Setup (repair_timing), with buffer removal off, so that only cells
-#     that the stage adds, resizes or reconnects lose their wires.
-#  5. Weak drivers left on failing paths: repair_timing stopped on route8's
-#     one failing endpoint, a clock gate's enable, where a one-drive nand3
-#     (the kit has no stronger one) drives 163 fF over 325 um with 1.77 ns
-#     of delay. A gate of drive 1 or 2 on a failing path whose own stage
-#     takes over 0.6 ns gets a buffer of drive 8 beside it.
-#  6. Hold (repair_timing, 0.05 ns margin, as at global route).
+# The first pass also changes the clock network: a tree
+# buffer whose sinks see more than 0.18 ns at the slow corner goes up a size
+# (sign-off holds clock pins to 150 ps at the typical corner), and a clock
+# pad's core pin that drives a long wire to the tree root (route8: nand_clk,
+# 0.50 pF over 1.7 mm, 1.45 ns against the pad library's 1.2 ns) gets a
+# strong buffer at the core edge nearest the pad. Their nets are routed
+# again, which moves the clock arrivals after hold repair has been done on
+# estimates: route9, a single pass, left fast hold at -0.128 ns that way. The
+# later passes therefore leave the clocks alone and repair on the extracted
+# arrivals, and each mends what the wires of the one before it left.
 #
+# Every pass then repairs slew and capacitance, setup, weak drivers left on
+# failing paths, and hold, in that order, and puts an antenna diode beside
+# every gate pin that the check finds over the ratio on the loaded wires.
 # Only new, resized or reconnected cells move. Their nets lose their wires and
 # are routed again over an incremental global route; the detailed router
 # keeps every other wire. The stage reports the slack and limit misses on
 # the scaled extraction before and after.
-#
-# On route8 (runs/route9.rst) it closed setup (+0.056 ns) and slow hold but
-# left fast hold at -0.128 ns, 82 clock pins over 0.18 ns and 12 nets over
-# the antenna ratio: step 1 reroutes clock nets after hold repair has been
-# done on estimates. The Makefile keeps the stage out of the gds chain.
+
+set pass $::env(ECO_PASS)
+set input [expr {$pass == 1 ? "5_3_fillcell" : "5_4_eco[expr {$pass - 1}]"}]
+set input_sdc [expr {$pass == 1 ? "5_1_grt" : $input}]
+set output 5_4_eco$pass
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design $input.odb $input_sdc.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Port budgets follow the built tree
@@ -67,7 +63,7 @@ proc read_scaled {spef} {
     read_spef -corner $corner $spef.$corner
   }
 }
-read_scaled $::env(RESULTS_DIR)/5_4_eco_before.spef
+read_scaled $::env(RESULTS_DIR)/${output}_before.spef
 
 proc clock_pins_over {limit} {
   set over 0
@@ -101,6 +97,33 @@ report_eco "before ECO"
 
 set block [ord::get_db_block]
 
+# Gate pins over the antenna ratio on the loaded wires. The check lists each
+# violating net with every one of its gate pins ("Pin: instance/pin
+# (master)"), each followed by its layers, where a ratio over the rule ends
+# in "(VIOLATED)".
+set antenna_report $::env(REPORTS_DIR)/${output}_antennas_before.log
+check_antennas -report_file $antenna_report
+set antenna_pins {}
+set pin_iterm ""
+set report [open $antenna_report]
+while {[gets $report line] >= 0} {
+  if {[regexp {^\s*(Net|Pin):} $line]} {
+    set pin_iterm ""
+  }
+  if {[regexp {^\s*Pin:\s+(\S+)/(\S+)\s} $line -> inst_name pin_name]} {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+      utl::error FLW 1012 "antenna report names $inst_name/$pin_name, which the database does not hold"
+    }
+    set pin_iterm [$inst findITerm $pin_name]
+  } elseif {$pin_iterm ne "" && [string match "*(VIOLATED)*" $line]} {
+    lappend antenna_pins $pin_iterm
+    set pin_iterm ""
+  }
+}
+close $report
+utl::info FLW 1013 "[llength $antenna_pins] gate pins over the antenna ratio"
+
 remove_fillers
 global_route -start_incremental
 
@@ -118,68 +141,118 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [signature $inst]
 }
 
-# 1. Clock leaves
-set clock_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-set upsized 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match clkbuf_* [$inst getName]] || ![dict exists $clock_sizes $master]} {
-    continue
-  }
-  set worst 0.0
-  set net [get_nets [[[$inst findITerm X] getNet] getName]]
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  if {$worst > 0.18} {
-    replace_cell [$inst getName] [dict get $clock_sizes $master]
-    incr upsized
-  }
-}
-utl::info FLW 1005 "$upsized clock buffers a size up"
-
-# 2. Clock pads
+# Clock leaves and clock pads, in the first pass only
 set core [$block getCoreArea]
 set inset 20.0
 set eco_buffers 0
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    set bterm [$block findBTerm [get_full_name $source]]
-    if {$bterm eq "NULL"} {
+set clock_eco_nets {}
+if {$pass == 1} {
+  # Clock leaves
+  set clock_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  set upsized 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match clkbuf_* [$inst getName]] || ![dict exists $clock_sizes $master]} {
       continue
     }
-    foreach iterm [[$bterm getNet] getITerms] {
-      set pad_name [[$iterm getInst] getName]
-      set core_pin [get_pins -quiet $pad_name/p2c]
-      if {$core_pin eq ""} {
+    set worst 0.0
+    set net [get_nets [[[$inst findITerm X] getNet] getName]]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > 0.18} {
+      replace_cell [$inst getName] [dict get $clock_sizes $master]
+      incr upsized
+    }
+  }
+  utl::info FLW 1005 "$upsized clock buffers a size up"
+
+  # Clock pads
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm eq "NULL"} {
         continue
       }
-      set slew [get_property $core_pin slew_max]
-      if {$slew <= 1.0} {
-        continue
+      foreach iterm [[$bterm getNet] getITerms] {
+        set pad_name [[$iterm getInst] getName]
+        set core_pin [get_pins -quiet $pad_name/p2c]
+        if {$core_pin eq ""} {
+          continue
+        }
+        set slew [get_property $core_pin slew_max]
+        if {$slew <= 1.0} {
+          continue
+        }
+        set pad_box [[$iterm getInst] getBBox]
+        set x [expr {min(max(([$pad_box xMin] + [$pad_box xMax]) / 2.0, [$core xMin] + $inset * 1000),
+                         [$core xMax] - $inset * 1000) / 1000.0}]
+        set y [expr {min(max(([$pad_box yMin] + [$pad_box yMax]) / 2.0, [$core yMin] + $inset * 1000),
+                         [$core yMax] - $inset * 1000) / 1000.0}]
+        set net [get_full_name [get_nets -of_objects $core_pin]]
+        incr eco_buffers
+        insert_buffer -buffer_cell sg13g2_buf_16 -net $net -location [list $x $y] \
+          -buffer_name eco${pass}_buf_$eco_buffers -net_name eco${pass}_net_$eco_buffers
+        lappend clock_eco_nets $net eco${pass}_net_$eco_buffers
+        utl::info FLW 1007 [format "%s/p2c at %.3f ns: buffer at the core edge (%.1f, %.1f)" \
+          $pad_name $slew $x $y]
       }
-      set pad_box [[$iterm getInst] getBBox]
-      set x [expr {min(max(([$pad_box xMin] + [$pad_box xMax]) / 2.0, [$core xMin] + $inset * 1000),
-                       [$core xMax] - $inset * 1000) / 1000.0}]
-      set y [expr {min(max(([$pad_box yMin] + [$pad_box yMax]) / 2.0, [$core yMin] + $inset * 1000),
-                       [$core yMax] - $inset * 1000) / 1000.0}]
-      set net [get_full_name [get_nets -of_objects $core_pin]]
-      incr eco_buffers
-      insert_buffer -buffer_cell sg13g2_buf_16 -net $net -location [list $x $y] \
-        -buffer_name eco_buf_$eco_buffers -net_name eco_net_$eco_buffers
-      utl::info FLW 1007 [format "%s/p2c at %.3f ns: buffer at the core edge (%.1f, %.1f)" \
-        $pad_name $slew $x $y]
     }
   }
 }
 
-# 3. Slew and capacitance
+# Slew and capacitance
 repair_design -slew_margin 10 -cap_margin 10
 
-# 4. Setup
+# Drivers that repair_design leaves over a limit on their extracted wires
+# (route8's pass 2: a nand2 at 2.56 ns against 2.51 on a net that it did not
+# buffer) get a buffer of drive 8 beside them. Pad pins are the board's
+# loads, judged apart by sign-off, and clock nets belong to the tree.
+proc buffer_limit_drivers {} {
+  set block [ord::get_db_block]
+  with_output_to_variable report {
+    report_check_types -max_slew -max_capacitance -violators
+  }
+  set drivers [dict create]
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [string match clknet* [get_full_name $net]]
+        || [get_full_name $net] in $::clock_eco_nets} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name $driver] [list $driver $net]
+    }
+  }
+  dict for {name objects} $drivers {
+    lassign $objects driver net
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isPad] || [string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    incr ::eco_buffers
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [string map {[ \\[ ] \\]} [get_full_name $net]] \
+      -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+      -buffer_name eco${::pass}_buf_$::eco_buffers -net_name eco${::pass}_net_$::eco_buffers
+    utl::info FLW 1015 "$name: over its slew or capacitance limit, buffered"
+  }
+  return [dict size $drivers]
+}
+utl::info FLW 1016 "[buffer_limit_drivers] drivers over a limit buffered"
+
+# Setup
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
 
-# 5. Weak drivers on the paths that still fail
+# Weak drivers on the paths that still fail
 proc buffer_weak_drivers {} {
   set block [ord::get_db_block]
   set buffered [dict create]
@@ -196,11 +269,11 @@ proc buffer_weak_drivers {} {
         set stage [expr {$arrival - $previous}]
         if {$stage > 0.6 && [regexp {_[12]$} $master] && ![string match clkbuf_* $name]
             && ![dict exists $buffered $name]} {
-          set box [[$block findInst $name] getBBox]
+          set box [[sta::sta_to_db_inst $cell] getBBox]
           incr ::eco_buffers
           insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $pin]] \
             -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
-            -buffer_name eco_buf_$::eco_buffers -net_name eco_net_$::eco_buffers
+            -buffer_name eco${::pass}_buf_$::eco_buffers -net_name eco${::pass}_net_$::eco_buffers
           dict set buffered $name 1
           utl::info FLW 1008 [format "%s (%s): %.3f ns stage, buffered" $name $master $stage]
         }
@@ -212,8 +285,24 @@ proc buffer_weak_drivers {} {
 }
 utl::info FLW 1009 "[buffer_weak_drivers] weak drivers buffered"
 
-# 6. Hold
-repair_timing -hold -hold_margin 0.05 -repair_tns 100
+# Hold
+# Hold buffers keep 0.2 ns of setup slack: on route8's second pass, a delay
+# cell that hold repair put ahead of a 0.125 pF wire took 1.22 ns once
+# routed, and setup fell from +0.056 to -0.379 ns
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.2 -repair_tns 100
+
+# One diode beside each gate pin that was over the antenna ratio
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach iterm $antenna_pins {
+  set box [[$iterm getInst] getBBox]
+  incr diodes
+  set diode [odb::dbInst_create $block $diode_master eco${pass}_diode_$diodes]
+  $diode setLocation [$box xMin] [$box yMin]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect [$iterm getNet]
+}
+utl::info FLW 1014 "$diodes antenna diodes"
 
 # Only new, resized or reconnected cells may move
 set changed {}
@@ -251,20 +340,18 @@ foreach inst $changed {
 }
 utl::info FLW 1004 "$rerouted nets to route again"
 
-# Antenna diodes are not put in here. Route8's ECO tried them after the
-# detailed route, as the flow's own step does (the repair's incremental route
-# then moved so many wires that the router sat at 32 violations after 20
-# rounds, where its first pass had closed at 0 in five), and before it from
-# the global routes with every cell locked (the router then found pins with
-# no access point, DRT-1231). The nets that the new wires leave over the
-# antenna ratio are reported and stay open.
+# Diodes from the flow's own repair after the detailed route did not serve
+# here: on route8 its incremental route moved so many wires that the router
+# sat at 32 violations after 20 rounds. The diodes above go in on the loaded
+# wires' report instead, and the nets that this pass's new wires leave over
+# the ratio are reported for the next pass.
 global_route -end_incremental -allow_congestion -congestion_iterations 3
 
 # The detailed router keeps the wires that are left and routes the rest
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/${output}_drc.rpt -verbose 1
 
-# What the detailed wires leave is reported, not repaired here
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+# What the new wires leave is reported, for the next pass
+check_antennas -report_file $::env(REPORTS_DIR)/${output}_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 1011 "nets left unrouted after the ECO"
 }
@@ -272,14 +359,14 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+orfs_write_db $::env(RESULTS_DIR)/$output.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$output.sdc
 
 # The report on the new wires, after the database is written: the router
 # could not read back wires of a database extracted in its own session
 # (flow/eco_extract.tcl)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-read_scaled $::env(RESULTS_DIR)/5_4_eco_after.spef
+write_spef $::env(RESULTS_DIR)/${output}_after.spef
+read_scaled $::env(RESULTS_DIR)/${output}_after.spef
 report_eco "after ECO"

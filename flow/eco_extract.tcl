@@ -1,4 +1,4 @@
-# Extraction of the routed database for the ECO stage (flow/eco.tcl)
+# Extraction of the routed database ahead of each ECO pass (flow/eco.tcl)
 #
 # In a session of its own. Route8's first ECO extracted in the same session
 # as its repair, and the detailed router then stopped on wires that it could
@@ -6,8 +6,12 @@
 # nets); the same database without extraction read back with no error. The
 # ECO therefore reads this SPEF into a fresh copy of the database.
 
+set pass $::env(ECO_PASS)
+set input [expr {$pass == 1 ? "5_3_fillcell" : "5_4_eco[expr {$pass - 1}]"}]
+set input_sdc [expr {$pass == 1 ? "5_1_grt" : $input}]
+
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design $input.odb $input_sdc.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+write_spef $::env(RESULTS_DIR)/5_4_eco${pass}_before.spef

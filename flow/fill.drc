@@ -45,6 +45,13 @@ else
   seal.holes.each { |hole| area.insert(hole.to_dtype(source.layout.dbu)) }
 end
 
+# Fill that takes its own origin in each gap stays 400 um inside the area's
+# box, clear of the ring's chamfered corners: along their 45 degree edges
+# the origins fell off the 5 nm grid (route10: 2,248 Metal3 fill squares in
+# the four corners, metal3_filler_Offgrid)
+grid_area = polygon_layer
+grid_area.insert(area.bbox.enlarged(-400.0, -400.0))
+
 # Ring of a layer's edges, both sides
 def edge_band(layer, distance)
   layer.sized(distance) - layer.sized(-distance)
@@ -102,7 +109,8 @@ front_left.sized(-1.1.um).fill(poly_cell, hstep(10.0), vstep(2.5))
   small_cell = fill_pattern("metal#{number}_small").shape(number, 22, box(0.0, 0.0, 1.0, 1.0))
   left = (area - keepout).fill_with_left(large_cell, hstep(large + distance), vstep(large + distance))
   if small_distance < distance
-    left.fill(small_cell, hstep(1.0 + small_distance), vstep(1.0 + small_distance), multi_origin)
+    (left & grid_area).fill(small_cell, hstep(1.0 + small_distance), vstep(1.0 + small_distance), multi_origin)
+    (left - grid_area).fill(small_cell, hstep(1.0 + small_distance), vstep(1.0 + small_distance))
   else
     left.fill(small_cell, hstep(1.0 + small_distance), vstep(1.0 + small_distance))
   end

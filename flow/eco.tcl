@@ -12,17 +12,18 @@
 # the scaled copies and times each corner on its own copy, which gave route8
 # sign-off's figures to the picosecond, and repairs on that view.
 #
-# The first pass also changes the clock network: a tree
-# buffer whose sinks see more than 0.18 ns at the slow corner goes up a size
-# (sign-off holds clock pins to 150 ps at the typical corner), and a clock
-# pad's core pin that drives a long wire to the tree root (route8: nand_clk,
-# 0.50 pF over 1.7 mm, 1.45 ns against the pad library's 1.2 ns) gets a
-# strong buffer at the core edge nearest the pad. Their nets are routed
-# again, which moves the clock arrivals after hold repair has been done on
-# estimates: route9, a single pass, left fast hold at -0.128 ns that way. The
-# later passes therefore leave the clocks alone and repair on the extracted
-# arrivals, and each mends what the wires of the one before it left.
-#
+# The first pass also buffers a clock pad's core pin that drives a long wire
+# to the tree root (route8: nand_clk, 0.50 pF over 1.7 mm, 1.45 ns against
+# the pad library's 1.2 ns) with a strong buffer at the core edge nearest
+# the pad. That net is routed again, which moves the clock arrivals after
+# hold repair has been done on estimates: route9, a single pass, left fast
+# hold at -0.128 ns that way. The later passes therefore leave the clocks
+# alone and repair on the extracted arrivals, and each mends what the wires
+# of the one before it left. Clock leaves are not resized here: in route11
+# the first pass put 59 leaf buffers a size up, and once their nets were
+# routed again the typical corner's clock pins over 150 ps went from 56 to
+# 70 (worst 250 to 326 ps).
+
 # Every pass then repairs slew and capacitance, setup, weak drivers left on
 # failing paths, and hold, in that order, and puts an antenna diode beside
 # every gate pin that the check finds over the ratio on the loaded wires.
@@ -141,32 +142,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [signature $inst]
 }
 
-# Clock leaves and clock pads, in the first pass only
+# Clock pads, in the first pass only
 set core [$block getCoreArea]
 set inset 20.0
 set eco_buffers 0
 set clock_eco_nets {}
 if {$pass == 1} {
-  # Clock leaves
-  set clock_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-  set upsized 0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match clkbuf_* [$inst getName]] || ![dict exists $clock_sizes $master]} {
-      continue
-    }
-    set worst 0.0
-    set net [get_nets [[[$inst findITerm X] getNet] getName]]
-    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    if {$worst > 0.18} {
-      replace_cell [$inst getName] [dict get $clock_sizes $master]
-      incr upsized
-    }
-  }
-  utl::info FLW 1005 "$upsized clock buffers a size up"
-
   # Clock pads
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -214,6 +195,7 @@ proc buffer_limit_drivers {} {
     report_check_types -max_slew -max_capacitance -violators
   }
   set drivers [dict create]
+  set macro_loads [dict create]
   foreach line [split $report "\n"] {
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
       continue
@@ -227,10 +209,30 @@ proc buffer_limit_drivers {} {
         || [get_full_name $net] in $::clock_eco_nets} {
       continue
     }
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {[[[$db_pin getInst] getMaster] isBlock] && [$db_pin isInputSignal]} {
+      dict set macro_loads $name [list $db_pin $net]
+      continue
+    }
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
       dict set drivers [get_full_name $driver] [list $driver $net]
     }
   }
+
+  # An SRAM input at the end of a long wire gets its buffer beside the pin,
+  # where a stronger driver at the far end would still leave the wire's slew
+  # (route11: three A_DIN pins at 0.645 ns against 0.595)
+  dict for {name objects} $macro_loads {
+    lassign $objects db_pin net
+    set box [$db_pin getBBox]
+    incr ::eco_buffers
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [string map {[ \\[ ] \\]} [get_full_name $net]] \
+      -load_pins [list [string map {[ \\[ ] \\]} $name]] \
+      -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0 - 5.0}]] \
+      -buffer_name eco${::pass}_buf_$::eco_buffers -net_name eco${::pass}_net_$::eco_buffers
+    utl::info FLW 1017 "$name: over its slew limit, buffered beside the pin"
+  }
+
   dict for {name objects} $drivers {
     lassign $objects driver net
     set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
@@ -245,9 +247,9 @@ proc buffer_limit_drivers {} {
       -buffer_name eco${::pass}_buf_$::eco_buffers -net_name eco${::pass}_net_$::eco_buffers
     utl::info FLW 1015 "$name: over its slew or capacitance limit, buffered"
   }
-  return [dict size $drivers]
+  return [expr {[dict size $drivers] + [dict size $macro_loads]}]
 }
-utl::info FLW 1016 "[buffer_limit_drivers] drivers over a limit buffered"
+utl::info FLW 1016 "[buffer_limit_drivers] drivers or SRAM inputs over a limit buffered"
 
 # Setup
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal

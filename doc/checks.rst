@@ -220,8 +220,8 @@ DRT-0302 (several pins on one port).
      - routed copy of the trial
      - FAIL: ``workload run does not pass`` (see below)
 
-Clock insertion delay of route8 (commit f3d566e) at the slow corner, from the
-flow's SPEF of the routed database:
+Clock insertion delay of route12 (the flow of commit 5dde204) at the slow
+corner, from the flow's SPEF of the routed database:
 
 .. list-table::
    :header-rows: 1
@@ -236,38 +236,38 @@ flow's SPEF of the routed database:
    * - core_clk
      - registers
      - 6870
-     - 2.629
+     - 2.626
      - 3.163
-     - 4.229
-     - 1.600
+     - 4.176
+     - 1.550
    * - core_clk
      - macros
      - 11
-     - 1.827
-     - 1.976
-     - 2.190
+     - 1.823
+     - 1.975
+     - 2.186
      - 0.363
    * - core_clk
      - port registers
      - 24
-     - 3.101
+     - 3.102
      - 3.120
-     - 3.195
-     - 0.095
+     - 3.188
+     - 0.086
    * - nand_clk
      - registers
      - 1001
-     - 2.667
-     - 3.044
-     - 3.621
-     - 0.953
+     - 2.122
+     - 2.535
+     - 3.129
+     - 1.007
    * - nand_clk
      - port registers
      - 52
-     - 2.832
-     - 2.880
-     - 2.990
-     - 0.158
+     - 2.288
+     - 2.350
+     - 2.444
+     - 0.156
    * - spi_sck
      - registers
      - 129
@@ -283,7 +283,7 @@ flow's SPEF of the routed database:
      - 0.934
      - 0.025
 
-The macros lead the registers by 1.187 ns on ``core_clk`` (route7: 1.20 ns),
+The macros lead the registers by 1.188 ns on ``core_clk`` (route8: 1.187 ns),
 where the plan asks for about 1 ns. The register spread stays large on the
 core and the NAND clock: registers behind clock gates, and those that the
 tree hung far apart on one branch buffer, arrive up to 1 ns after the rest.
@@ -294,15 +294,15 @@ against 0.5).
 Results on the chip
 -------------------
 
-``make checks`` ran every script on route8's final results (commit f3d566e)
-in 73 minutes, beside the fill and sign-off, and all passed:
+``make checks`` ran every script on route12's final results (the flow of
+5dde204) in 45 minutes, beside its sign-off, and all passed:
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
    * - Script
-     - Result on route8
+     - Result on route12
    * - scan shift
      - PASS: chains of 2290, 2290, 2290 and 1129 flops (chain 3 with one
        lockup latch), up to 3,515 bits checked on each
@@ -310,21 +310,25 @@ in 73 minutes, beside the fill and sign-off, and all passed:
      - PASS: 1,173 samples over 10 us after reset, 4 WE# edges, behind the
        routed clock trees
    * - power ratio
-     - PASS: virus 39.31 mW, workload 22.43 mW of core power, 1.753; all
+     - PASS: virus 39.35 mW, workload 22.45 mW of core power, 1.753; all
        pins annotated from the windowed SAIF in both runs
    * - utilization
-     - PASS: 51.99% (901,076 um2 of cells, 44,189 cells), square side
-       2128.07 um for 52%
+     - PASS: 52.03% (902,738 um2 of cells, 44,300 cells), square side
+       2128.82 um for 52%
    * - clock skew
      - DONE: the table above
    * - IR maps
-     - DONE: at 1.25 times the virus activity, worst drop 8.01 mV on VDD and
+     - DONE: at 1.25 times the virus activity, worst drop 8.00 mV on VDD and
        5.50 mV on VSS (limit 24 mV)
 
-On route7 (c7f304f) all passed as well: power ratio 1.783, utilization
-52.97%, IR maps 9.85 mV (VDD) and 17.87 mV (VSS). The VSS figure of route7
-against route8's 5.50 mV was not looked into. Not run: the checks on the
-ECO database of route9, which was not finished to a GDS.
+On route10 (40b472e, the database before the ECO, in ``make signoff``) all
+passed with the figures of route8: power ratio 1.753, utilization 51.99%,
+IR maps 8.01 mV (VDD) and 5.50 mV (VSS). The ECO's pad buffer on nand_clk
+took about 0.5 ns off that clock's insertion delay (registers 3.044 to
+2.535 ns mean). On route7 (c7f304f) all passed as well: power ratio 1.783,
+utilization 52.97%, IR maps 9.85 mV (VDD) and 17.87 mV (VSS). The VSS figure
+of route7 against route8's 5.50 mV was not looked into. Not run: the checks
+on route11's database.
 
 On route6 (4b55bae) the power ratio first failed because the bench had
 renamed its window figures, and then, once it read them, on the whole

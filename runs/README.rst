@@ -39,6 +39,9 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 `route8`_         2026-12-23  f3d566e  sign-off (part)   -0.34    -0.3       -0.04     0         open      901,076  52.0%
 `drc8`_           2026-12-23  f3d566e  DRC and LVS       --       --         --        --        open           --  --
 `route9`_         2026-12-23  96db211  ECO, no GDS       +0.06    0          -0.13     0         --             --  --
+`route10`_        2026-12-23  40b472e  sign-off          -0.34    -0.3       -0.04     0         open      901,076  52.0%
+`route11`_        2026-12-23  d7b1103  sign-off          +0.17    0          +0.05     0         0         907,269  --
+`route12`_        2026-12-23  5dde204  sign-off          +0.11    0          +0.05     0         0         902,738  52.0%
 ================  ==========  =======  ================  =======  =========  ========  ========  =====  ==========  ===========
 
 .. _synth_w16: synth_w16.rst
@@ -61,3 +64,6 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 .. _route8: route8.rst
 .. _drc8: route8.rst#drc-and-lvs-drc8
 .. _route9: route9.rst
+.. _route10: route10.rst
+.. _route11: route11.rst
+.. _route12: route12.rst

@@ -9,26 +9,22 @@ two sides through eight 4 KiB page buffers. The core runs at 115 MHz, holds
 about 31,000 logic cells and eleven SRAM macros, and sits in a ring of 88
 pads with a 400 um keep-out at its northeast corner for the analog team.
 
-![Routed chip, run route7](runs/img/route7_routed.png)
+![Routed chip, run route12](runs/img/route12_routed.png)
 
-The design is **not signed off**. Route8 (f3d566e) is the first routed run
-on the frozen outline: no global-route overflow, no detailed-route violation,
-fill and a GDS with its seal ring. Its sign-off run did not finish, so it has
-no verdict; the checks that finished read setup -0.336 ns on one scheduler
-clock-gate enable, hold -0.054 ns on a few scan inputs, 11 slew and 9
-capacitance misses and 56 clock pins over 150 ps (`runs/route8.rst`). A
-separate run of the DRC and LVS decks on its GDS (drc8) passes LVS and
-leaves three DRC items: Metal2 and Metal3 fill density in five 800 um
-windows each and off-grid cuts in two pad-strap via arrays; the fill and the
-straps are mended in the flow, not yet built into a GDS. The project's own
-checks all pass on route8: power ratio 1.753, utilization 51.99%, IR maps at
-1.25 times the virus power 8.01 mV (VDD) and 5.50 mV (VSS). The ECO stage on
-the routed database (`flow/eco.tcl`, route9) closes the setup miss on its own
-extraction but leaves fast hold at -0.128 ns and 12 antenna nets, so it is
-not in the `gds` chain. What still fails stands in `signoff/pending`.
-Route7 (c7f304f, the picture above) is the last run whose sign-off ran
-through, apart from two DRC decks; its IR and coverage results are the
-latest there are.
+The design is **not signed off**. Route12 (the flow of 5dde204 on route10's
+routed database) is the best run, and its sign-off run ends SIGNOFF OPEN
+with 23 checks passed. Setup and hold pass in all three modes at every
+corner on sign-off's own extraction (setup +0.109 ns at the slow corner,
+hold +0.052 ns slow and +0.051 ns fast), after the three-pass ECO on the
+routed database (`flow/eco.tcl`), which is now part of the `gds` chain. DRC
+(with density fill and the seal ring) finds no marker, LVS passes, and the
+project's checks all pass. What stays open is listed in `signoff/pending`:
+56 clock pins over 150 ps of slew at the typical corner, three SRAM inputs
+over their slew limit, the mutant score (24 or 25 of 30, 26 needed), the
+die-plane busy goal, the bench's run time and a `tool:` row on the routing
+layers. Route10 is the whole chain from a clean checkout (`make signoff` on
+40b472e, before the ECO joined the chain), which ended SIGNOFF OPEN with
+setup at -0.336 ns.
 
 The RTL is frozen at 36f21b4: the misses that route7 leaves are layout
 ones, and none asks for an RTL change. From here on an RTL change needs a
@@ -41,16 +37,16 @@ word. In 02e4d65 the data source reads as invalid in that cycle, and
 `+test=basic` now makes eight column changes at 16 and at 17 cycles (it
 fails with A5h on every LUN switch at 36f21b4's RTL). With the freeze
 the core outline was derived again from route7's routed cell area: the core
-is 2128.32 x 2128.14 um in a 2929 um die (`die_area_um2` 8,579,041), placed
-once so far (outline8: 49.2%, setup +0.15 ns, floorplan check 23 of 23). Route6
-and route7 ran on the previous outline, 2108.64 x 2109.24 um in 2910 um.
+is 2128.32 x 2128.14 um in a 2929 um die (`die_area_um2` 8,579,041), the
+outline of route8 and of route10 to route12. Route6 and route7 ran on the
+previous outline, 2108.64 x 2109.24 um in 2910 um.
 
 The chip is one flat level, so its timing is flat already: sign-off times the
 whole netlist, pads included, with no block models.
 
 Sign-off's routing check counts the signal pads' bond pads, the ports' pins
-on TopMetal2, as nets above Metal5. Tried again with sign-off 1.6d, it still
-does; the detailed router's layer summary (no wire on TopMetal1 or TopMetal2)
+on TopMetal2, as nets above Metal5. Tried again with sign-off 1.6d on route10
+to route12, it still does; the detailed router's layer summary (no wire on TopMetal1 or TopMetal2)
 stands in for it, and the item is a `tool:` row in the pending list.
 
 ## Targets
@@ -58,23 +54,23 @@ stands in for it, and the item is a `tool:` row in the pending list.
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Core clock, slow corner with 5% OCV | 8.695 ns, WNS >= 0 | WNS +0.17 ns at a073dda; +0.013 ns at 5895ee8 after the RTL timing fixes, the scheduler loop binding (placed, ideal clocks) | place4; ci_flow clone | placed only |
-| Setup and hold after the clock trees | >= 0 | setup +0.081 ns (repair margin 0.1); after the second repair at global route setup -0.324 ns on a scheduler clock-gate enable, hold -0.077 ns | route8, f3d566e | open |
-| Setup and hold on extracted wires, every mode | >= 0 | func and bist: setup -0.336 ns slow (1 endpoint); hold -0.054 / -0.038 ns slow / fast (2 and 3 scan inputs) in func, bist and shift | route8 sign-off (partial), f3d566e; route9 (the stage of 96db211 on route8) | open: the ECO stage (route9) closes setup (+0.056 ns) but leaves fast hold at -0.128 ns and 12 antenna nets, so it is not in the chain |
-| Slew, capacitance, fanout, clock-pin slew | Liberty, 300 fF, 8, 150 ps at typical | 11 pins over slew (2.579 ns; the nand_clk pad's core pin 1.449 ns against 1.2), 9 over capacitance (338 fF), 56 clock pins up to 250 ps | route8 sign-off (partial), f3d566e | open |
-| SRAM clock lead over the register leaves | about 1 ns | 1.187 ns (slow corner, mean of the 11 macro pins against the 6,870 registers) | route8, `scripts/clock_skew.tcl`, f3d566e | closed |
+| Setup and hold after the clock trees | >= 0 | setup +0.081 ns (repair margin 0.1); after the second repair at global route setup -0.324 ns on a scheduler clock-gate enable, hold -0.077 ns, which the ECO on the routed database closes | route10, 40b472e | closed at sign-off |
+| Setup and hold on extracted wires, every mode | >= 0 | setup +0.109 ns slow in func and bist (+2.725 ns in shift), hold +0.052 ns slow and +0.051 ns fast in every mode; before the ECO (route10) setup -0.336 ns and hold -0.054 / -0.038 ns | route12 sign-off, 5dde204 | closed |
+| Slew, capacitance, fanout, clock-pin slew | Liberty, 300 fF, 8, 150 ps at typical | 3 SRAM inputs over their 0.595 ns slew limit (worst 0.640 ns); no capacitance or fanout miss; 56 clock pins over 150 ps (worst 249.8 ps) | route12 sign-off, 5dde204 | open |
+| SRAM clock lead over the register leaves | about 1 ns | 1.188 ns (slow corner, mean of the 11 macro pins against the 6,870 registers) | route12, `scripts/clock_skew.tcl`, 5dde204 | closed |
 | Logic cells at the first synthesis | about 31,000, `WINDOW` 8 to 32 | 30,871 at `WINDOW` = 17 | window, aabb156 | closed |
-| Utilization (cells and macros over the core less the keep-out) | 52% | 51.99% on the frozen outline (`scripts/utilization.tcl`, 901,076 um2 of cells) | route8, f3d566e | closed |
-| Global-route overflow, router violations | 0 | 0 tiles; 0 violations after detailed routing and three antenna rounds | route8, f3d566e | closed |
+| Utilization (cells and macros over the core less the keep-out) | 52% | 52.03% on the frozen outline (`scripts/utilization.tcl`, 902,738 um2 of cells) | route12, 5dde204 | closed |
+| Global-route overflow, router violations | 0 | 0 tiles; 0 violations after detailed routing and after each of the three ECO passes | route10, 40b472e; route12, 5dde204 | closed |
 | Die-plane busy share on the sustained workload | >= 90% | 32.8% (derived 32.8) | bench `+test=workload`, 3eab6d9 | open: the specification's derivation shows the cause |
 | Scheduler select, issue and mark | one core cycle | RTL assertion and unit bench pass | tests/unit | closed |
 | Page-buffer read to channel FIFO | <= 5 core cycles | 5, RTL assertion and unit bench | tests/unit | closed |
-| Virus power against the workload | >= 1.3 | 1.753: virus 39.31 mW, workload 22.43 mW of core power (sign-off's power read 23.3 mW on the virus at route7) | route8, `scripts/power_ratio.sh`, f3d566e | closed |
-| Static IR drop per rail at the virus power | <= 1.6% (24 mV at 1.25 times) | sign-off: VDD 0.12% (1.50 mV), VSS 0.17% (2.00 mV) at route7, c7f304f; the hand-off maps at 1.25 times the virus read 8.01 (VDD) and 5.50 mV (VSS) at route8, f3d566e | route7 sign-off; route8 `scripts/ir_maps.tcl` | closed on route7; route8's sign-off IR not reached |
-| DRC, LVS, antennas | clean | route8: antennas pass; LVS passes (27 of 27); DRC open on 3 of 6 items: Metal2 and Metal3 fill under 25% in five 800 um windows each (22.3% and 24.2% at worst) and 1,040 off-grid cuts in two pad-strap TopVia2 arrays. Fill and strap fixes committed, not yet built into a GDS | drc8 on route8, f3d566e | open: DRC |
-| Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL, in 90 s; gate simulation 24 of 24 at route7 (d76b7b4), not reached in route8's partial run | route8 sign-off (partial), f3d566e | open: time |
-| Mutants | 26 of 30 and 14 of 20 caught | 24 of 30 (2 equivalent, replaced), control 19 of 20 passes | mut8, ab0d41e | open |
-| Equivalence, RTL to final netlist | equal | passes (6 of 6 items, scan held off) | route8 sign-off (partial), f3d566e | closed |
-| Coverage | 90% of lines and branches | passes (3 of 3 items) at route7; not reached in route8's partial run | route7 sign-off, c7f304f | closed on route7 |
+| Virus power against the workload | >= 1.3 | 1.753: virus 39.35 mW, workload 22.45 mW of core power (sign-off's power reads 36.42 mW on the virus, pads included) | route12, `scripts/power_ratio.sh`, 5dde204 | closed |
+| Static IR drop per rail at the virus power | <= 1.6% (24 mV at 1.25 times) | sign-off: VDD 0.126% (1.51 mV), VSS 0.117% (1.41 mV); the hand-off maps at 1.25 times the virus read 8.00 mV (VDD) and 5.50 mV (VSS) | route12 sign-off and `scripts/ir_maps.tcl`, 5dde204 | closed |
+| DRC, LVS, antennas | clean | DRC 0 markers (density included, the kit's extra rules off for over 10,000 cells), LVS 27 of 27, antennas pass | route12 sign-off, 5dde204 (route11 the same) | closed |
+| Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL in 43.4 s (route11's sign-off run; 57.2 s in route12's, beside other checks); gate simulation 24 of 24 | route11 and route12 sign-off | open: time |
+| Mutants | 26 of 30 and 14 of 20 caught | 25 of 30 (3 equivalent) in route10 and route11, 24 of 30 in route12, where one equivalence proof did not end; control passes | route10 to route12 sign-off | open |
+| Equivalence, RTL to final netlist | equal | passes (6 of 6 items, scan held off) | route12 sign-off, 5dde204 | closed |
+| Coverage | 90% of lines and branches | lines 98.8%, branches 97.5% | route12 sign-off, 5dde204 | closed |
 | Protocol models | no error, each under 5 min | operation model 3 runs, scheduler model 1 run, no error; planted faults caught | `make model` | closed |
 
 The figures come from the run records in `runs/`, each of which names its
@@ -101,7 +97,7 @@ floorplan check, the placement checks, their failing cases and
 use and calls it.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`,
-`make eco` (the ECO stage on the routed database, outside the `gds` chain), `make model` (Murphi models, outside CI), `make cells` (cell count per unit)
+`make eco` (the three-pass ECO on the routed database, part of the `gds` chain), `make model` (Murphi models, outside CI), `make cells` (cell count per unit)
 and `make signoff` (rebuilds from a clean checkout and runs the whole
 sign-off and the project's own checks).
 

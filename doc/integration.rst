@@ -185,6 +185,26 @@ The integrator receives these views of ``fsa_chip``:
 * the static IR drop map per rail at 1.25 times the virus power, which
   ``scripts/ir_maps.tcl`` writes.
 
-They are built by ``make handoff``. That target is not in the Makefile at
-commit d5876f6, so the files that it writes and their names are not stated
-here, and none of the views has been built.
+They are built by ``make handoff`` into ``build/handoff/``. Each Liberty
+view is written in a session of its own, because with both corners loaded
+the fast view takes the slow corner's clock-to-output times.
+
+===========================  ==================================================
+File                         View
+===========================  ==================================================
+``fsa_chip.gds``             GDS with seal ring and fill
+``fsa_chip.lef``             LEF abstract
+``fsa_chip_slow.lib``        Liberty model, 1.08 V, 125 C
+``fsa_chip_fast.lib``        Liberty model at the fast corner
+``fsa_chip.v``               final netlist with scan and BIST
+``fsa_chip.spef``            the flow's SPEF of the routed database (typical)
+``sdc/``                     the mode SDC files with their sourced scripts,
+                             and the flow's own SDC (``fsa_chip_flow.sdc``)
+===========================  ==================================================
+
+The IR maps stay where ``make checks`` writes them
+(``build/checks/ir/VDD.csv`` and ``VSS.csv``). The views were built once,
+on route12's results (the flow of 5dde204); they were not read back into
+another tool. On that run ``make handoff`` also merged the GDS and ran the
+fill again, for a reason not found, and
+the fill came out the same size as the one that sign-off judged.

@@ -86,4 +86,8 @@ The project's checks (``make checks``, 45 minutes beside sign-off) all pass (Pro
 checks, Results on the chip): power ratio 1.753, utilization 52.03%, IR maps 8.00 mV (VDD) and
 5.50 mV (VSS) at 1.25 times the virus power, SRAM clock lead 1.188 ns.
 
-Not run on this database: the hand-off views (``make handoff``).
+``make handoff`` then built the hand-off views from this database (4
+threads). It merged the GDS and ran the fill again before them, for a
+reason not found; the new fill has the same size (8,027,114 bytes) as the
+one that sign-off judged, but the two files were not compared byte for
+byte.

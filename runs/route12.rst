@@ -91,3 +91,25 @@ threads). It merged the GDS and ran the fill again before them, for a
 reason not found; the new fill has the same size (8,027,114 bytes) as the
 one that sign-off judged, but the two files were not compared byte for
 byte.
+
+Weak points of the stage as committed
+-------------------------------------
+
+Read again after the run, in ``flow/eco.tcl`` and ``flow/eco_extract.tcl``
+(not changed since, so that the chain still rebuilds this run):
+
+- The two scripts each choose the pass's input database with the same three
+  lines.
+- Pin and net names go from the timer's report back to the timer through a
+  bracket escape that is written out four times. The SRAM-input step depends
+  on it and never fired; a failed lookup there is skipped without a
+  message, which hides the cause.
+- Clock nets are told apart by name (``clknet*`` and the nets of the new pad
+  buffer), not by the timer's clock network.
+- The step for drivers over a limit and the weak-driver step insert the same
+  buffer beside a driver with their own copies of the code.
+- Two comments name "route8's second pass" for what was seen on the second
+  pass of the first try on route10's database (which is route8's, figure
+  for figure).
+- The stage's content stamp hashes the whole scripts, so a comment change
+  also runs the three passes again.

@@ -53,7 +53,7 @@ stands in for it, and the item is a `tool:` row in the pending list.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner with 5% OCV | 8.695 ns, WNS >= 0 | WNS +0.17 ns at a073dda; +0.013 ns at 5895ee8 after the RTL timing fixes, the scheduler loop binding (placed, ideal clocks) | place4; ci_flow clone | placed only |
+| Core clock, slow corner with 5% OCV | 8.695 ns, WNS >= 0 | WNS +0.109 ns on extracted wires with propagated clocks (placed with ideal clocks: +0.17 ns at a073dda, +0.013 ns at 5895ee8) | route12 sign-off, 5dde204; place4; ci_flow clone | closed |
 | Setup and hold after the clock trees | >= 0 | setup +0.081 ns (repair margin 0.1); after the second repair at global route setup -0.324 ns on a scheduler clock-gate enable, hold -0.077 ns, which the ECO on the routed database closes | route10, 40b472e | closed at sign-off |
 | Setup and hold on extracted wires, every mode | >= 0 | setup +0.109 ns slow in func and bist (+2.725 ns in shift), hold +0.052 ns slow and +0.051 ns fast in every mode; before the ECO (route10) setup -0.336 ns and hold -0.054 / -0.038 ns | route12 sign-off, 5dde204 | closed |
 | Slew, capacitance, fanout, clock-pin slew | Liberty, 300 fF, 8, 150 ps at typical | 3 SRAM inputs over their 0.595 ns slew limit (worst 0.640 ns); no capacitance or fanout miss; 56 clock pins over 150 ps (worst 249.8 ps) | route12 sign-off, 5dde204 | open |

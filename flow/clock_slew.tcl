@@ -93,8 +93,14 @@ for {set round 0} {$round < 3} {incr round} {
   dict for {net pins} $over {
     set places {}
     foreach pin $pins {
-      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-      lappend places [list [get_full_name $pin] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      # The pin's own place: an SRAM's clock pin lies on its bottom edge,
+      # hundreds of microns from the macro's origin, where route12's
+      # buffers went (three in a row before each of four SRAMs, whose
+      # clock pins stayed at up to 0.52 ns once routed)
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      lappend places [list [get_full_name $pin] [expr {$x / $dbu}] [expr {$y / $dbu}]]
     }
     set group_index 0
     while {[llength $places]} {

@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 MACRO_LIBS = $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist, \
 	$(foreach corner,typ_1p20V_25C slow_1p08V_125C fast_1p32V_m55C,$(WORK_HOME)/lib/$(macro)_$(corner).lib))
 
-.PHONY: ci ci-function unit synth floorplan place cts route eco gds handoff checks model ci-flow check-floorplan-fails check-place-fails maps cells signoff clean-flow constraints
+.PHONY: ci ci-function unit synth floorplan place cts route eco gds handoff checks model ci-flow check-floorplan-fails check-place-fails maps cells signoff signoff-build clean-flow constraints
 
 synth: $(MACRO_LIBS) constraints
 	$(ORFS) synth
@@ -41,7 +41,7 @@ route: cts
 # first pass reads the routed original, 5_3_fillcell.odb, and the last one's
 # database takes the place of 5_route.odb before the finish step. The stage
 # runs again when its scripts or the routed original change in content.
-ECO_SCRIPTS = flow/eco.tcl flow/eco_extract.tcl
+ECO_SCRIPTS = flow/eco.tcl flow/eco_extract.tcl flow/eco_input.tcl
 eco: route
 	stamp=$$(cat $(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS) | sha1sum | cut -c1-40); \
 	if [ "$$(cat $(RESULTS)/5_4_eco.done 2>/dev/null)" != "$$stamp" ]; then \
@@ -53,7 +53,9 @@ eco: route
 	  echo $$stamp > $(RESULTS)/5_4_eco.done; fi
 
 # GDS: the flow's stream with the kit's seal ring, then density fill in the
-# top cell. 6_1_merged.gds stays without fill; 6_final.gds is the chip.
+# top cell. 6_1_merged.gds stays without fill; 6_final.gds is the chip. The
+# fill runs again when the stream or its scripts change in content.
+FILL_SCRIPTS = flow/fill.drc flow/merge_gds.py
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 DIE_SIZE = $(shell awk '/^export DIE_AREA/ {print $$6}' flow/config.mk)
 
@@ -63,12 +65,13 @@ $(WORK_HOME)/sealring.gds: flow/config.mk
 
 gds: eco $(WORK_HOME)/sealring.gds
 	$(ORFS) finish
-	if [ ! -f $(RESULTS)/6_2_fill.done ] || [ $(RESULTS)/6_1_merged.gds -nt $(RESULTS)/6_2_fill.done ]; then \
+	stamp=$$(cat $(RESULTS)/6_1_merged.gds $(FILL_SCRIPTS) | sha1sum | cut -c1-40); \
+	if [ "$$(cat $(RESULTS)/6_2_fill.done 2>/dev/null)" != "$$stamp" ]; then \
 	  klayout -b -r flow/fill.drc -rd input=$(RESULTS)/6_1_merged.gds -rd output=$(RESULTS)/6_2_fill.gds \
 	    -rd threads=$(NUM_CORES) > $(LOGS)/6_2_fill.log 2>&1 && \
 	  klayout -b -r flow/merge_gds.py -rd chip=$(RESULTS)/6_1_merged.gds -rd fill=$(RESULTS)/6_2_fill.gds \
 	    -rd output=$(RESULTS)/6_final.gds >> $(LOGS)/6_2_fill.log 2>&1 && \
-	  touch $(RESULTS)/6_2_fill.done; fi
+	  echo $$stamp > $(RESULTS)/6_2_fill.done; fi
 
 # Hand-off views. Each Liberty view is written in a session of its own,
 # because with both corners loaded the fast view takes the slow corner's
@@ -170,9 +173,13 @@ checks:
 # Outside CI: rebuild the chip from synthesis to GDS, then sign-off (which
 # writes its figures to runs/signoff.csv) and the project's checks side by
 # side. Both run to the end, so one run gives every result; sign-off's own
-# output is in build/signoff/full.log.
+# output is in build/signoff/full.log. signoff-build does the same on the
+# build as it stands, redoing only the stages whose inputs changed.
 signoff:
 	$(MAKE) --no-print-directory clean-flow
+	$(MAKE) --no-print-directory signoff-build
+
+signoff-build:
 	$(MAKE) --no-print-directory gds
 	mkdir -p build/signoff
 	status=0; \

@@ -32,9 +32,7 @@
 # keeps every other wire. The stage reports the slack and limit misses on
 # the scaled extraction before and after.
 
-set pass $::env(ECO_PASS)
-set input [expr {$pass == 1 ? "5_3_fillcell" : "5_4_eco[expr {$pass - 1}]"}]
-set input_sdc [expr {$pass == 1 ? "5_1_grt" : $input}]
+source [file join [file dirname [info script]] eco_input.tcl]
 set output 5_4_eco$pass
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -147,6 +145,7 @@ set core [$block getCoreArea]
 set inset 20.0
 set eco_buffers 0
 set clock_eco_nets {}
+set keep_in_place [dict create]
 if {$pass == 1} {
   # Clock pads
   foreach clock [all_clocks] {
@@ -180,15 +179,105 @@ if {$pass == 1} {
       }
     }
   }
+
+  # Clock pins over the slew bound on the routed wires
+  #
+  # The tree step buffers sinks whose slew the placement's estimate puts over
+  # 0.17 ns at the slow corner (flow/clock_slew.tcl), but the routed clock
+  # wires run far longer than that estimate: on route12's extracted
+  # database the sinks over 0.187 ns at the slow corner (150 ps at the
+  # typical one) had 1.6 to 4.7 times the estimated slew, up to 0.34 ns on
+  # registers, on leaf nets of 0.23 to 0.27 pF that span 250 to 600 um
+  # behind clock gates. Such sinks get a buffer of drive 8 at the centre of
+  # the over-bound sinks of the same net within 40 um, eight at most, as
+  # the tree step does; the new nets are short whatever way they are routed.
+  # The buffers take clock names, so that the later passes leave them to
+  # the tree, and the sinks stay where they are.
+  set clock_sinks [dict create]
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock == 1"] {
+    dict set clock_sinks [get_full_name $pin] $pin
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach name {A_CLK A_BIST_CLK} {
+        set pin [sta::find_pin [$inst getName]/$name]
+        if {$pin eq "NULL" || $pin eq ""} {
+          utl::error FLW 1019 "[$inst getName]/$name: no such pin in the timer"
+        }
+        dict set clock_sinks [get_full_name $pin] $pin
+      }
+    }
+  }
+  set over [dict create]
+  dict for {name pin} $clock_sinks {
+    if {[get_property $pin slew_max] > 0.17} {
+      dict lappend over [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set clock_slew_buffers 0
+  set keep_in_place [dict create]
+  dict for {net_name pins} $over {
+    set places {}
+    foreach pin $pins {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      lappend places [list $pin [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
+        [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+      dict set keep_in_place [[[sta::sta_to_db_pin $pin] getInst] getName] 1
+    }
+    while {[llength $places]} {
+      lassign [lindex $places 0] -> fx fy
+      set group {}
+      set rest {}
+      foreach place $places {
+        lassign $place pin x y
+        if {abs($x - $fx) + abs($y - $fy) <= 40.0 && [llength $group] < 8} {
+          lappend group $place
+        } else {
+          lappend rest $place
+        }
+      }
+      set places $rest
+      set sx 0.0
+      set sy 0.0
+      foreach place $group {
+        set sx [expr {$sx + [lindex $place 1] / [llength $group]}]
+        set sy [expr {$sy + [lindex $place 2] / [llength $group]}]
+      }
+      incr clock_slew_buffers
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [lindex $group 0 0]] \
+        -load_pins [lmap place $group {lindex $place 0}] -location [list $sx $sy] \
+        -buffer_name clkbuf_eco${pass}_slew_$clock_slew_buffers -net_name clknet_eco${pass}_slew_$clock_slew_buffers
+      lappend clock_eco_nets $net_name
+      utl::info FLW 1020 [format "%s: %d clock pins over 0.17 ns, buffered at (%.1f, %.1f)" \
+        $net_name [llength $group] $sx $sy]
+    }
+  }
+  utl::info FLW 1021 "$clock_slew_buffers clock buffers beside sinks over 0.17 ns"
 }
 
 # Slew and capacitance
 repair_design -slew_margin 10 -cap_margin 10
 
+# A buffer of drive 8 beside a driver, taking over its net
+proc buffer_driver {net inst} {
+  set box [$inst getBBox]
+  incr ::eco_buffers
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
+    -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+    -buffer_name eco${::pass}_buf_$::eco_buffers -net_name eco${::pass}_net_$::eco_buffers
+}
+
 # Drivers that repair_design leaves over a limit on their extracted wires
-# (route8's pass 2: a nand2 at 2.56 ns against 2.51 on a net that it did not
-# buffer) get a buffer of drive 8 beside them. Pad pins are the board's
+# (the second pass of the first try on route10's routed database: a nand2 at
+# 2.56 ns against 2.51 on a net that it did not buffer) get a buffer of
+# drive 8 beside them. Pad pins are the board's
 # loads, judged apart by sign-off, and clock nets belong to the tree.
+#
+# The report names pins as the timer does; sta::find_pin takes such a name
+# as it stands. Route10 to route12 looked them up with get_pins and escaped
+# brackets, which matched none of the SRAM pins (their instance names hold
+# "[5]"), so the SRAM step below never ran there. A name that the timer does
+# not find now stops the stage.
 proc buffer_limit_drivers {} {
   set block [ord::get_db_block]
   with_output_to_variable report {
@@ -200,9 +289,12 @@ proc buffer_limit_drivers {} {
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
       continue
     }
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {$pin eq ""} {
-      continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      if {[llength [get_ports -quiet $name]] > 0} {
+        continue
+      }
+      utl::error FLW 1018 "the limit report names $name, which the timer does not find"
     }
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq "" || [string match clknet* [get_full_name $net]]
@@ -211,7 +303,7 @@ proc buffer_limit_drivers {} {
     }
     set db_pin [sta::sta_to_db_pin $pin]
     if {[[[$db_pin getInst] getMaster] isBlock] && [$db_pin isInputSignal]} {
-      dict set macro_loads $name [list $db_pin $net]
+      dict set macro_loads $name [list $pin $db_pin]
       continue
     }
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
@@ -221,14 +313,16 @@ proc buffer_limit_drivers {} {
 
   # An SRAM input at the end of a long wire gets its buffer beside the pin,
   # where a stronger driver at the far end would still leave the wire's slew
-  # (route11: three A_DIN pins at 0.645 ns against 0.595)
+  # (route11 and route12: three A_DIN pins at up to 0.645 ns against 0.595).
+  # The SRAM's pins face down, so the buffer goes 5 um below the pin.
+  set buffered 0
   dict for {name objects} $macro_loads {
-    lassign $objects db_pin net
+    lassign $objects pin db_pin
     set box [$db_pin getBBox]
     incr ::eco_buffers
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [string map {[ \\[ ] \\]} [get_full_name $net]] \
-      -load_pins [list [string map {[ \\[ ] \\]} $name]] \
-      -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0 - 5.0}]] \
+    incr buffered
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {[$box yMin] / 1000.0 - 5.0}]] \
       -buffer_name eco${::pass}_buf_$::eco_buffers -net_name eco${::pass}_net_$::eco_buffers
     utl::info FLW 1017 "$name: over its slew limit, buffered beside the pin"
   }
@@ -240,14 +334,11 @@ proc buffer_limit_drivers {} {
     if {[$master isBlock] || [$master isPad] || [string match clkbuf_* [$inst getName]]} {
       continue
     }
-    set box [$inst getBBox]
-    incr ::eco_buffers
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [string map {[ \\[ ] \\]} [get_full_name $net]] \
-      -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
-      -buffer_name eco${::pass}_buf_$::eco_buffers -net_name eco${::pass}_net_$::eco_buffers
+    buffer_driver $net $inst
+    incr buffered
     utl::info FLW 1015 "$name: over its slew or capacitance limit, buffered"
   }
-  return [expr {[dict size $drivers] + [dict size $macro_loads]}]
+  return $buffered
 }
 utl::info FLW 1016 "[buffer_limit_drivers] drivers or SRAM inputs over a limit buffered"
 
@@ -271,11 +362,7 @@ proc buffer_weak_drivers {} {
         set stage [expr {$arrival - $previous}]
         if {$stage > 0.6 && [regexp {_[12]$} $master] && ![string match clkbuf_* $name]
             && ![dict exists $buffered $name]} {
-          set box [[sta::sta_to_db_inst $cell] getBBox]
-          incr ::eco_buffers
-          insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $pin]] \
-            -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
-            -buffer_name eco${::pass}_buf_$::eco_buffers -net_name eco${::pass}_net_$::eco_buffers
+          buffer_driver [get_nets -of_objects $pin] [sta::sta_to_db_inst $cell]
           dict set buffered $name 1
           utl::info FLW 1008 [format "%s (%s): %.3f ns stage, buffered" $name $master $stage]
         }
@@ -288,7 +375,7 @@ proc buffer_weak_drivers {} {
 utl::info FLW 1009 "[buffer_weak_drivers] weak drivers buffered"
 
 # Hold
-# Hold buffers keep 0.2 ns of setup slack: on route8's second pass, a delay
+# Hold buffers keep 0.2 ns of setup slack: on the same try's second pass, a delay
 # cell that hold repair put ahead of a 0.125 pF wire took 1.22 ns once
 # routed, and setup fell from +0.056 to -0.379 ns
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.2 -repair_tns 100
@@ -313,7 +400,8 @@ foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} {
     continue
   }
-  if {[dict exists $before $name] && [dict get $before $name] eq [signature $inst]} {
+  if {([dict exists $before $name] && [dict get $before $name] eq [signature $inst])
+      || [dict exists $keep_in_place $name]} {
     $inst setPlacementStatus LOCKED
   } else {
     lappend changed $inst

@@ -6,9 +6,7 @@
 # nets); the same database without extraction read back with no error. The
 # ECO therefore reads this SPEF into a fresh copy of the database.
 
-set pass $::env(ECO_PASS)
-set input [expr {$pass == 1 ? "5_3_fillcell" : "5_4_eco[expr {$pass - 1}]"}]
-set input_sdc [expr {$pass == 1 ? "5_1_grt" : $input}]
+source [file join [file dirname [info script]] eco_input.tcl]
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $input.odb $input_sdc.sdc

@@ -54,7 +54,10 @@ eco: route
 
 # GDS: the flow's stream with the kit's seal ring, then density fill in the
 # top cell. 6_1_merged.gds stays without fill; 6_final.gds is the chip. The
-# fill runs again when the stream or its scripts change in content.
+# flow remakes its stream on every call of its finish step (a phony
+# prerequisite) and copies it over 6_final.gds, so the finish step runs only
+# when the routed database or the seal ring changes in content, and the fill
+# when the stream or its scripts do.
 FILL_SCRIPTS = flow/fill.drc flow/merge_gds.py
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 DIE_SIZE = $(shell awk '/^export DIE_AREA/ {print $$6}' flow/config.mk)
@@ -64,7 +67,9 @@ $(WORK_HOME)/sealring.gds: flow/config.mk
 		-rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) -rd output=$@
 
 gds: eco $(WORK_HOME)/sealring.gds
-	$(ORFS) finish
+	stamp=$$(cat $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(WORK_HOME)/sealring.gds | sha1sum | cut -c1-40); \
+	if [ "$$(cat $(RESULTS)/6_finish.done 2>/dev/null)" != "$$stamp" ] || [ ! -f $(RESULTS)/6_1_merged.gds ]; then \
+	  $(ORFS) finish && echo $$stamp > $(RESULTS)/6_finish.done; fi
 	stamp=$$(cat $(RESULTS)/6_1_merged.gds $(FILL_SCRIPTS) | sha1sum | cut -c1-40); \
 	if [ "$$(cat $(RESULTS)/6_2_fill.done 2>/dev/null)" != "$$stamp" ]; then \
 	  klayout -b -r flow/fill.drc -rd input=$(RESULTS)/6_1_merged.gds -rd output=$(RESULTS)/6_2_fill.gds \

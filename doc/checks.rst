@@ -220,7 +220,7 @@ DRT-0302 (several pins on one port).
      - routed copy of the trial
      - FAIL: ``workload run does not pass`` (see below)
 
-Clock insertion delay of route12 (the flow of commit 5dde204) at the slow
+Clock insertion delay of route13 (the flow of commit c4c1967) at the slow
 corner, from the flow's SPEF of the routed database:
 
 .. list-table::
@@ -236,73 +236,73 @@ corner, from the flow's SPEF of the routed database:
    * - core_clk
      - registers
      - 6870
-     - 2.626
-     - 3.163
-     - 4.176
-     - 1.550
+     - 2.618
+     - 3.142
+     - 4.282
+     - 1.664
    * - core_clk
      - macros
      - 11
-     - 1.823
-     - 1.975
-     - 2.186
-     - 0.363
+     - 1.790
+     - 1.928
+     - 2.059
+     - 0.269
    * - core_clk
      - port registers
      - 24
-     - 3.102
-     - 3.120
-     - 3.188
-     - 0.086
+     - 3.082
+     - 3.126
+     - 3.153
+     - 0.071
    * - nand_clk
      - registers
      - 1001
-     - 2.122
-     - 2.535
-     - 3.129
-     - 1.007
+     - 2.150
+     - 2.545
+     - 3.238
+     - 1.088
    * - nand_clk
      - port registers
      - 52
-     - 2.288
-     - 2.350
-     - 2.444
-     - 0.156
+     - 2.290
+     - 2.373
+     - 2.553
+     - 0.263
    * - spi_sck
      - registers
      - 129
-     - 0.908
-     - 0.919
-     - 0.934
-     - 0.026
+     - 0.888
+     - 0.906
+     - 0.927
+     - 0.039
    * - spi_sck
      - port registers
      - 82
-     - 0.909
-     - 0.918
-     - 0.934
-     - 0.025
+     - 0.888
+     - 0.903
+     - 0.927
+     - 0.039
 
-The macros lead the registers by 1.188 ns on ``core_clk`` (route8: 1.187 ns),
+The macros lead the registers by 1.214 ns on ``core_clk`` (route12: 1.188 ns),
 where the plan asks for about 1 ns. The register spread stays large on the
 core and the NAND clock: registers behind clock gates, and those that the
-tree hung far apart on one branch buffer, arrive up to 1 ns after the rest.
-The port registers now sit within 0.1 ns (core) and 0.16 ns (NAND) of each
-other, and sign-off's port skew item passes on route8 (route7: 0.524 ns
-against 0.5).
+tree hung far apart on one branch buffer, arrive up to 1 ns after the rest,
+and the ECO's clock buffers beside sinks over the slew bound add about
+0.1 ns to it. The port registers sit within 0.07 ns (core) and 0.26 ns
+(NAND) of each other.
 
 Results on the chip
 -------------------
 
-``make checks`` ran every script on route12's final results (the flow of
-5dde204) in 45 minutes, beside its sign-off, and all passed:
+``make checks`` ran every script on route13's final results (the flow of
+c4c1967) in 40 minutes, beside its sign-off, and all passed:
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
    * - Script
-     - Result on route12
+     - Result on route13
    * - scan shift
      - PASS: chains of 2290, 2290, 2290 and 1129 flops (chain 3 with one
        lockup latch), up to 3,515 bits checked on each
@@ -310,17 +310,20 @@ Results on the chip
      - PASS: 1,173 samples over 10 us after reset, 4 WE# edges, behind the
        routed clock trees
    * - power ratio
-     - PASS: virus 39.35 mW, workload 22.45 mW of core power, 1.753; all
+     - PASS: virus 39.10 mW, workload 22.26 mW of core power, 1.757; all
        pins annotated from the windowed SAIF in both runs
    * - utilization
-     - PASS: 52.03% (902,738 um2 of cells, 44,300 cells), square side
-       2128.82 um for 52%
+     - PASS: 52.01% (901,965 um2 of cells, 44,234 cells), square side
+       2128.48 um for 52%
    * - clock skew
      - DONE: the table above
    * - IR maps
-     - DONE: at 1.25 times the virus activity, worst drop 8.00 mV on VDD and
-       5.50 mV on VSS (limit 24 mV)
+     - DONE: at 1.25 times the virus activity, worst drop 9.20 mV on VDD and
+       6.58 mV on VSS (limit 24 mV)
 
+On route12 (5dde204, the ECO on route10's routed database) all passed with
+power ratio 1.753, utilization 52.03% and IR maps 8.00 mV (VDD) and
+5.50 mV (VSS).
 On route10 (40b472e, the database before the ECO, in ``make signoff``) all
 passed with the figures of route8: power ratio 1.753, utilization 51.99%,
 IR maps 8.01 mV (VDD) and 5.50 mV (VSS). The ECO's pad buffer on nand_clk

@@ -203,8 +203,10 @@ File                         View
 ===========================  ==================================================
 
 The IR maps stay where ``make checks`` writes them
-(``build/checks/ir/VDD.csv`` and ``VSS.csv``). The views were built once,
-on route12's results (the flow of 5dde204); they were not read back into
-another tool. On that run ``make handoff`` also merged the GDS and ran the
-fill again, for a reason not found, and
-the fill came out the same size as the one that sign-off judged.
+(``build/checks/ir/VDD.csv`` and ``VSS.csv``). The views were last built on
+route13's results (the flow of c4c1967); they were not read back into
+another tool. On route12 ``make handoff`` also merged the GDS and ran the
+fill again, because the flow's finish step remakes its stream on every call
+(a phony prerequisite) and copies it over the filled GDS. The finish step
+now runs only when the routed database or the seal ring changes in content,
+and on route13 ``make handoff`` left the GDS alone.

@@ -42,6 +42,7 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 `route10`_        2026-12-23  40b472e  sign-off          -0.34    -0.3       -0.04     0         open      901,076  52.0%
 `route11`_        2026-12-23  d7b1103  sign-off          +0.17    0          +0.05     0         0         907,269  --
 `route12`_        2026-12-23  5dde204  sign-off          +0.11    0          +0.05     0         0         902,738  52.0%
+`route13`_        2026-12-24  c4c1967  sign-off          +0.10    0          +0.05     0         0         901,965  52.0%
 ================  ==========  =======  ================  =======  =========  ========  ========  =====  ==========  ===========
 
 .. _synth_w16: synth_w16.rst
@@ -67,3 +68,4 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 .. _route10: route10.rst
 .. _route11: route11.rst
 .. _route12: route12.rst
+.. _route13: route13.rst

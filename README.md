@@ -9,22 +9,20 @@ two sides through eight 4 KiB page buffers. The core runs at 115 MHz, holds
 about 31,000 logic cells and eleven SRAM macros, and sits in a ring of 88
 pads with a 400 um keep-out at its northeast corner for the analog team.
 
-![Routed chip, run route12](runs/img/route12_routed.png)
+![Routed chip, run route13](runs/img/route13_routed.png)
 
-The design is **not signed off**. Route12 (the flow of 5dde204 on route10's
-routed database) is the best run, and its sign-off run ends SIGNOFF OPEN
-with 23 checks passed. Setup and hold pass in all three modes at every
-corner on sign-off's own extraction (setup +0.109 ns at the slow corner,
-hold +0.052 ns slow and +0.051 ns fast), after the three-pass ECO on the
-routed database (`flow/eco.tcl`), which is now part of the `gds` chain. DRC
-(with density fill and the seal ring) finds no marker, LVS passes, and the
-project's checks all pass. What stays open is listed in `signoff/pending`:
-56 clock pins over 150 ps of slew at the typical corner, three SRAM inputs
-over their slew limit, the mutant score (24 or 25 of 30, 26 needed), the
-die-plane busy goal, the bench's run time and a `tool:` row on the routing
-layers. Route10 is the whole chain from a clean checkout (`make signoff` on
-40b472e, before the ECO joined the chain), which ended SIGNOFF OPEN with
-setup at -0.336 ns.
+The design is **not signed off**. Route13 is the whole chain from a clean
+checkout with the ECO on the routed database (`flow/eco.tcl`) in it, and
+the best run: its sign-off leaves open only what `signoff/pending` lists.
+Setup and hold pass in all three modes at every corner on sign-off's own
+extraction (setup +0.103 ns at the slow corner, hold +0.072 ns slow and
++0.050 ns fast). Slew, capacitance and fanout meet their limits, and every
+clock pin is under 150 ps at the typical corner (worst 126.7 ps). DRC (with
+density fill and the seal ring) finds no marker, LVS passes, and the
+project's checks all pass. What stays open: the mutant score (25 of 30, 26
+needed), the die-plane busy goal, the bench's run time, and the routing
+check's top layer, which the specification's limit sets to Metal5 for ports
+too, where each signal port of this chip is a pad's bond pad on TopMetal2.
 
 The RTL is frozen at 36f21b4: the misses that route7 leaves are layout
 ones, and none asks for an RTL change. From here on an RTL change needs a
@@ -38,39 +36,40 @@ word. In 02e4d65 the data source reads as invalid in that cycle, and
 fails with A5h on every LUN switch at 36f21b4's RTL). With the freeze
 the core outline was derived again from route7's routed cell area: the core
 is 2128.32 x 2128.14 um in a 2929 um die (`die_area_um2` 8,579,041), the
-outline of route8 and of route10 to route12. Route6 and route7 ran on the
+outline of route8 and of route10 to route13. Route6 and route7 ran on the
 previous outline, 2108.64 x 2109.24 um in 2910 um.
 
 The chip is one flat level, so its timing is flat already: sign-off times the
 whole netlist, pads included, with no block models.
 
-Sign-off's routing check counts the signal pads' bond pads, the ports' pins
-on TopMetal2, as nets above Metal5. Tried again with sign-off 1.6d on route10
-to route12, it still does; the detailed router's layer summary (no wire on TopMetal1 or TopMetal2)
-stands in for it, and the item is a `tool:` row in the pending list.
+Sign-off's routing check holds ports to the top signal layer too, and
+finds the 66 signal pads' bond pads on TopMetal2. The requirement routes
+signals on Metal1 to Metal5, which the layout keeps (no signal wire on
+TopMetal1 or TopMetal2 in route13), so the limit misstates the requirement
+for a chip with pads; the item stays in the pending list.
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner with 5% OCV | 8.695 ns, WNS >= 0 | WNS +0.109 ns on extracted wires with propagated clocks (placed with ideal clocks: +0.17 ns at a073dda, +0.013 ns at 5895ee8) | route12 sign-off, 5dde204; place4; ci_flow clone | closed |
-| Setup and hold after the clock trees | >= 0 | setup +0.081 ns (repair margin 0.1); after the second repair at global route setup -0.324 ns on a scheduler clock-gate enable, hold -0.077 ns, which the ECO on the routed database closes | route10, 40b472e | closed at sign-off |
-| Setup and hold on extracted wires, every mode | >= 0 | setup +0.109 ns slow in func and bist (+2.725 ns in shift), hold +0.052 ns slow and +0.051 ns fast in every mode; before the ECO (route10) setup -0.336 ns and hold -0.054 / -0.038 ns | route12 sign-off, 5dde204 | closed |
-| Slew, capacitance, fanout, clock-pin slew | Liberty, 300 fF, 8, 150 ps at typical | 3 SRAM inputs over their 0.595 ns slew limit (worst 0.640 ns); no capacitance or fanout miss; 56 clock pins over 150 ps (worst 249.8 ps) | route12 sign-off, 5dde204 | open |
-| SRAM clock lead over the register leaves | about 1 ns | 1.188 ns (slow corner, mean of the 11 macro pins against the 6,870 registers) | route12, `scripts/clock_skew.tcl`, 5dde204 | closed |
+| Core clock, slow corner with 5% OCV | 8.695 ns, WNS >= 0 | WNS +0.103 ns on extracted wires with propagated clocks (placed with ideal clocks: +0.17 ns at a073dda, +0.013 ns at 5895ee8) | route13 sign-off, c4c1967; place4; ci_flow clone | closed |
+| Setup and hold after the clock trees | >= 0 | after the second repair at global route setup -0.452 ns on the scheduler's held-command clock-gate enables, hold -0.089 ns, which the ECO on the routed database closes | route13, 2d483f9 | closed at sign-off |
+| Setup and hold on extracted wires, every mode | >= 0 | setup +0.103 ns slow in func and bist (+2.296 ns in shift), hold +0.072 ns slow and +0.050 ns fast in every mode, TNS 0; before the ECO setup -0.648 ns and hold +0.041 / -0.024 ns | route13 sign-off, c4c1967 | closed |
+| Slew, capacitance, fanout, clock-pin slew | Liberty, 300 fF, 8, 150 ps at typical | no miss; worst clock pin 126.7 ps (route12: 3 SRAM inputs over their slew limit and 56 clock pins over 150 ps) | route13 sign-off, c4c1967 | closed |
+| SRAM clock lead over the register leaves | about 1 ns | 1.214 ns (slow corner, mean of the 11 macro pins against the 6,870 registers) | route13, `scripts/clock_skew.tcl`, c4c1967 | closed |
 | Logic cells at the first synthesis | about 31,000, `WINDOW` 8 to 32 | 30,871 at `WINDOW` = 17 | window, aabb156 | closed |
-| Utilization (cells and macros over the core less the keep-out) | 52% | 52.03% on the frozen outline (`scripts/utilization.tcl`, 902,738 um2 of cells) | route12, 5dde204 | closed |
-| Global-route overflow, router violations | 0 | 0 tiles; 0 violations after detailed routing and after each of the three ECO passes | route10, 40b472e; route12, 5dde204 | closed |
+| Utilization (cells and macros over the core less the keep-out) | 52% | 52.01% on the frozen outline (`scripts/utilization.tcl`, 901,965 um2 of cells) | route13, c4c1967 | closed |
+| Global-route overflow, router violations | 0 | 0 tiles; 0 violations after detailed routing and after each of the three ECO passes | route13, 2d483f9 and c4c1967 | closed |
 | Die-plane busy share on the sustained workload | >= 90% | 32.8% (derived 32.8) | bench `+test=workload`, 3eab6d9 | open: the specification's derivation shows the cause |
 | Scheduler select, issue and mark | one core cycle | RTL assertion and unit bench pass | tests/unit | closed |
 | Page-buffer read to channel FIFO | <= 5 core cycles | 5, RTL assertion and unit bench | tests/unit | closed |
-| Virus power against the workload | >= 1.3 | 1.753: virus 39.35 mW, workload 22.45 mW of core power (sign-off's power reads 36.42 mW on the virus, pads included) | route12, `scripts/power_ratio.sh`, 5dde204 | closed |
-| Static IR drop per rail at the virus power | <= 1.6% (24 mV at 1.25 times) | sign-off: VDD 0.126% (1.51 mV), VSS 0.117% (1.41 mV); the hand-off maps at 1.25 times the virus read 8.00 mV (VDD) and 5.50 mV (VSS) | route12 sign-off and `scripts/ir_maps.tcl`, 5dde204 | closed |
-| DRC, LVS, antennas | clean | DRC 0 markers (density included, the kit's extra rules off for over 10,000 cells), LVS 27 of 27, antennas pass | route12 sign-off, 5dde204 (route11 the same) | closed |
-| Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL in 43.4 s (route11's sign-off run; 57.2 s in route12's, beside other checks); gate simulation 24 of 24 | route11 and route12 sign-off | open: time |
-| Mutants | 26 of 30 and 14 of 20 caught | 25 of 30 (3 equivalent) in route10 and route11, 24 of 30 in route12, where one equivalence proof did not end; control passes | route10 to route12 sign-off | open |
-| Equivalence, RTL to final netlist | equal | passes (6 of 6 items, scan held off) | route12 sign-off, 5dde204 | closed |
-| Coverage | 90% of lines and branches | lines 98.8%, branches 97.5% | route12 sign-off, 5dde204 | closed |
+| Virus power against the workload | >= 1.3 | 1.757: virus 39.10 mW, workload 22.26 mW of core power (sign-off's power reads 36.20 mW on the virus, pads included) | route13, `scripts/power_ratio.sh`, c4c1967 | closed |
+| Static IR drop per rail at the virus power | <= 1.6% (24 mV at 1.25 times) | sign-off: VDD 0.111% (1.33 mV), VSS 0.133% (1.60 mV); the hand-off maps at 1.25 times the virus read 9.20 mV (VDD) and 6.58 mV (VSS) | route13 sign-off and `scripts/ir_maps.tcl`, c4c1967 | closed |
+| DRC, LVS, antennas | clean | DRC 0 markers (density included, the kit's extra rules off for over 10,000 cells), LVS 27 of 27, antennas pass | route13 sign-off, c4c1967 | closed |
+| Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL in 50.5 s beside the other checks (route13; 43.4 s in route11, 57.2 s in route12), 34.3 to 46.0 s in bench-only runs; gate simulation 24 of 24 | route13 sign-off, c4c1967 | open: time |
+| Mutants | 26 of 30 and 14 of 20 caught | 25 of 30 (3 equivalent), control 19 of 20 | route13 sign-off, c4c1967 (route10 and route11 the same, route12 24) | open |
+| Equivalence, RTL to final netlist | equal | passes (6 of 6 items, scan held off) | route13 sign-off, c4c1967 | closed |
+| Coverage | 90% of lines and branches | lines 98.8%, branches 97.5% | route13 sign-off, c4c1967 | closed |
 | Protocol models | no error, each under 5 min | operation model 3 runs, scheduler model 1 run, no error; planted faults caught | `make model` | closed |
 
 The figures come from the run records in `runs/`, each of which names its
@@ -98,8 +97,9 @@ use and calls it.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`,
 `make eco` (the three-pass ECO on the routed database, part of the `gds` chain), `make model` (Murphi models, outside CI), `make cells` (cell count per unit)
-and `make signoff` (rebuilds from a clean checkout and runs the whole
-sign-off and the project's own checks).
+`make signoff` (rebuilds from a clean checkout and runs the whole
+sign-off and the project's own checks) and `make signoff-build` (the same
+on the build as it stands, redoing only the stages whose inputs changed).
 
 ## Layout of the repository
 

@@ -130,11 +130,25 @@ The project's checks (``make checks``) all pass: power ratio 1.757 (virus
 9.20 mV (VDD) and 6.58 mV (VSS) at 1.25 times the virus power, SRAM clock
 lead 1.214 ns, scan shift through all four chains and the four-state run.
 
+The GDS after sign-off
+----------------------
+
+A first ``make handoff`` after sign-off remade the flow's stream, copied it
+over ``6_final.gds`` and started the fill again, as it had on route12: the
+flow's finish step has a phony KLayout prerequisite, so every call remakes
+the stream. That call was stopped, the finish step now runs only when the
+routed database or the seal ring changes in content (21ac73b), and ``make
+gds`` rebuilt the filled GDS from the same database (the fill took 26
+minutes). ``signoff run signoff/fsa_chip.toml --only drc,lvs -j 8`` on that
+GDS: DRC pass (0 markers), LVS pass (27 of 27). ``make handoff`` then wrote
+the hand-off views from it without touching the GDS.
+
 Not run or left open
 --------------------
 
-- The hand-off views (``make handoff``) were not rebuilt from this
-  database; the integration notes still describe route12's.
+- The hand-off views were not read back into another tool.
+- No single ``make signoff`` ran on the final commit; this run is its two
+  halves in one clean clone.
 - The register groups of the core clock spread over 1.66 ns (route12 1.55),
   by design of the gate-enable buffers; the ECO's clock buffers add about
   0.1 ns of it.

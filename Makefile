@@ -41,7 +41,7 @@ route: cts
 # first pass reads the routed original, 5_3_fillcell.odb, and the last one's
 # database takes the place of 5_route.odb before the finish step. The stage
 # runs again when its scripts or the routed original change in content.
-ECO_SCRIPTS = flow/eco.tcl flow/eco_extract.tcl flow/eco_input.tcl
+ECO_SCRIPTS = flow/eco.tcl flow/eco_extract.tcl flow/eco_input.tcl flow/clock_sinks.tcl
 eco: route
 	stamp=$$(cat $(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS) | sha1sum | cut -c1-40); \
 	if [ "$$(cat $(RESULTS)/5_4_eco.done 2>/dev/null)" != "$$stamp" ]; then \

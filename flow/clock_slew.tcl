@@ -1,16 +1,4 @@
-# A clock buffer of the given cell at the centre of some loads of a net,
-# which it then drives; places are {pin x_um y_um}
-proc buffer_loads {net places cell name} {
-  set sx 0.0
-  set sy 0.0
-  foreach place $places {
-    set sx [expr {$sx + [lindex $place 1]}]
-    set sy [expr {$sy + [lindex $place 2]}]
-  }
-  set count [llength $places]
-  insert_buffer -net $net -load_pins [lmap place $places {lindex $place 0}] -buffer_cell $cell \
-    -buffer_name clkbuf_$name -net_name clknet_$name -location [list [expr {$sx / $count}] [expr {$sy / $count}]]
-}
+source [file join [file dirname [info script]] clock_sinks.tcl]
 
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
@@ -70,52 +58,13 @@ set clock_slew_bound 0.17
 set slew_buffers 0
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
-  set sinks [dict create]
-  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock == 1"] {
-    dict set sinks [get_full_name $pin] $pin
-  }
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      foreach name {A_CLK A_BIST_CLK} {
-        dict set sinks [$inst getName]/$name [get_pins [$inst getName]/$name]
-      }
-    }
-  }
-  set over [dict create]
-  dict for {name pin} $sinks {
-    if {[get_property $pin slew_max] > $clock_slew_bound} {
-      dict lappend over [get_full_name [get_nets -of_objects $pin]] $pin
-    }
-  }
+  set over [sinks_over $clock_slew_bound]
   if {[dict size $over] == 0} {
     break
   }
-  dict for {net pins} $over {
-    set places {}
-    foreach pin $pins {
-      # The pin's own place: an SRAM's clock pin lies on its bottom edge,
-      # hundreds of microns from the macro's origin, where route12's
-      # buffers went (three in a row before each of four SRAMs, whose
-      # clock pins stayed at up to 0.52 ns once routed)
-      set box [[sta::sta_to_db_pin $pin] getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-      lappend places [list [get_full_name $pin] [expr {$x / $dbu}] [expr {$y / $dbu}]]
-    }
+  dict for {net places} $over {
     set group_index 0
-    while {[llength $places]} {
-      lassign [lindex $places 0] -> fx fy
-      set group {}
-      set rest {}
-      foreach place $places {
-        lassign $place pin x y
-        if {abs($x - $fx) + abs($y - $fy) <= 40.0 && [llength $group] < 8} {
-          lappend group [list $pin $x $y]
-        } else {
-          lappend rest $place
-        }
-      }
-      set places $rest
+    foreach group [sink_groups $places] {
       set name [string map {[ _ ] _ . _ / _} $net]_slew_${round}_$group_index
       buffer_loads $net $group sg13g2_buf_8 $name
       incr group_index

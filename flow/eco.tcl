@@ -187,70 +187,23 @@ if {$pass == 1} {
   # wires run far longer than that estimate: on route12's extracted
   # database the sinks over 0.187 ns at the slow corner (150 ps at the
   # typical one) had 1.6 to 4.7 times the estimated slew, up to 0.34 ns on
-  # registers, on leaf nets of 0.23 to 0.27 pF that span 250 to 600 um
-  # behind clock gates. Such sinks get a buffer of drive 8 at the centre of
-  # the over-bound sinks of the same net within 40 um, eight at most, as
-  # the tree step does; the new nets are short whatever way they are routed.
-  # The buffers take clock names, so that the later passes leave them to
-  # the tree, and the sinks stay where they are.
-  set clock_sinks [dict create]
-  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock == 1"] {
-    dict set clock_sinks [get_full_name $pin] $pin
-  }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      foreach name {A_CLK A_BIST_CLK} {
-        set pin [sta::find_pin [$inst getName]/$name]
-        if {$pin eq "NULL" || $pin eq ""} {
-          utl::error FLW 1019 "[$inst getName]/$name: no such pin in the timer"
-        }
-        dict set clock_sinks [get_full_name $pin] $pin
-      }
-    }
-  }
-  set over [dict create]
-  dict for {name pin} $clock_sinks {
-    if {[get_property $pin slew_max] > 0.17} {
-      dict lappend over [get_full_name [get_nets -of_objects $pin]] $pin
-    }
-  }
+  # registers, on leaf nets of 0.23 to 0.27 pF behind clock gates, whose
+  # sinks lie 250 to 500 um from their driver. Such sinks get their buffers
+  # as in the tree step (flow/clock_sinks.tcl); the new nets are short
+  # whatever way they are routed. The buffers take clock names, so that the
+  # later passes leave them to the tree, and the sinks stay where they are.
+  source [file join [file dirname [info script]] clock_sinks.tcl]
   set clock_slew_buffers 0
-  set keep_in_place [dict create]
-  dict for {net_name pins} $over {
-    set places {}
-    foreach pin $pins {
-      set box [[sta::sta_to_db_pin $pin] getBBox]
-      lappend places [list $pin [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
-        [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
-      dict set keep_in_place [[[sta::sta_to_db_pin $pin] getInst] getName] 1
+  dict for {net_name places} [sinks_over 0.17] {
+    foreach place $places {
+      dict set keep_in_place [[[sta::sta_to_db_pin [lindex $place 0]] getInst] getName] 1
     }
-    while {[llength $places]} {
-      lassign [lindex $places 0] -> fx fy
-      set group {}
-      set rest {}
-      foreach place $places {
-        lassign $place pin x y
-        if {abs($x - $fx) + abs($y - $fy) <= 40.0 && [llength $group] < 8} {
-          lappend group $place
-        } else {
-          lappend rest $place
-        }
-      }
-      set places $rest
-      set sx 0.0
-      set sy 0.0
-      foreach place $group {
-        set sx [expr {$sx + [lindex $place 1] / [llength $group]}]
-        set sy [expr {$sy + [lindex $place 2] / [llength $group]}]
-      }
+    foreach group [sink_groups $places] {
       incr clock_slew_buffers
-      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [lindex $group 0 0]] \
-        -load_pins [lmap place $group {lindex $place 0}] -location [list $sx $sy] \
-        -buffer_name clkbuf_eco${pass}_slew_$clock_slew_buffers -net_name clknet_eco${pass}_slew_$clock_slew_buffers
-      lappend clock_eco_nets $net_name
-      utl::info FLW 1020 [format "%s: %d clock pins over 0.17 ns, buffered at (%.1f, %.1f)" \
-        $net_name [llength $group] $sx $sy]
+      buffer_loads [get_nets -of_objects [lindex $group 0 0]] $group sg13g2_buf_8 eco${pass}_slew_$clock_slew_buffers
+      utl::info FLW 1020 [format "%s: %d clock pins over 0.17 ns, buffered" $net_name [llength $group]]
     }
+    lappend clock_eco_nets $net_name
   }
   utl::info FLW 1021 "$clock_slew_buffers clock buffers beside sinks over 0.17 ns"
 }

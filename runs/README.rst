@@ -42,7 +42,10 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 `route10`_        2026-12-23  40b472e  sign-off          -0.34    -0.3       -0.04     0         open      901,076  52.0%
 `route11`_        2026-12-23  d7b1103  sign-off          +0.17    0          +0.05     0         0         907,269  --
 `route12`_        2026-12-23  5dde204  sign-off          +0.11    0          +0.05     0         0         902,738  52.0%
+`eco12b`_         2026-12-24  c4c1967  ECO, no GDS       +0.14    0          +0.05     0         --             --  --
 `route13`_        2026-12-24  c4c1967  sign-off          +0.10    0          +0.05     0         0         901,965  52.0%
+`bench13`_        2026-12-24  2d483f9  bench, mutants    --       --         --        --        --             --  --
+`sinks13`_        2026-12-24  d7df063  tree, ECO pass 1  --       --         --        --        --             --  --
 ================  ==========  =======  ================  =======  =========  ========  ========  =====  ==========  ===========
 
 .. _synth_w16: synth_w16.rst
@@ -68,4 +71,7 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 .. _route10: route10.rst
 .. _route11: route11.rst
 .. _route12: route12.rst
+.. _eco12b: route13.rst#what-changed-and-why
 .. _route13: route13.rst
+.. _bench13: bench13.rst
+.. _sinks13: route13.rst#shared-clock-sink-code

@@ -143,6 +143,20 @@ minutes). ``signoff run signoff/fsa_chip.toml --only drc,lvs -j 8`` on that
 GDS: DRC pass (0 markers), LVS pass (27 of 27). ``make handoff`` then wrote
 the hand-off views from it without touching the GDS.
 
+Shared clock-sink code
+----------------------
+
+The ECO's clock-pin step first repeated the tree step's sink list, its
+grouping of neighbours and its centred buffer. Both now use
+``flow/clock_sinks.tcl``. To show that this changes no result, the tree
+step (``do-4_1_cts`` and ``flow/cts.tcl``) ran again from route13's placed
+database, and the ECO's first pass from its routed one, with 7 threads in
+a scratch build (run ``sinks13``). The tree step's log was the same line for
+line apart from times and paths. The first pass made the same 54 groups of
+clock pins and the same 12 limit, 3 weak-driver and 413 changed cells as
+route13, and was stopped in detailed routing, which the change does not
+touch.
+
 Not run or left open
 --------------------
 

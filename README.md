@@ -12,7 +12,9 @@ pads with a 400 um keep-out at its northeast corner for the analog team.
 ![Routed chip, run route13](runs/img/route13_routed.png)
 
 The design is **not signed off**. Route13 is the whole chain from a clean
-checkout with the ECO on the routed database (`flow/eco.tcl`) in it, and
+checkout with the ECO on the routed database (`flow/eco.tcl`) in it, run as
+`make route` at 2d483f9 and then `make signoff-build` at c4c1967 in the same
+clone (the commits between change no input of the steps up to routing), and
 the best run: its sign-off leaves open only what `signoff/pending` lists.
 Setup and hold pass in all three modes at every corner on sign-off's own
 extraction (setup +0.103 ns at the slow corner, hold +0.072 ns slow and

@@ -63,8 +63,8 @@ for a chip with pads; the item stays in the pending list.
 | Utilization (cells and macros over the core less the keep-out) | 52% | 52.01% on the frozen outline (`scripts/utilization.tcl`, 901,965 um2 of cells) | route13, c4c1967 | closed |
 | Global-route overflow, router violations | 0 | 0 tiles; 0 violations after detailed routing and after each of the three ECO passes | route13, 2d483f9 and c4c1967 | closed |
 | Die-plane busy share on the sustained workload | >= 90% | 32.8% (derived 32.8) | bench `+test=workload`, 3eab6d9 | open: the specification's derivation shows the cause |
-| Scheduler select, issue and mark | one core cycle | RTL assertion and unit bench pass | tests/unit | closed |
-| Page-buffer read to channel FIFO | <= 5 core cycles | 5, RTL assertion and unit bench | tests/unit | closed |
+| Scheduler select, issue and mark | one core cycle | RTL assertion and unit bench pass | tests/unit, in CI on 5e67e96 | closed |
+| Page-buffer read to channel FIFO | <= 5 core cycles | 5, RTL assertion and unit bench | tests/unit, in CI on 5e67e96 | closed |
 | Virus power against the workload | >= 1.3 | 1.757: virus 39.10 mW, workload 22.26 mW of core power (sign-off's power reads 36.20 mW on the virus, pads included) | route13, `scripts/power_ratio.sh`, c4c1967 | closed |
 | Static IR drop per rail at the virus power | <= 1.6% (24 mV at 1.25 times) | sign-off: VDD 0.111% (1.33 mV), VSS 0.133% (1.60 mV); the hand-off maps at 1.25 times the virus read 9.20 mV (VDD) and 6.58 mV (VSS) | route13 sign-off and `scripts/ir_maps.tcl`, c4c1967 | closed |
 | DRC, LVS, antennas | clean | DRC 0 markers (density included, the kit's extra rules off for over 10,000 cells), LVS 27 of 27, antennas pass | route13 sign-off, c4c1967 | closed |

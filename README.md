@@ -72,7 +72,7 @@ for a chip with pads; the item stays in the pending list.
 | Mutants | 26 of 30 and 14 of 20 caught | 25 of 30 (3 equivalent), control 19 of 20 | route13 sign-off, c4c1967 (route10 and route11 the same, route12 24) | open |
 | Equivalence, RTL to final netlist | equal | passes (6 of 6 items, scan held off) | route13 sign-off, c4c1967 | closed |
 | Coverage | 90% of lines and branches | lines 98.8%, branches 97.5% | route13 sign-off, c4c1967 | closed |
-| Protocol models | no error, each under 5 min | operation model 3 runs, scheduler model 1 run, no error; planted faults caught | `make model` | closed |
+| Protocol models | no error, each under 5 min | operation model 3 runs, scheduler model 1 run, no error; planted faults caught | `make model`; model records at 8ab0ec8 (operation) and 01cf0d2 (scheduler) | closed |
 
 The figures come from the run records in `runs/`, each of which names its
 commit.

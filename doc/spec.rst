@@ -429,7 +429,8 @@ repair at global route and antenna diodes (runs, route7):
 
 The core is 2128.32 um wide (4434 sites of 0.48 um) and 2128.14 um high (563
 rows of 3.78 um), with its lower corner at (399.84, 400.68) in a die of
-2929 um. The outline is fixed from here on. Route6 and route7 ran on the
+2929 um. The outline is fixed from here on, and sign-off holds the die to it
+(``die_area_um2`` at most 8,579,041 um2). Route6 and route7 ran on the
 previous outline (2108.64 x 2109.24 um in a 2910 um die), at 52.84% and
 52.97%.
 
@@ -570,6 +571,12 @@ Metal5      horizontal straps over every SRAM, crossing its VDD!, VDDARRAY!
             calls for them, because Metal5 also carries signals
 Metal1      standard-cell rails, joined to TopMetal1 through via stacks
 ==========  ================================================================
+
+Signal and clock nets route on Metal1 to Metal5 only, so the two top metals
+carry nothing but the grid and the pads. Sign-off's goals hold the signal
+and clock wire on TopMetal1 and on TopMetal2 at 0 um. The pads' bond pads
+are on TopMetal2, which is why the rule is written on wires and not on the
+chip's ports.
 
 The ring is fed only by the twelve core pads, six VDD and six VSS, three on
 each edge at about a quarter, half and three quarters of its length.

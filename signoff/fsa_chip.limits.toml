@@ -17,8 +17,10 @@ ir_drop_pct = 1.6
 workload = "test=virus"
 
 [routing]
-# Signals on Metal1 to Metal5; the grid also uses TopMetal1 and TopMetal2.
-top_layer = "Metal5"
+# The grid uses Metal5, TopMetal1 and TopMetal2. Signals route on Metal1 to
+# Metal5, which the goals on TopMetal1 and TopMetal2 wire below hold. There is
+# no top_layer here, because that bar counts ports, and every signal port of
+# this chip is its pad's bond pad on TopMetal2.
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -94,3 +96,18 @@ against = "pin"
 [[goal]]
 figure = "bench_dieplane_busy_pct"
 min = 90.0
+
+# No signal or clock wire above Metal5.
+[[goal]]
+figure = "wire_length_TopMetal1_um"
+max = 0.0
+
+[[goal]]
+figure = "wire_length_TopMetal2_um"
+max = 0.0
+
+# The outline fixed at RTL freeze: a 2128 um square core at 52% utilization
+# inside the 88-pad ring, in a 2929 um square die.
+[[goal]]
+figure = "die_area_um2"
+max = 8579041.0

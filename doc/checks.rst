@@ -109,10 +109,15 @@ SAIF file inside that window. OpenSTA then reads the final netlist, the
 typical corner's Liberty, ``constraints/func.sdc``, the extracted SPEF and the
 SAIF, and reports the power of the core: the design less its 88 pad cells,
 which draw on the I/O supply rather than on the core rails that the virus
-loads (sign-off's power figure leaves the pads out as well). The simulator's SAIF counts toggles only inside
-the window but gives the duration from time zero, so the script cuts the
-duration and the time at 0 and 1 to the window before reading it. At least
-95% of the pins must carry activity from the SAIF. The check passes when the
+loads (sign-off's power figure leaves the pads out as well). The simulator's
+SAIF starts its toggle counts and each net's time at 1 when the dump starts,
+but it counts the time before that as time at 0 and gives the duration from
+time zero. The script takes that time off the duration and off each net's
+time at 0 before reading the file. Through route13 it scaled the times at 0
+and at 1 by the window's share instead, which gave each net its duty over the
+whole run. The SRAMs' enables, high for most of the virus window, then read
+as nearly always low, and the macros' clock power was a seventh of the
+window's. At least 95% of the pins must carry activity from the SAIF. The check passes when the
 virus power is at least 1.3 times the workload's.
 
 Utilization
@@ -146,10 +151,17 @@ IR maps
 -------
 
 The script reads the final database, its SPEF and the virus run's SAIF from
-the power ratio script, at the typical corner. Each rail is fed only at its
-six core supply pads. A source is placed where the pad's strap from the core
-ring overlaps the pad, and the solver ties it to the nearest node of the top
-grid layer. A pad without such a strap fails the script. For each rail
+the power ratio script, at the typical corner, with the kit's layer
+resistances. Each rail is fed only at its six core supply pads, at the same
+points as sign-off's ``[power]`` sources, which ``scripts/ir_sources.tcl``
+writes. Both scripts take the points from ``scripts/pad_feeds.tcl``: one for
+each piece of the rail's top-layer strap over a pad, in the middle of the
+area where it overlaps the pad. So the straps from the pads to the core ring
+are in the path. Each point becomes a pin box on the strap's own layer, as
+wide as the overlap's smaller side, and the net's own pin (the bond pad of one
+supply pad) is taken off for the solve. A pad without such a strap fails
+both scripts. The pad cells' own power is left out of the load, as in
+sign-off, because they draw it at the pad. For each rail
 ``analyze_power_grid`` solves the grid at the virus power, and the script
 writes ``build/checks/ir/VDD.csv`` and ``VSS.csv`` with the drop at every
 cell's supply pin. Static drop is linear in the load current, so the drop at

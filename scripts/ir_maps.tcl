@@ -41,48 +41,11 @@ if {[catch {
   fail $message
 }
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Sources: where each core supply pad's strap meets the pad. The solver
-# ties a source to the top-layer grid there, or to its nearest top-layer node.
-proc pad_sources {rail master} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set net [$block findNet $rail]
-  set sources {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master} {
-      continue
-    }
-    set pad [$inst getBBox]
-    set best {}
-    foreach swire [$net getSWires] {
-      foreach wire [$swire getWires] {
-        if {[$wire isVia] || [[$wire getTechLayer] getName] ni {TopMetal1 TopMetal2}} {
-          continue
-        }
-        set x0 [expr {max([$wire xMin], [$pad xMin])}]
-        set y0 [expr {max([$wire yMin], [$pad yMin])}]
-        set x1 [expr {min([$wire xMax], [$pad xMax])}]
-        set y1 [expr {min([$wire yMax], [$pad yMax])}]
-        if {$x1 > $x0 && $y1 > $y0} {
-          set size [expr {min($x1 - $x0, $y1 - $y0)}]
-          if {$best eq "" || $size > [lindex $best 2]} {
-            set best [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}] [expr {double($size) / $dbu}]]
-          }
-        }
-      }
-    }
-    if {$best eq ""} {
-      fail "pad [$inst getName] has no $rail strap"
-    }
-    lappend sources [list [$inst getName] {*}$best]
-  }
-  return $sources
-}
+source [file join [file dirname [info script]] pad_feeds.tcl]
 
 # Static drop is linear in the load current, so the map at the virus power
 # is scaled by 1.25 rather than solved again.
@@ -90,22 +53,53 @@ set total [lindex [sta::design_power [sta::cmd_scene]] 3]
 if {!($total > 0.0)} {
   fail "no power from the activity in $activity"
 }
-puts [format "virus power %.2f mW, pads included; maps at 1.25 times it" [expr {$total * 1e3}]]
+
+# Pad cells draw their current at the pad, beside the feed, so they are left
+# out of the core grid's load.
+set pad_power 0.0
+foreach inst [get_cells -filter "ref_name =~ sg13g2_IOPad*"] {
+  set pad_power [expr {$pad_power + [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]}]
+  psm::set_inst_power [sta::sta_to_db_inst $inst] [sta::cmd_scene] 0.0
+}
+puts [format "virus power %.2f mW, %.2f mW of it in the pads; maps at 1.25 times the core's %.2f mW" \
+  [expr {$total * 1e3}] [expr {$pad_power * 1e3}] [expr {($total - $pad_power) * 1e3}]]
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
+# Sources: the same points as sign-off's, where each core supply pad's
+# straps overlap the pad. Each becomes a pin box of the overlap's smaller
+# side on the strap's own layer, since the solver feeds a net over its pins.
 foreach {rail master} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} {
-  set sources [pad_sources $rail $master]
-  if {[llength $sources] != 6} {
-    fail "[llength $sources] $master pads found, 6 expected"
+  if {[catch {pad_feeds $rail $master} feeds]} {
+    fail $feeds
   }
-  set vsrc [open $out/$rail.vsrc w]
-  foreach source $sources {
-    lassign $source name x y size
-    puts $vsrc [format "%.3f, %.3f, %.3f, %.3f" $x $y $size [expr {$rail eq "VDD" ? $supply : 0.0}]]
+  set pads [llength [lsort -unique [lmap feed $feeds {lindex $feed 0}]]]
+  if {$pads != 6} {
+    fail "$pads $master pads found, 6 expected"
   }
-  close $vsrc
-  if {[catch {analyze_power_grid -net $rail -vsrc $out/$rail.vsrc -voltage_file $out/$rail.solved.csv} message]} {
+  # The net's own pin is the bond pad of one supply pad. The solve feeds
+  # at every supply pad instead, so that pin is taken off here (the database
+  # is not written back).
+  set net [$block findNet $rail]
+  foreach port [$net getBTerms] {
+    foreach old_pin [$port getBPins] {
+      odb::dbBPin_destroy $old_pin
+    }
+  }
+  set pin [odb::dbBPin_create [odb::dbBTerm_create $net ir_feed_$rail]]
+  set feed_file [open $out/$rail.feeds w]
+  foreach feed $feeds {
+    lassign $feed name layer x y size
+    set half [expr {round($size * $dbu / 2.0)}]
+    set cx [expr {round($x * $dbu)}]
+    set cy [expr {round($y * $dbu)}]
+    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] \
+      [expr {$cx - $half}] [expr {$cy - $half}] [expr {$cx + $half}] [expr {$cy + $half}]
+    puts $feed_file [format "%s, %s, %.3f, %.3f, %.3f" $name $layer $x $y $size]
+  }
+  close $feed_file
+  $pin setPlacementStatus FIRM
+  if {[catch {analyze_power_grid -net $rail -voltage_file $out/$rail.solved.csv} message]} {
     fail $message
   }
 

@@ -25,15 +25,18 @@ if {[catch {
 }
 set_propagated_clock [all_clocks]
 
-# The simulator's SAIF counts toggles from the start of the dump, but its
-# duration and the time at 0 and 1 run from time zero. They are cut to the
-# window here, so that the toggle rate is not diluted. Packages come out as
-# further top-level instances, which read_saif rejects, so only the
-# wrapper's tree is kept.
+# The simulator's SAIF starts its counts at the start of the dump, but its
+# duration runs from time zero, and every net is taken to be at 0 until the
+# dump starts. So the time before the window comes off the duration and off
+# each net's time at 0; the time at 1 is the window's already. Scaling both
+# by the window's share instead, as this script did through route13, gave
+# each net its duty over the whole run, which put the SRAMs' enables nearly
+# always low. Packages come out as further top-level instances, which
+# read_saif rejects, so only the wrapper's tree is kept.
 lassign $::env(POWER_WINDOW) from_ns to_ns
 set input [open $::env(POWER_SAIF)]
 set output [open $::env(POWER_OUT) w]
-set scale ""
+set before ""
 set depth 0
 set skip_from -1
 while {[gets $input line] >= 0} {
@@ -55,16 +58,19 @@ while {[gets $input line] >= 0} {
     continue
   }
   if {[regexp {^\(DURATION ([0-9]+)\)} $line -> duration]} {
-    set scale [expr {double($to_ns - $from_ns) / $to_ns}]
-    set line "(DURATION [expr {round($duration * $scale)}])"
-  } elseif {$scale ne "" && [regexp {^(.*)\(T0 ([0-9]+)\) \(T1 ([0-9]+)\)(.*)$} $line -> head zero one tail]} {
-    set line "${head}(T0 [expr {round($zero * $scale)}]) (T1 [expr {round($one * $scale)}])$tail"
+    set before [expr {round($duration * double($from_ns) / $to_ns)}]
+    set line "(DURATION [expr {$duration - $before}])"
+  } elseif {$before ne "" && [regexp {^(.*)\(T0 ([0-9]+)\) \(T1 ([0-9]+)\)(.*)$} $line -> head zero one tail]} {
+    if {$zero + 1 < $before} {
+      fail "a net at 0 for less than the time before the window: $line"
+    }
+    set line "${head}(T0 [expr {max($zero - $before, 0)}]) (T1 $one)$tail"
   }
   puts $output $line
 }
 close $input
 close $output
-if {$scale eq ""} {
+if {$before eq ""} {
   fail "no duration in $::env(POWER_SAIF)"
 }
 

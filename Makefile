@@ -14,43 +14,63 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 MACRO_LIBS = $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist, \
 	$(foreach corner,typ_1p20V_25C slow_1p08V_125C fast_1p32V_m55C,$(WORK_HOME)/lib/$(macro)_$(corner).lib))
 
-.PHONY: ci ci-function unit synth floorplan place cts route eco gds handoff checks model ci-flow check-floorplan-fails check-place-fails maps cells signoff signoff-build clean-flow constraints
+.PHONY: ci ci-function unit synth floorplan place cts route eco gds handoff checks model ci-flow check-floorplan-fails check-place-fails maps cells signoff signoff-build clean-flow
 
-synth: $(MACRO_LIBS) constraints
-	$(ORFS) synth
+# Stages run through flow/stage.sh, which reruns one only when the content
+# of its inputs changes: the project files below, the flow configuration and
+# the previous stage's stamp. The flow's own date checks then see the kept
+# results as new, so a fresh checkout of an unchanged tree rebuilds nothing.
+STAGE = flow/stage.sh $(RESULTS)
+FLOW_COMMON = flow/config.mk flow/layer_rc.tcl
+SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/synth.tcl flow/abc_area.script flow/config.mk $(MACRO_LIBS)
+SDC_INPUTS = $(RESULTS)/synth.stamp flow/flow.sdc $(sort $(wildcard constraints/*.tcl constraints/*.sdc))
+FLOORPLAN_INPUTS = $(RESULTS)/sdc.stamp $(FLOW_COMMON) flow/pads.tcl flow/tracks.tcl flow/macros.tcl \
+	flow/rows.tcl flow/pdn.tcl flow/pad_straps.tcl flow/scan_swap.tcl flow/fastroute.tcl
+PLACE_INPUTS = $(RESULTS)/floorplan.stamp $(FLOW_COMMON) flow/global_place_post.tcl flow/tie_share.tcl \
+	flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl
+TREE_INPUTS = $(RESULTS)/place.stamp $(FLOW_COMMON)
+CTS_INPUTS = $(RESULTS)/tree.stamp flow/cts.tcl flow/clock_slew.tcl flow/clock_sinks.tcl flow/gate_skew.tcl
+ROUTE_INPUTS = $(RESULTS)/cts.stamp $(FLOW_COMMON) flow/global_route_pre.tcl flow/route_layers.tcl \
+	flow/ring_blockage.tcl flow/antennas.tcl flow/fastroute.tcl
 
-floorplan: $(MACRO_LIBS) constraints
-	$(ORFS) floorplan
+# Synthesis, then its database with the constraints. The flow copies its SDC
+# at synthesis, so a change of the constraints alone renews that copy and
+# restarts the flow after synthesis.
+synth: $(MACRO_LIBS)
+	$(STAGE) synth "clock_period.txt 1_1_* 1_2_yosys.v" "$(SYNTH_INPUTS)" $(ORFS) $(RESULTS)/1_2_yosys.v
+	$(STAGE) sdc "1_2_yosys.sdc 1_synth.*" "$(SDC_INPUTS)" \
+		sh -c "cp flow/flow.sdc $(RESULTS)/1_2_yosys.sdc && $(ORFS) synth"
 
-place: $(MACRO_LIBS) constraints
-	$(ORFS) place
+floorplan: synth
+	$(STAGE) floorplan "2_*" "$(FLOORPLAN_INPUTS)" $(ORFS) floorplan
+
+place: floorplan
+	$(STAGE) place "3_*" "$(PLACE_INPUTS)" $(ORFS) place
 
 # The tree builder, then the project's own clock step (SRAM branch, register
-# tree delay, timing repair), which rewrites 4_cts.odb
-cts: $(MACRO_LIBS) constraints
-	$(ORFS) $(RESULTS)/4_1_cts.odb
-	if [ ! -f $(RESULTS)/4_2_cts.done ] || [ $(RESULTS)/4_1_cts.odb -nt $(RESULTS)/4_2_cts.done ]; then \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_2_cts && \
-	  cp $(RESULTS)/4_cts.sdc $(RESULTS)/4_2_cts.sdc && touch $(RESULTS)/4_2_cts.done; fi
+# tree delay, timing repair), which rewrites 4_cts.odb and 4_cts.sdc
+cts: place
+	$(STAGE) tree "4_1_* 4_cts.sdc" "$(TREE_INPUTS)" $(ORFS) $(RESULTS)/4_1_cts.odb
+	$(STAGE) cts "4_2_* 4_cts.odb" "$(CTS_INPUTS)" \
+		sh -c "$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_2_cts && \
+		cp $(RESULTS)/4_cts.sdc $(RESULTS)/4_2_cts.sdc && touch $(RESULTS)/4_cts.sdc"
 
 route: cts
-	$(ORFS) route
+	$(STAGE) route "5_1_* 5_2_* 5_3_* 5_route.*" "$(ROUTE_INPUTS)" $(ORFS) route
 
 # Timing ECO on the routed database in three passes (flow/eco.tcl), each
 # after an extraction in a session of its own (flow/eco_extract.tcl). The
 # first pass reads the routed original, 5_3_fillcell.odb, and the last one's
-# database takes the place of 5_route.odb before the finish step. The stage
-# runs again when its scripts or the routed original change in content.
-ECO_SCRIPTS = flow/eco.tcl flow/eco_extract.tcl flow/eco_input.tcl flow/clock_sinks.tcl
+# database takes the place of 5_route.odb before the finish step.
+ECO_INPUTS = $(RESULTS)/route.stamp $(FLOW_COMMON) flow/eco.tcl flow/eco_extract.tcl flow/eco_input.tcl \
+	flow/clock_sinks.tcl flow/route_layers.tcl flow/flow.sdc $(sort $(wildcard constraints/*.tcl))
 eco: route
-	stamp=$$(cat $(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS) | sha1sum | cut -c1-40); \
-	if [ "$$(cat $(RESULTS)/5_4_eco.done 2>/dev/null)" != "$$stamp" ]; then \
-	  for pass in 1 2 3; do \
-	    $(ORFS) run ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco$${pass}_extract && \
-	    $(ORFS) run ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco$$pass || exit 1; \
-	  done; \
-	  cp $(RESULTS)/5_4_eco3.odb $(RESULTS)/5_route.odb && cp $(RESULTS)/5_4_eco3.sdc $(RESULTS)/5_route.sdc && \
-	  echo $$stamp > $(RESULTS)/5_4_eco.done; fi
+	$(STAGE) eco "5_4_* 5_route.*" "$(ECO_INPUTS)" sh -c \
+		'for pass in 1 2 3; do \
+		  $(ORFS) run ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco$${pass}_extract && \
+		  $(ORFS) run ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco$$pass || exit 1; \
+		done; \
+		cp $(RESULTS)/5_4_eco3.odb $(RESULTS)/5_route.odb && cp $(RESULTS)/5_4_eco3.sdc $(RESULTS)/5_route.sdc'
 
 # GDS: the flow's stream with the kit's seal ring, then density fill in the
 # top cell. 6_1_merged.gds stays without fill; 6_final.gds is the chip. The
@@ -92,13 +112,6 @@ handoff: gds
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/fsa_chip.spef
 	cp $(RESULTS)/6_final.sdc $(HANDOFF)/sdc/fsa_chip_flow.sdc
 	cp constraints/*.sdc constraints/*.tcl $(HANDOFF)/sdc/
-
-# The flow copies its SDC at synthesis; a newer constraint file renews that
-# copy, so the flow restarts after synthesis
-constraints:
-	@if [ -f $(RESULTS)/1_2_yosys.sdc ] && \
-	  [ -n "$$(find constraints flow/flow.sdc -newer $(RESULTS)/1_2_yosys.sdc)" ]; then \
-	  cp flow/flow.sdc $(RESULTS)/1_2_yosys.sdc; fi
 
 # Run-time copies of the platform's SRAM views with A_DOUT's max capacitance in pF
 $(WORK_HOME)/lib/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib

@@ -140,11 +140,23 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [signature $inst]
 }
 
+# Clock nets as the timer traces them from the clock sources, through the
+# tree and the clock gates; the repair steps below leave these to the tree.
+# The set is made again after each netlist change (unset ::clock_nets).
+proc is_clock_net {net} {
+  if {![info exists ::clock_nets]} {
+    set ::clock_nets [dict create]
+    foreach db_net [sta::find_all_clk_nets] {
+      dict set ::clock_nets [$db_net getName] 1
+    }
+  }
+  return [dict exists $::clock_nets [[sta::sta_to_db_net $net] getName]]
+}
+
 # Clock pads, in the first pass only
 set core [$block getCoreArea]
 set inset 20.0
 set eco_buffers 0
-set clock_eco_nets {}
 set keep_in_place [dict create]
 if {$pass == 1} {
   # Clock pads
@@ -173,7 +185,6 @@ if {$pass == 1} {
         incr eco_buffers
         insert_buffer -buffer_cell sg13g2_buf_16 -net $net -location [list $x $y] \
           -buffer_name eco${pass}_buf_$eco_buffers -net_name eco${pass}_net_$eco_buffers
-        lappend clock_eco_nets $net eco${pass}_net_$eco_buffers
         utl::info FLW 1007 [format "%s/p2c at %.3f ns: buffer at the core edge (%.1f, %.1f)" \
           $pad_name $slew $x $y]
       }
@@ -190,8 +201,7 @@ if {$pass == 1} {
   # registers, on leaf nets of 0.23 to 0.27 pF behind clock gates, whose
   # sinks lie 250 to 500 um from their driver. Such sinks get their buffers
   # as in the tree step (flow/clock_sinks.tcl); the new nets are short
-  # whatever way they are routed. The buffers take clock names, so that the
-  # later passes leave them to the tree, and the sinks stay where they are.
+  # whatever way they are routed, and the sinks stay where they are.
   source [file join [file dirname [info script]] clock_sinks.tcl]
   set clock_slew_buffers 0
   dict for {net_name places} [sinks_over 0.17] {
@@ -203,7 +213,6 @@ if {$pass == 1} {
       buffer_loads [get_nets -of_objects [lindex $group 0 0]] $group sg13g2_buf_8 eco${pass}_slew_$clock_slew_buffers
       utl::info FLW 1020 [format "%s: %d clock pins over 0.17 ns, buffered" $net_name [llength $group]]
     }
-    lappend clock_eco_nets $net_name
   }
   utl::info FLW 1021 "$clock_slew_buffers clock buffers beside sinks over 0.17 ns"
 }
@@ -233,6 +242,7 @@ proc buffer_driver {net inst} {
 # not find now stops the stage.
 proc buffer_limit_drivers {} {
   set block [ord::get_db_block]
+  unset -nocomplain ::clock_nets
   with_output_to_variable report {
     report_check_types -max_slew -max_capacitance -violators
   }
@@ -250,8 +260,7 @@ proc buffer_limit_drivers {} {
       utl::error FLW 1018 "the limit report names $name, which the timer does not find"
     }
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || [string match clknet* [get_full_name $net]]
-        || [get_full_name $net] in $::clock_eco_nets} {
+    if {$net eq "" || [is_clock_net $net]} {
       continue
     }
     set db_pin [sta::sta_to_db_pin $pin]
@@ -284,7 +293,7 @@ proc buffer_limit_drivers {} {
     lassign $objects driver net
     set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master isPad] || [string match clkbuf_* [$inst getName]]} {
+    if {[$master isBlock] || [$master isPad]} {
       continue
     }
     buffer_driver $net $inst
@@ -301,6 +310,7 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
 # Weak drivers on the paths that still fail
 proc buffer_weak_drivers {} {
   set block [ord::get_db_block]
+  unset -nocomplain ::clock_nets
   set buffered [dict create]
   foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
                  -slack_max 0.0] {
@@ -313,7 +323,7 @@ proc buffer_weak_drivers {} {
         set name [get_full_name $cell]
         set master [get_property $cell ref_name]
         set stage [expr {$arrival - $previous}]
-        if {$stage > 0.6 && [regexp {_[12]$} $master] && ![string match clkbuf_* $name]
+        if {$stage > 0.6 && [regexp {_[12]$} $master] && ![is_clock_net [get_nets -of_objects $pin]]
             && ![dict exists $buffered $name]} {
           buffer_driver [get_nets -of_objects $pin] [sta::sta_to_db_inst $cell]
           dict set buffered $name 1

@@ -46,6 +46,7 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 `route13`_        2026-12-24  c4c1967  sign-off          +0.10    0          +0.05     0         0         901,965  52.0%
 `bench13`_        2026-12-24  2d483f9  bench, mutants    --       --         --        --        --             --  --
 `sinks13`_        2026-12-24  d7df063  tree, ECO pass 1  --       --         --        --        --             --  --
+`power13`_        2026-12-24  9b53cad  power, IR, goals  --       --         --        --        --             --  --
 ================  ==========  =======  ================  =======  =========  ========  ========  =====  ==========  ===========
 
 .. _synth_w16: synth_w16.rst
@@ -75,3 +76,4 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 .. _route13: route13.rst
 .. _bench13: bench13.rst
 .. _sinks13: route13.rst#shared-clock-sink-code
+.. _power13: power13.rst

@@ -6,6 +6,7 @@ FLOW_VARIANT ?= base
 WORK_HOME = $(CURDIR)/build/flow
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/fsa_chip/$(FLOW_VARIANT)
 LOGS = $(WORK_HOME)/logs/ihp-sg13g2/fsa_chip/$(FLOW_VARIANT)
+CHECKS = build/checks
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
@@ -14,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 MACRO_LIBS = $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist, \
 	$(foreach corner,typ_1p20V_25C slow_1p08V_125C fast_1p32V_m55C,$(WORK_HOME)/lib/$(macro)_$(corner).lib))
 
-.PHONY: ci ci-function unit synth floorplan place cts route eco gds handoff checks model ci-flow check-floorplan-fails check-place-fails maps cells signoff signoff-build clean-flow
+.PHONY: ci ci-function unit synth floorplan place cts route eco gds handoff handoff-netlist handoff-ir handoff-readback check-handoff-readback-fails checks model ci-flow check-floorplan-fails check-place-fails maps cells signoff signoff-build clean-flow
 
 # Stages run through flow/stage.sh, which reruns one only when the content
 # of its inputs changes: the project files below, the flow configuration and
@@ -100,18 +101,62 @@ gds: eco $(WORK_HOME)/sealring.gds
 
 # Hand-off views. Each Liberty view is written in a session of its own,
 # because with both corners loaded the fast view takes the slow corner's
-# clock to output times.
+# clock to output times. Each mode's SDC is written with the constraint
+# scripts that it sources in place, so that it reads from any folder.
 HANDOFF = $(CURDIR)/build/handoff
-handoff: gds
+handoff: gds handoff-netlist handoff-ir
 	$(ORFS) do-generate_abstract CORNERS=slow
 	$(ORFS) do-generate_abstract CORNERS=fast
 	mkdir -p $(HANDOFF)/sdc
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/fsa_chip.gds
 	cp $(RESULTS)/fsa_chip.lef $(RESULTS)/fsa_chip_slow.lib $(RESULTS)/fsa_chip_fast.lib $(HANDOFF)/
-	cp $(RESULTS)/6_final.v $(HANDOFF)/fsa_chip.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/fsa_chip.spef
 	cp $(RESULTS)/6_final.sdc $(HANDOFF)/sdc/fsa_chip_flow.sdc
-	cp constraints/*.sdc constraints/*.tcl $(HANDOFF)/sdc/
+	for mode in func shift bist; do \
+	  awk '/^source constraints\// { file = $$2; print "# " file; \
+	    while ((status = (getline line < file)) > 0) print line; if (status < 0) exit 1; close(file); next } \
+	    { print }' \
+	    constraints/$$mode.sdc > $(HANDOFF)/sdc/fsa_chip_$$mode.sdc && \
+	  ! grep -n '^ *source ' $(HANDOFF)/sdc/fsa_chip_$$mode.sdc || exit 1; done
+
+# Netlist with the antenna diodes, which the flow's 6_final.v leaves out
+# while its SPEF runs through their pins, and the SPEF of every corner, from
+# the final database in a session of its own (flow/handoff.tcl); again only
+# when the database or the scripts change in content
+HANDOFF_SCRIPTS = flow/handoff.tcl flow/layer_rc.tcl
+HANDOFF_NETLIST = $(HANDOFF)/fsa_chip.v $(foreach corner,slow typ fast,$(HANDOFF)/fsa_chip_$(corner).spef)
+handoff-netlist: gds
+	mkdir -p $(HANDOFF)
+	stamp=$$(cat $(RESULTS)/6_final.odb $(HANDOFF_SCRIPTS) | sha1sum | cut -c1-40); \
+	if [ "$$(cat $(RESULTS)/handoff_netlist.done 2>/dev/null)" != "$$stamp" ] || ! ls $(HANDOFF_NETLIST) > /dev/null 2>&1; then \
+	  $(ORFS) run HANDOFF_DIR=$(HANDOFF) RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_netlist && \
+	  echo $$stamp > $(RESULTS)/handoff_netlist.done; fi
+
+# IR maps per rail as make checks writes them (scripts/ir_maps.tcl), with a
+# picture of each; the maps must be newer than the final database
+handoff-ir: gds
+	for rail in VDD VSS; do \
+	  [ $(CHECKS)/ir/$$rail.csv -nt $(RESULTS)/6_final.odb ] || \
+	    { echo "$(CHECKS)/ir/$$rail.csv is missing or older than the final database: run make checks"; exit 1; }; done
+	mkdir -p $(HANDOFF)/ir
+	for rail in VDD VSS; do \
+	  cp $(CHECKS)/ir/$$rail.csv $(HANDOFF)/ir/fsa_chip_$$rail.csv && \
+	  QT_QPA_PLATFORM=offscreen klayout -z -r scripts/ir_image.py -rd map=$(CHECKS)/ir/$$rail.csv -rd rail=$$rail \
+	    -rd die=$(DIE_SIZE) -rd output=$(HANDOFF)/ir/fsa_chip_$$rail.png || exit 1; done
+
+# Read-back of the hand-off views in other sessions and tools than the ones
+# that wrote them, on the views and on copies broken three ways
+handoff-readback:
+	scripts/handoff_readback.sh $(HANDOFF)
+	$(MAKE) --no-print-directory check-handoff-readback-fails
+
+check-handoff-readback-fails:
+	tests/cases/handoff_cases.sh $(HANDOFF) $(WORK_HOME)/bad_handoff
+	! scripts/handoff_readback.sh $(WORK_HOME)/bad_handoff > $(WORK_HOME)/bad_handoff.log 2>&1
+	for view in gds spef_slow sdc_func; do \
+		grep -q "^FAIL $$view" $(WORK_HOME)/bad_handoff.log || { echo "missed $$view"; exit 1; }; done
+	for view in netlist spef_typ spef_fast sdc_shift sdc_bist; do \
+		grep -q "^PASS $$view" $(WORK_HOME)/bad_handoff.log || { echo "$$view failed on a good view"; exit 1; }; done
+	@echo "hand-off read-back rejected the broken views"
 
 # Run-time copies of the platform's SRAM views with A_DOUT's max capacitance in pF
 $(WORK_HOME)/lib/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
@@ -175,7 +220,6 @@ cells: synth
 
 # The project's own checks on the final results; every one runs, and the
 # target fails if any of them does
-CHECKS = build/checks
 checks:
 	mkdir -p $(CHECKS)
 	failed=""; \

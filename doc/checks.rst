@@ -44,10 +44,15 @@ with the flow's final results as defaults. Build output goes to
      - Static IR drop map per rail at 1.25 times the virus power, the
        hand-off view (measurement)
      - ``scripts/ir_maps.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef build/checks/power/virus.saif``
+   * - ``handoff_readback.sh``
+     - The hand-off views read back in KLayout and OpenSTA, as the
+       integration notes (Hand-off views) describe
+     - ``scripts/handoff_readback.sh build/handoff`` (``make handoff-readback``)
 
 Here ``$(RESULTS)`` is ``build/flow/results/ihp-sg13g2/fsa_chip/base``. The IR
 maps read the virus activity that the power ratio script writes, so they run
-after it.
+after it. The read-back runs on the views of ``make handoff``, outside
+``make checks``.
 
 Scan shift
 ----------

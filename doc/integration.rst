@@ -173,40 +173,107 @@ Memory BIST runs in func mode over SPI, on any of the eleven macros:
 Hand-off views
 --------------
 
-The integrator receives these views of ``fsa_chip``:
+The integrator receives these views of ``fsa_chip``, all written from the
+final database by ``make handoff`` into ``build/handoff/``:
 
-* the GDS with the seal ring and metal fill,
-* the LEF abstract,
-* Liberty timing models at the slow (1.08 V, 125 C) and fast (1.32 V,
-  -55 C) corners,
-* the scan- and BIST-inserted netlist,
-* the SPEF of the final routing,
-* the SDC of each mode (``func``, ``shift``, ``bist``),
-* the static IR drop map per rail at 1.25 times the virus power, which
-  ``scripts/ir_maps.tcl`` writes.
+==============================  ===============================================
+File                            View
+==============================  ===============================================
+``fsa_chip.gds``                GDS with seal ring and fill
+``fsa_chip.lef``                LEF abstract
+``fsa_chip_slow.lib``           Liberty model, 1.08 V, 125 C
+``fsa_chip_fast.lib``           Liberty model, 1.32 V, -40 C (SRAMs at -55 C)
+``fsa_chip.v``                  final netlist with scan, BIST and antenna diodes
+``fsa_chip_slow.spef``          parasitics at the slow corner
+``fsa_chip_typ.spef``           parasitics at the typical corner
+``fsa_chip_fast.spef``          parasitics at the fast corner
+``sdc/fsa_chip_MODE.sdc``       constraints of one mode (func, shift, bist)
+``sdc/fsa_chip_flow.sdc``       the flow's own constraints, as written by it
+``ir/fsa_chip_RAIL.csv``        static IR drop in mV at every cell's supply
+                                pin at 1.25 times the virus power (RAIL is
+                                VDD or VSS)
+``ir/fsa_chip_RAIL.png``        picture of that map in 10 um tiles
+==============================  ===============================================
 
-They are built by ``make handoff`` into ``build/handoff/``. Each Liberty
-view is written in a session of its own, because with both corners loaded
-the fast view takes the slow corner's clock-to-output times.
+Each Liberty view is written in a session of its own, because with both
+corners loaded the fast view takes the slow corner's clock-to-output times.
+Both are timed on the typical extraction, which the flow's abstract step
+reads for every corner.
 
-===========================  ==================================================
-File                         View
-===========================  ==================================================
-``fsa_chip.gds``             GDS with seal ring and fill
-``fsa_chip.lef``             LEF abstract
-``fsa_chip_slow.lib``        Liberty model, 1.08 V, 125 C
-``fsa_chip_fast.lib``        Liberty model at the fast corner
-``fsa_chip.v``               final netlist with scan and BIST
-``fsa_chip.spef``            the flow's SPEF of the routed database (typical)
-``sdc/``                     the mode SDC files with their sourced scripts,
-                             and the flow's own SDC (``fsa_chip_flow.sdc``)
-===========================  ==================================================
+The netlist and the three SPEF files come from one session on the final
+database (``flow/handoff.tcl``). The netlist keeps the 418 antenna diodes
+(``sg13g2_antennanp``), which the flow's own ``6_final.v`` leaves out as
+physical-only cells. The extracted nets run through the diodes' pins, so
+that netlist does not match the SPEF. The typical SPEF is the extraction
+with the platform's rules, as in the flow's finish step. The slow and fast
+files are the same extraction with ``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``,
+which is the capacitance scale that sign-off applies at those corners and
+that the ECO times with, so a reader must take the unit line into account.
 
-The IR maps stay where ``make checks`` writes them
-(``build/checks/ir/VDD.csv`` and ``VSS.csv``). The views were last built on
-route13's results (the flow of c4c1967); they were not read back into
-another tool. On route12 ``make handoff`` also merged the GDS and ran the
-fill again, because the flow's finish step remakes its stream on every call
-(a phony prerequisite) and copies it over the filled GDS. The finish step
-now runs only when the routed database or the seal ring changes in content,
-and on route13 ``make handoff`` left the GDS alone.
+The mode files are ``constraints/func.sdc``, ``shift.sdc`` and ``bist.sdc``
+with every constraint script that they source written out in place, so they
+read from any folder. They are Tcl, as the project's own files are, and use
+OpenSTA's object queries (``get_full_name``, ``all_registers``).
+
+The IR tables are those of ``scripts/ir_maps.tcl`` (``build/checks/ir/``).
+``make handoff`` runs the script again only when the tables are older than
+the database, its SPEF or the virus activity. That activity comes from the
+power ratio check of ``make checks``.
+
+Read-back
+~~~~~~~~~
+
+``make handoff-readback`` reads the views again with other tools and in
+other sessions than the ones that wrote them (``scripts/handoff_readback.sh``),
+from an empty folder. It fails on a missing or empty view, and on any line
+of the tools that it does not understand. KLayout checks the GDS
+(``scripts/handoff_gds.py``): one top cell ``fsa_chip`` with the die as its
+bounding box, no placed master without shapes, the seal ring on every layer
+that the kit's ``sealring.py`` draws, with one EdgeSeal ring (39/0) round the
+core and the EdgeSeal boundary (39/4) on the die, and fill shapes inside the
+ring on each layer that ``flow/fill.drc`` fills (datatype 22 on Activ,
+GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2).
+
+OpenSTA then reads, once for each mode, the netlist, the three SPEF files and
+the mode's SDC with the platform's Liberty of each corner (standard cells,
+pads and SRAMs, as the flow and sign-off read them). Any warning while
+reading fails the view, which covers names in the SPEF that the netlist does
+not have and SDC queries that match nothing. A driver without parasitics
+fails its SPEF, except an unconnected output (the clock tree's dummy loads)
+and the net between a port and its pad cell's pad pin, which is the bond pad
+itself and has no wire. The worst setup and hold slack of each corner is
+printed beside the verdicts, for comparison with sign-off.
+
+The same target then breaks three views (``tests/cases/handoff_cases.sh``: the
+GDS without fill, the slow SPEF without one net, the func SDC with a port
+that does not exist) and requires the read-back to fail on exactly those.
+
+On route13's final database (the flow of c4c1967) every view read back:
+
+=============  =================================================================
+View           Result
+=============  =================================================================
+GDS            one top cell ``fsa_chip``, 2929 x 2929 um, 125 masters placed;
+               seal ring on 19 of 19 layers; fill shapes on all 9 layers
+               (Metal2 534,319, TopMetal1 35,240 at the extremes)
+netlist        44,333 cells (7,999 scan flops, 11 SRAMs, 418 antenna
+               diodes), 44,083 nets, 66 ports, no warning
+SPEF           44,017 nets at each corner, no warning; 559 drivers without
+               parasitics, all of them exempt (469 dummy loads, 90 on the 66
+               port to pad nets); wire capacitance 940.2, 839.5 and 738.8 pF
+               at slow, typical and fast
+SDC            func, shift and bist with 3 clocks each, no warning
+timing         setup +0.103 ns slow in func and bist, +2.296 ns in shift;
+               hold +0.072 ns slow, +0.081 ns typical (shift +0.080 ns) and
+               +0.050 ns fast, sign-off's figures on that database
+               except typical hold in shift (sign-off +0.081 ns)
+=============  =================================================================
+
+Against the flow's ``6_final.v`` the same SPEF gave 2,311 warnings on the 418
+diodes and 32 drivers with loads cut off from their parasitics, and fast hold
+read +0.026 ns. That is why the hand-off writes its own netlist. The broken
+copies failed on the GDS (no fill on any of the 9 layers), on the slow SPEF
+(one driver without parasitics, ``_42522_/Y``) and on the func SDC
+(``port 'tgt_busy_n' not found``), and passed on every other view. The LEF,
+the two Liberty models and the IR maps are checked only for being present and
+not empty.

@@ -98,7 +98,7 @@ floorplan check, the placement checks, their failing cases and
 use and calls it.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`,
-`make eco` (the three-pass ECO on the routed database, part of the `gds` chain), `make model` (Murphi models, outside CI), `make cells` (cell count per unit)
+`make eco` (the three-pass ECO on the routed database, part of the `gds` chain), `make handoff` (the hand-off views in `build/handoff/`, which `make handoff-readback` reads back), `make model` (Murphi models, outside CI), `make cells` (cell count per unit)
 `make signoff` (rebuilds from a clean checkout and runs the whole
 sign-off and the project's own checks) and `make signoff-build` (the same
 on the build as it stands, redoing only the stages whose inputs changed).

@@ -215,10 +215,10 @@ with every constraint script that they source written out in place, so they
 read from any folder. They are Tcl, as the project's own files are, and use
 OpenSTA's object queries (``get_full_name``, ``all_registers``).
 
-The IR tables are those of ``scripts/ir_maps.tcl`` (``build/checks/ir/``).
-``make handoff`` runs the script again only when the tables are older than
-the database, its SPEF or the virus activity. That activity comes from the
-power ratio check of ``make checks``.
+The IR tables are those that ``scripts/ir_maps.tcl`` writes in ``make
+checks`` (``build/checks/ir/``), on the virus activity of the power ratio
+check. ``make handoff`` copies them and draws a picture of each, and stops
+when they are missing or older than the final database.
 
 Read-back
 ~~~~~~~~~

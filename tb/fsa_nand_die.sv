@@ -127,6 +127,12 @@ module fsa_nand_die #(
   real data_rise_at[2] = '{-1.0e9, -1.0e9};
   int  data_last_plane = -1;
 
+  // Program data cycles that start more than pause_ns after the one before
+  // in the same burst, by column. The engine's write byte takes 40 ns.
+  real pause_ns = 50.0;
+  real data_fall_at = -1.0e9;
+  int  paused_columns[$];
+
   bit trace = 1'b0;
   bit lenient = 1'b0;
 
@@ -644,6 +650,8 @@ module fsa_nand_die #(
       return;
     end
     page_register[in_plane][in_column] = value;
+    if (data_last_plane == in_plane && we_fall_at - data_fall_at > pause_ns) paused_columns.push_back(in_column);
+    data_fall_at = we_fall_at;
     in_column++;
     data_cycle(in_plane, we_fall_at, $realtime);
   endtask

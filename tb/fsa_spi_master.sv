@@ -120,6 +120,16 @@ module fsa_spi_master (
     busy = 1'b0;
   endtask
 
+  // Keeps every other frame off the bus until release
+  task automatic hold();
+    while (busy) wait (!busy);
+    busy = 1'b1;
+  endtask
+
+  function automatic void release_bus();
+    busy = 1'b0;
+  endfunction
+
   task automatic write(logic [6:0] register, logic [31:0] value);
     logic [31:0] unused;
     transfer(1'b0, register, value, unused);

@@ -14,14 +14,15 @@ module fsa_tb;
   logic [3:0] scan_in = 4'h0;
   wire  [3:0] scan_out;
 
+  // The core clock takes period_ns afresh at every rising edge
   initial begin
     longint unsigned high_ps;
     longint unsigned low_ps;
     void'($value$plusargs("period_ns=%f", period_ns));
-    high_ps = longint'(period_ns * 500.0);
-    low_ps = longint'(period_ns * 1000.0) - high_ps;
     #1.37;
     forever begin
+      high_ps = longint'(period_ns * 500.0);
+      low_ps = longint'(period_ns * 1000.0) - high_ps;
       core_clk = 1'b1;
       #(real'(high_ps) / 1000.0);
       core_clk = 1'b0;
@@ -1531,7 +1532,68 @@ module fsa_tb;
     expect_operations(1, 1, DIE_ERASE, 2'b10, -1, 1, "three-plane erase", 61);
   endtask
 
-  // Single-plane operations on both planes of one die
+  // Core clock period. The new period starts at the next rising edge, and the
+  // emulator's strobe times follow it, so the caller holds the target port.
+  task automatic set_core_period(real ns);
+    @(negedge core_clk);
+    period_ns = ns;
+    emu.cycle_ns = ns;
+  endtask
+
+  // Write FIFO word of a page column: 64-bit words in the main area, 32-bit
+  // words in the spare area, -1 inside a word
+  function automatic int write_word(int column);
+    if (column < MAIN_BYTES) return (column % 8 == 0) ? column / 8 : -1;
+    return ((column - MAIN_BYTES) % 4 == 0) ? MAIN_BYTES / 8 + (column - MAIN_BYTES) / 4 : -1;
+  endfunction
+
+  // Channel 0 program data at a slow core clock. The mover then takes six
+  // core cycles a word (600 ns) against the 320 ns that the NAND side takes to
+  // send one, so the write FIFO runs empty before every word and WE# pauses.
+  // A page is 576 words, a multiple of the eight pointer values, so word w
+  // of a page waits at pointer w mod 8. The stretch holds the target port,
+  // the SPI bus and the timers, so that no strobe, frame or timer value
+  // spans a change of period.
+  localparam real SLOW_CORE_NS = 100.0;
+  localparam real SLOW_STRETCH_NS = 40e3;
+
+  task automatic slow_core_stretch();
+    real nominal_ns;
+    real started;
+    int  first;
+    int  words;
+    bit [7:0] pointers;
+
+    while (!(die00.loading && die00.in_column >= SECTOR_BYTES)) #(500.0);
+    lock_timers();
+    spi.hold();
+    emu.acquire();
+    nominal_ns = period_ns;
+    first = die00.paused_columns.size();
+    set_core_period(SLOW_CORE_NS);
+    started = $realtime;
+    pointers = '0;
+    words = 0;
+    while (pointers != 8'hff && die00.loading && $realtime - started < SLOW_STRETCH_NS) begin
+      #(1000.0);
+      for (int i = first; i < die00.paused_columns.size(); i++) begin
+        int word;
+        word = write_word(die00.paused_columns[i]);
+        if (word >= 0) pointers[word % 8] = 1'b1;
+      end
+    end
+    for (int i = first; i < die00.paused_columns.size(); i++) if (write_word(die00.paused_columns[i]) >= 0) words++;
+    set_core_period(nominal_ns);
+    emu.release_port();
+    spi.release_bus();
+    unlock_timers();
+    $display("busydie: %0.1f us at a %0.0f ns core clock, ch0 paused before %0d words, write FIFO empty at pointers %08b",
+             ($realtime - started) / 1000.0, SLOW_CORE_NS, words, pointers);
+    if (pointers != 8'hff) flag($sformatf("busydie: channel 0 write FIFO ran empty only at pointers %08b at a %0.0f ns core clock", pointers, SLOW_CORE_NS));
+  endtask
+
+  // Single-plane operations on both planes of one die. Channel 0 sends part
+  // of its program at a slow core clock.
   task automatic run_busydie();
     logic [7:0] status;
     logic [7:0] status1;
@@ -1546,6 +1608,7 @@ module fsa_tb;
         read_page(1, 2, 74, 0, 0, 64, 0, cycles_of(330e3), status1);
         program_group(1, 4'b1000, 75, 0, 0, status1);
       end
+      slow_core_stretch();
     join
     expect_operations(0, 0, DIE_PROGRAM, 2'b11, -1, 0, "busydie");
     expect_operations(0, 0, DIE_PROGRAM, 2'b01, 0, 1, "busydie");

@@ -30,7 +30,7 @@ FLOORPLAN_INPUTS = $(RESULTS)/sdc.stamp $(FLOW_COMMON) flow/pads.tcl flow/tracks
 PLACE_INPUTS = $(RESULTS)/floorplan.stamp $(FLOW_COMMON) flow/global_place_post.tcl flow/tie_share.tcl \
 	flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl
 TREE_INPUTS = $(RESULTS)/place.stamp $(FLOW_COMMON)
-CTS_INPUTS = $(RESULTS)/tree.stamp flow/cts.tcl flow/clock_slew.tcl flow/clock_sinks.tcl flow/gate_skew.tcl
+CTS_INPUTS = $(RESULTS)/tree.stamp flow/cts.tcl flow/clock_leaves.tcl flow/clock_slew.tcl flow/clock_sinks.tcl flow/gate_skew.tcl
 ROUTE_INPUTS = $(RESULTS)/cts.stamp $(FLOW_COMMON) flow/global_route_pre.tcl flow/route_layers.tcl \
 	flow/ring_blockage.tcl flow/antennas.tcl flow/fastroute.tcl
 

@@ -60,6 +60,8 @@ clock_tree_synthesis -clk_nets clknet_macro_root -sink_clustering_enable -sink_c
 global_connect
 detailed_placement
 
+source [file join [file dirname [info script]] clock_leaves.tcl]
+
 # Gated and free registers
 #
 # The tree builder puts the clock gates on the same early tree as the SRAMs,

@@ -47,6 +47,7 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 `bench13`_        2026-12-24  2d483f9  bench, mutants    --       --         --        --        --             --  --
 `sinks13`_        2026-12-24  d7df063  tree, ECO pass 1  --       --         --        --        --             --  --
 `power13`_        2026-12-24  9b53cad  power, IR, goals  --       --         --        --        --             --  --
+`leaves13`_       2026-12-24  e7d75fb  global route      -2.34    -223.9     -0.36     0         --        869,089  --
 ================  ==========  =======  ================  =======  =========  ========  ========  =====  ==========  ===========
 
 .. _synth_w16: synth_w16.rst
@@ -77,3 +78,4 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 .. _bench13: bench13.rst
 .. _sinks13: route13.rst#shared-clock-sink-code
 .. _power13: power13.rst
+.. _leaves13: leaves13.rst

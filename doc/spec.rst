@@ -300,6 +300,16 @@ There are three kinds of crossing, and no others:
   with the address and data held stable while the request is open;
 * resets through ``fsa_reset_sync``.
 
+The FIFOs work at any ratio of ``core_clk`` to ``nand_clk``, for example at
+bring-up with a slow core clock. When a channel's write FIFO runs empty in the
+middle of a page, the sequencer holds WE# high before the next byte and goes
+on when the next word arrives. ``+test=busydie`` sends part of channel 0's
+program page at a 100 ns core clock, where the core delivers a word in about
+600 ns against the NAND side's 320 ns, so the FIFO runs empty before every
+word. The bench checks on ``ch0_we_n`` that the transfer paused at all eight
+write pointer values, and its audit compares the page in the die with the
+reference model.
+
 Clock gates (``fsa_clock_gate``, test enable from ``scan_en``) stop idle
 channel engines, the BIST controller and collars, the bank ports and return
 stages, the command queue's read-ahead register, the SPI configuration

@@ -99,6 +99,8 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SI
   -macro_clustering_size 4 -repair_clock_nets -buf_list "$(CTS_BUFFERS)" -root_buf sg13g2_buf_16 \
   -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
+# Buffers for clock sinks across an SRAM row from their leaf buffer
+export CLOCK_LEAVES ?= 1
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

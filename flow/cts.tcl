@@ -60,7 +60,11 @@ clock_tree_synthesis -clk_nets clknet_macro_root -sink_clustering_enable -sink_c
 global_connect
 detailed_placement
 
-source [file join [file dirname [info script]] clock_leaves.tcl]
+# Leaves across the SRAM rows (CLOCK_LEAVES = 0 leaves the tree builder's
+# leaves as they are, for a comparison run)
+if {$::env(CLOCK_LEAVES)} {
+  source [file join [file dirname [info script]] clock_leaves.tcl]
+}
 
 # Gated and free registers
 #

@@ -4,9 +4,9 @@ Integration notes
 Dabola-FSA is delivered as one flat level, ``fsa_chip``: the 88-pad ring and
 the core in one layout, 2929 um square, with the core 2128.32 um wide and
 2128.14 um high at (399.84, 400.68). This outline is the one fixed at RTL
-freeze (specification, Floorplan); the routed runs so far (route6, route7)
-used the previous one, 2108.64 x 2109.24 um in a 2910 um die. The design is not signed off: the
-routed runs and what they still miss are listed in the README.
+freeze (specification, Floorplan), and sign-off holds the die area to it.
+Whether the design is signed off, and what it still misses, is stated in the
+README.
 
 Pad ring
 --------
@@ -15,7 +15,9 @@ Each edge holds 22 pads at a pitch of 104.05 um. Position 1 is the pad
 nearest the die's origin: the west end of the south and north edges and the
 south end of the east and west edges. The centre of position p lies about
 320 + 104.05 (p - 0.5) um from the origin along its edge. The order is that
-of the pad placement script (``flow/pads.tcl``).
+of the pad placement script (``flow/pads.tcl``), and it is the bond-out
+order: each pad's 70 um bond pad lies on the die side of its cell, on
+TopMetal2.
 
 ========  ===============  ===============  ===============  =============
 Position  South            East             North            West
@@ -80,6 +82,30 @@ run from its own source. ``core_clk`` and ``nand_clk`` run continuously.
 ``spi_sck`` idles low (SPI mode 0) and is pulsed only for frames and for the
 two pulses after reset.
 
+Timing at the pads
+------------------
+
+The port budgets are the specification's (Interface timing). Delays are
+against the clock's pin, and every output drives an 8 pF board load:
+
+=====================  ===========  ==========  ================  ==================
+Ports                  Modes        Clock       Input delay       Output delay
+                                                (min, max)        (min, max)
+=====================  ===========  ==========  ================  ==================
+``tgt_*``              func, bist   core_clk    0, 4.0 ns         0, 3.5 ns, over
+                                                                  four core cycles
+``ch0_*``, ``ch1_*``   func, bist   nand_clk    2.0, 10.0 ns      0, 8.0 ns
+``spi_*``              func, bist   spi_sck     0, 22.0 ns        0, 25.0 ns
+every port             shift        own clock   0, 10.0 ns        0, 10.0 ns
+=====================  ===========  ==========  ================  ==================
+
+The target outputs are four-cycle paths, which rests on the emulator holding
+RE# low for at least 8 core cycles (interface document, Emulated target).
+``rst_n`` is asynchronous, with at most 8 ns from the pad to every reset
+synchronizer in func and bist (20 ns in shift). ``test_mode`` and ``scan_en``
+are static in each mode. The SDC files of the hand-off give these budgets as
+the tools read them.
+
 Reset and bring-up
 ------------------
 
@@ -119,6 +145,18 @@ of 10 um stripes at the pad pitch. The floorplan check in CI holds the placed de
 to the keep-out (no cells, no macros, routing blockages on every layer below
 TopMetal2).
 
+Besides the eight TopMetal2 stripes (32,000 um2), the square holds only
+density fill: the fill step covers the whole die inside the seal ring, so the
+square carries fill shapes (datatype 22) on Activ, GatPoly, Metal1 to Metal5,
+TopMetal1 and TopMetal2 (on route13 from 1,047 shapes on TopMetal2 to 13,360
+on GatPoly). The process monitor and the temperature sensor are merged into
+the GDS as cells placed inside the square. Before they go in, the fill inside
+the square must be removed, and the blocks bring their own fill. The blocks
+must stay inside the square on every layer below TopMetal2, because the
+core's routing blockages end at its edge, and they must leave the TopMetal2
+stripes in place. No pad or signal of the ring is reserved for them. The chip's DRC and LVS must then be run again on the merged layout,
+since the checks recorded here are on the chip without the blocks.
+
 Supplies and IR drop
 --------------------
 
@@ -128,8 +166,43 @@ The core grid is fed only from the six VDD and six VSS core pads, through a
 power. The chip is one level with no hierarchy inside it, so it takes the
 whole 24 mV, and the board and package drop comes on top of it. The
 specification (IR budget) splits the 24 mV between the pads, ring and top
-mesh (14 mV) and the vias, Metal5 straps and rails (10 mV). No IR figure of
-the chip exists yet, because there is no routed database.
+mesh (14 mV) and the vias, Metal5 straps and rails (10 mV).
+
+Sign-off feeds each rail at its six pads, on the pads' straps where they
+overlap the pad cells, so the straps from the pads to the ring are in the
+path, and loads the grid with the virus's power in the virus's own window.
+The project's maps use the same feed points and the same activity and give
+the drop at every cell at 1.25 times that power (hand-off views). On
+@@RUN@@:
+
+=========================  ==============  ==============
+Figure                     VDD             VSS
+=========================  ==============  ==============
+sign-off, virus power      @@IR_VDD@@      @@IR_VSS@@
+maps, 1.25 times           @@MAP_VDD@@     @@MAP_VSS@@
+limit, 1.25 times          24 mV           24 mV
+=========================  ==============  ==============
+
+The two solutions agree on the mean drop but not at a few spots, where the
+maps read up to three times sign-off's figure (runs, power13). The maps are
+the pessimistic view, and both lie far below the limit.
+
+Power
+-----
+
+Power is read at the typical corner on the extracted final netlist, with the
+activity of the bench's runs on that netlist. On @@RUN@@:
+
+=====================================  ==========  ==========
+Window                                 Core (mW)   Pads (mW)
+=====================================  ==========  ==========
+power virus (52 us)                    @@VIRUS_CORE@@  @@VIRUS_PADS@@
+sustained workload (2.36 ms)           @@WORK_CORE@@  @@WORK_PADS@@
+=====================================  ==========  ==========
+
+The eight 512x64 page buffers take about 6 mW each in the virus, which
+reads or writes every bank in every cycle, and about half of the core's
+power. The pad power is drawn from IOVDD.
 
 Test modes
 ----------
@@ -138,24 +211,24 @@ Scan shift is entered with ``test_mode`` and ``scan_en`` at 1 and one 40 ns
 waveform on all three clock pads. In ``test_mode`` the reset synchronizers
 and the ``RESET`` register are bypassed, so ``rst_n`` drives every reset.
 There are four chains from ``scan_in[k]`` to ``scan_out[k]``, and every
-port has 10 ns of input or output delay on its clock. The lengths are those of
-the chain report of the placement at commit a073dda:
+port has 10 ns of input or output delay on its clock. The lengths are those
+that the flush of the final netlist of @@RUN@@ found:
 
 =====  ==========================  ===========  =========================
 Chain  Domain                      Flops        Clock at ``scan_in``,
                                                 ``scan_out``
 =====  ==========================  ===========  =========================
-0      core                        2,221        core_clk, core_clk
-1      core                        2,222        core_clk, core_clk
-2      core                        2,222        core_clk, core_clk
-3      NAND, then SPI, with one    1,129        nand_clk, spi_sck
+0      core                        @@CH0@@        core_clk, core_clk
+1      core                        @@CH1@@        core_clk, core_clk
+2      core                        @@CH2@@        core_clk, core_clk
+3      NAND, then SPI, with one    @@CH3@@        nand_clk, spi_sck
        lockup latch between
 =====  ==========================  ===========  =========================
 
 The scan flop is ``sg13g2_sdfrbpq_1``. No test patterns beyond the flush of
-every chain (``scripts/scan_shift.sh``) are part of the design, and that
-flush has run only on the trial netlist so far (the project checks
-document).
+every chain are part of the design. The flush (``scripts/scan_shift.sh``,
+in ``make checks``) shifts a pattern through each chain of the final netlist
+and passes on @@RUN@@.
 
 Memory BIST runs in func mode over SPI, on any of the eleven macros:
 
@@ -169,6 +242,9 @@ Memory BIST runs in func mode over SPI, on any of the eleven macros:
    of the mask failed.
 4. Set and clear ``RESET.CORE`` (01h bit 0). A core reset must follow every
    run.
+
+This sequence is the bench's ``+test=bist`` run, which sign-off's gate
+simulation repeats on the final netlist (@@RUN@@: pass).
 
 Hand-off views
 --------------
@@ -277,3 +353,25 @@ copies failed on the GDS (no fill on any of the 9 layers), on the slow SPEF
 (``port 'tgt_busy_n' not found``), and passed on every other view. The LEF,
 the two Liberty models and the IR maps are checked only for being present and
 not empty.
+
+Known limits
+------------
+
+* The die-plane busy share on the sustained workload is 32.8% against the
+  plan's 90%. The specification (Throughput) derives this figure: the target
+  port's 4 core cycles a byte and the mix of a flash translation layer cap
+  the share far below 90%. An emulator at a few MHz strobes far slower than
+  the bench's fastest legal strobes, so the share in use will be lower still.
+* The twelve bench runs take @@BENCH_S@@ s together against the plan's 40 s,
+  which only slows the gate simulation and mutant checks.
+* The Liberty models of ``fsa_chip`` are timed on the typical extraction at
+  both corners, because the flow's abstract step reads one SPEF.
+* Every timing figure here comes from the platform's Liberty copies, which
+  the flow and sign-off read. The kit's own ``libs.ref`` views are a later
+  revision and time differently. In one trial on route13's views they gave
+  -0.046 ns of setup at the slow corner in func, where the platform's give
+  +0.103 ns.
+* The flow's own netlist (``6_final.v``) leaves out the antenna diodes that
+  its SPEF runs through. Use the hand-off netlist with the SPEF files.
+* The keep-out holds density fill, which must be removed before the analog
+  blocks are merged (Keep-out).

@@ -856,7 +856,8 @@ Run                   Shows
 ``+test=multiplane``  four-plane commands as two two-plane commands; unpaired members
                       of two- and three-plane commands issued alone
 ``+test=busydie``     single-plane operations on both planes of one die never meet a
-                      busy die
+                      busy die; part of a channel 0 program at a 100 ns core clock,
+                      its write FIFO empty at every pointer value
 ``+test=buffers``     buffer exhaustion, the reservation rule, reuse after a discard
 ``+test=lateread``    FAIL with the pattern when ``T_READ`` is short; no stale data
                       after a change of read column to the spare area

@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 MACRO_LIBS = $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist, \
 	$(foreach corner,typ_1p20V_25C slow_1p08V_125C fast_1p32V_m55C,$(WORK_HOME)/lib/$(macro)_$(corner).lib))
 
-.PHONY: ci ci-function unit synth floorplan place cts route eco gds handoff handoff-netlist handoff-ir handoff-readback check-handoff-readback-fails checks model ci-flow check-floorplan-fails check-place-fails maps cells signoff signoff-build clean-flow
+.PHONY: ci ci-function unit synth floorplan place cts route eco gds handoff handoff-netlist handoff-ir handoff-readback check-handoff-readback-fails check-power-window-fails checks model ci-flow check-floorplan-fails check-place-fails maps cells signoff signoff-build clean-flow
 
 # Stages run through flow/stage.sh, which reruns one only when the content
 # of its inputs changes: the project files below, the flow configuration and
@@ -231,6 +231,11 @@ checks:
 	scripts/ir_maps.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(CHECKS)/power/virus.saif > $(CHECKS)/ir_maps.log 2>&1 || failed="$$failed ir_maps"; \
 	tail -n 2 $(CHECKS)/*.log; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
+
+# The power ratio's window cut must stop on a SAIF that it cannot cut (a net
+# at 0 for less time than passed before the window); run after make checks
+check-power-window-fails:
+	tests/cases/power_window_case.sh $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(CHECKS)/power $(WORK_HOME)/bad_power_window
 
 # Outside CI: rebuild the chip from synthesis to GDS, then sign-off (which
 # writes its figures to runs/signoff.csv) and the project's checks side by

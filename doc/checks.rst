@@ -237,8 +237,8 @@ DRT-0302 (several pins on one port).
      - routed copy of the trial
      - FAIL: ``workload run does not pass`` (see below)
 
-Clock insertion delay of route13 (the flow of commit c4c1967) at the slow
-corner, from the flow's SPEF of the routed database:
+Clock insertion delay of route14c (the clean ``make signoff`` of b68aa40) at
+the slow corner, from the flow's SPEF of the final database:
 
 .. list-table::
    :header-rows: 1
@@ -253,73 +253,76 @@ corner, from the flow's SPEF of the routed database:
    * - core_clk
      - registers
      - 6870
-     - 2.618
-     - 3.142
-     - 4.282
-     - 1.664
+     - 2.633
+     - 3.087
+     - 4.032
+     - 1.399
    * - core_clk
      - macros
      - 11
-     - 1.790
-     - 1.928
-     - 2.059
-     - 0.269
+     - 1.878
+     - 2.003
+     - 2.135
+     - 0.257
    * - core_clk
      - port registers
      - 24
-     - 3.082
-     - 3.126
-     - 3.153
-     - 0.071
+     - 2.962
+     - 3.003
+     - 3.029
+     - 0.067
    * - nand_clk
      - registers
      - 1001
-     - 2.150
-     - 2.545
-     - 3.238
-     - 1.088
+     - 1.833
+     - 2.355
+     - 3.044
+     - 1.211
    * - nand_clk
      - port registers
      - 52
-     - 2.290
-     - 2.373
-     - 2.553
-     - 0.263
+     - 2.120
+     - 2.209
+     - 2.346
+     - 0.226
    * - spi_sck
      - registers
      - 129
-     - 0.888
-     - 0.906
-     - 0.927
-     - 0.039
+     - 0.878
+     - 0.892
+     - 0.913
+     - 0.035
    * - spi_sck
      - port registers
      - 82
-     - 0.888
-     - 0.903
-     - 0.927
-     - 0.039
+     - 0.878
+     - 0.889
+     - 0.913
+     - 0.034
 
-The macros lead the registers by 1.214 ns on ``core_clk`` (route12: 1.188 ns),
-where the plan asks for about 1 ns. The register spread stays large on the
-core and the NAND clock: registers behind clock gates, and those that the
-tree hung far apart on one branch buffer, arrive up to 1 ns after the rest,
-and the ECO's clock buffers beside sinks over the slew bound add about
-0.1 ns to it. The port registers sit within 0.07 ns (core) and 0.26 ns
-(NAND) of each other.
+The macros lead the registers by 1.084 ns on ``core_clk``, where the plan
+asks for about 1 ns. On route13 (c4c1967), the same chain without the tree
+stage's clock-leaf step, the register spread was 1.664 ns on the core clock
+and 1.088 ns on the NAND clock, and the lead 1.214 ns (route14a, the same
+commit as route14c without the step, gave the same figures). The step hangs
+the sinks that lay across an SRAM row from their buffer on buffers of their
+own, which took 0.27 ns off the core clock's spread. The spread that stays
+comes from registers behind clock gates, which arrive up to 1 ns after the
+rest. The port registers sit within 0.07 ns (core) and 0.23 ns (NAND) of
+each other.
 
 Results on the chip
 -------------------
 
-``make checks`` ran every script on route13's final results (the flow of
-c4c1967) in 40 minutes, beside its sign-off, and all passed:
+``make checks`` ran every script on route14c's final results (the clean
+``make signoff`` of b68aa40) beside its sign-off, and all passed:
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
    * - Script
-     - Result on route13
+     - Result on route14c
    * - scan shift
      - PASS: chains of 2290, 2290, 2290 and 1129 flops (chain 3 with one
        lockup latch), up to 3,515 bits checked on each
@@ -327,17 +330,22 @@ c4c1967) in 40 minutes, beside its sign-off, and all passed:
      - PASS: 1,173 samples over 10 us after reset, 4 WE# edges, behind the
        routed clock trees
    * - power ratio
-     - PASS: virus 39.10 mW, workload 22.26 mW of core power, 1.757; all
+     - PASS: virus 84.91 mW, workload 22.45 mW of core power, 3.782; all
        pins annotated from the windowed SAIF in both runs
    * - utilization
-     - PASS: 52.01% (901,965 um2 of cells, 44,234 cells), square side
-       2128.48 um for 52%
+     - PASS: 51.97% (900,271 um2 of cells)
    * - clock skew
      - DONE: the table above
    * - IR maps
-     - DONE: at 1.25 times the virus activity, worst drop 9.20 mV on VDD and
-       6.58 mV on VSS (limit 24 mV)
+     - DONE: at 1.25 times the virus activity, worst drop 9.92 mV on VDD and
+       8.31 mV on VSS (limit 24 mV)
 
+The power ratio's window cut was seen to stop on a broken SAIF
+(``tests/cases/power_window_case.sh``, ``make check-power-window-fails``,
+on route14c's checks). On route13 (c4c1967) all passed with power ratio
+1.757 (3.788 once the window cut was mended, runs power13), utilization
+52.01% and IR maps 9.20 mV (VDD) and 6.58 mV (VSS), before the maps took
+sign-off's feed points and the kit's layer resistances.
 On route12 (5dde204, the ECO on route10's routed database) all passed with
 power ratio 1.753, utilization 52.03% and IR maps 8.00 mV (VDD) and
 5.50 mV (VSS).

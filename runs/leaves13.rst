@@ -85,6 +85,8 @@ Not checked here
 ----------------
 
 No detailed route was run in this record. The full chain with the fix is
-route14b, a clean ``make signoff`` of e7d75fb, beside route14a, the same
-chain without it (df3266c). The rise of the nand_clk spread by 0.28 ns was
-not looked into.
+route14c, a clean ``make signoff`` of b68aa40, beside route14a, the same
+commit with ``CLOCK_LEAVES=0`` (runs, route14c): there the ECO's clock
+buffers fell from 54 to 3 and the routed core_clk register spread from 1.664
+to 1.399 ns. The rise of the nand_clk spread (by 0.12 ns routed) was not
+looked into.

@@ -173,31 +173,32 @@ overlap the pad cells, so the straps from the pads to the ring are in the
 path, and loads the grid with the virus's power in the virus's own window.
 The project's maps use the same feed points and the same activity and give
 the drop at every cell at 1.25 times that power (hand-off views). On
-@@RUN@@:
+route14c (b68aa40):
 
 =========================  ==============  ==============
 Figure                     VDD             VSS
 =========================  ==============  ==============
-sign-off, virus power      @@IR_VDD@@      @@IR_VSS@@
-maps, 1.25 times           @@MAP_VDD@@     @@MAP_VSS@@
+sign-off, virus power      2.46 mV         2.96 mV
+maps, 1.25 times           9.92 mV         8.31 mV
 limit, 1.25 times          24 mV           24 mV
 =========================  ==============  ==============
 
 The two solutions agree on the mean drop but not at a few spots, where the
-maps read up to three times sign-off's figure (runs, power13). The maps are
+maps read about three times sign-off's figure for the same power (runs,
+power13 and route14c). The maps are
 the pessimistic view, and both lie far below the limit.
 
 Power
 -----
 
 Power is read at the typical corner on the extracted final netlist, with the
-activity of the bench's runs on that netlist. On @@RUN@@:
+activity of the bench's runs on that netlist. On route14c (b68aa40):
 
 =====================================  ==========  ==========
 Window                                 Core (mW)   Pads (mW)
 =====================================  ==========  ==========
-power virus (52 us)                    @@VIRUS_CORE@@  @@VIRUS_PADS@@
-sustained workload (2.36 ms)           @@WORK_CORE@@  @@WORK_PADS@@
+power virus (52 us)                    84.91       6.91      
+sustained workload (2.36 ms)           22.45       17.22     
 =====================================  ==========  ==========
 
 The eight 512x64 page buffers take about 6 mW each in the virus, which
@@ -212,23 +213,23 @@ waveform on all three clock pads. In ``test_mode`` the reset synchronizers
 and the ``RESET`` register are bypassed, so ``rst_n`` drives every reset.
 There are four chains from ``scan_in[k]`` to ``scan_out[k]``, and every
 port has 10 ns of input or output delay on its clock. The lengths are those
-that the flush of the final netlist of @@RUN@@ found:
+that the flush of the final netlist of route14c (b68aa40) found:
 
 =====  ==========================  ===========  =========================
 Chain  Domain                      Flops        Clock at ``scan_in``,
                                                 ``scan_out``
 =====  ==========================  ===========  =========================
-0      core                        @@CH0@@        core_clk, core_clk
-1      core                        @@CH1@@        core_clk, core_clk
-2      core                        @@CH2@@        core_clk, core_clk
-3      NAND, then SPI, with one    @@CH3@@        nand_clk, spi_sck
+0      core                        2290            core_clk, core_clk
+1      core                        2290            core_clk, core_clk
+2      core                        2290            core_clk, core_clk
+3      NAND, then SPI, with one    1129            nand_clk, spi_sck
        lockup latch between
 =====  ==========================  ===========  =========================
 
 The scan flop is ``sg13g2_sdfrbpq_1``. No test patterns beyond the flush of
 every chain are part of the design. The flush (``scripts/scan_shift.sh``,
 in ``make checks``) shifts a pattern through each chain of the final netlist
-and passes on @@RUN@@.
+and passes on route14c (b68aa40).
 
 Memory BIST runs in func mode over SPI, on any of the eleven macros:
 
@@ -244,13 +245,15 @@ Memory BIST runs in func mode over SPI, on any of the eleven macros:
    run.
 
 This sequence is the bench's ``+test=bist`` run, which sign-off's gate
-simulation repeats on the final netlist (@@RUN@@: pass).
+simulation repeats on the final netlist (route14c (b68aa40): pass).
 
 Hand-off views
 --------------
 
 The integrator receives these views of ``fsa_chip``, all written from the
-final database by ``make handoff`` into ``build/handoff/``:
+final database by ``make handoff`` into ``build/handoff/``. The views of release 1.0
+are those of route14c, the clean ``make signoff`` of b68aa40, written and
+read back in the same clone after its sign-off:
 
 ==============================  ===============================================
 File                            View
@@ -277,7 +280,7 @@ Both are timed on the typical extraction, which the flow's abstract step
 reads for every corner.
 
 The netlist and the three SPEF files come from one session on the final
-database (``flow/handoff.tcl``). The netlist keeps the 418 antenna diodes
+database (``flow/handoff.tcl``). The netlist keeps the antenna diodes (475 on route14c)
 (``sg13g2_antennanp``), which the flow's own ``6_final.v`` leaves out as
 physical-only cells. The extracted nets run through the diodes' pins, so
 that netlist does not match the SPEF. The typical SPEF is the extraction
@@ -324,30 +327,30 @@ The same target then breaks three views (``tests/cases/handoff_cases.sh``: the
 GDS without fill, the slow SPEF without one net, the func SDC with a port
 that does not exist) and requires the read-back to fail on exactly those.
 
-On route13's final database (the flow of c4c1967) every view read back:
+On route14c's final database (b68aa40) every view read back:
 
 =============  =================================================================
 View           Result
 =============  =================================================================
 GDS            one top cell ``fsa_chip``, 2929 x 2929 um, 125 masters placed;
                seal ring on 19 of 19 layers; fill shapes on all 9 layers
-               (Metal2 534,319, TopMetal1 35,240 at the extremes)
-netlist        44,333 cells (7,999 scan flops, 11 SRAMs, 418 antenna
-               diodes), 44,083 nets, 66 ports, no warning
-SPEF           44,017 nets at each corner, no warning; 559 drivers without
+               (Metal2 531,898, TopMetal1 35,240 at the extremes)
+netlist        44,250 cells (7,999 scan flops, 11 SRAMs, 475 antenna
+               diodes), 43,943 nets, 66 ports, no warning
+SPEF           43,877 nets at each corner, no warning; 559 drivers without
                parasitics, all of them exempt (469 dummy loads, 90 on the 66
-               port to pad nets); wire capacitance 940.2, 839.5 and 738.8 pF
+               port to pad nets); wire capacitance 940.7, 839.9 and 739.1 pF
                at slow, typical and fast
 SDC            func, shift and bist with 3 clocks each, no warning
-timing         setup +0.103 ns slow in func and bist, +2.296 ns in shift;
-               hold +0.072 ns slow, +0.081 ns typical (shift +0.080 ns) and
-               +0.050 ns fast, sign-off's figures on that database
-               except typical hold in shift (sign-off +0.081 ns)
+timing         setup +0.151 ns slow in func and bist, +2.518 ns in shift;
+               hold +0.083 ns slow, +0.093 ns typical and +0.050 ns fast in
+               every mode, equal to sign-off's figures on that database
 =============  =================================================================
 
-Against the flow's ``6_final.v`` the same SPEF gave 2,311 warnings on the 418
-diodes and 32 drivers with loads cut off from their parasitics, and fast hold
-read +0.026 ns. That is why the hand-off writes its own netlist. The broken
+On route13's views the flow's ``6_final.v`` read against the same kind of
+SPEF gave 2,311 warnings on the 418 diodes and 32 drivers with loads cut off
+from their parasitics, and fast hold read +0.026 ns instead of +0.050 ns.
+That is why the hand-off writes its own netlist. The broken
 copies failed on the GDS (no fill on any of the 9 layers), on the slow SPEF
 (one driver without parasitics, ``_42522_/Y``) and on the func SDC
 (``port 'tgt_busy_n' not found``), and passed on every other view. The LEF,
@@ -362,7 +365,7 @@ Known limits
   port's 4 core cycles a byte and the mix of a flash translation layer cap
   the share far below 90%. An emulator at a few MHz strobes far slower than
   the bench's fastest legal strobes, so the share in use will be lower still.
-* The twelve bench runs take @@BENCH_S@@ s together against the plan's 40 s,
+* The twelve bench runs take 44.0 (37.1 in another run of the same commit) s together against the plan's 40 s,
   which only slows the gate simulation and mutant checks.
 * The Liberty models of ``fsa_chip`` are timed on the typical extraction at
   both corners, because the flow's abstract step reads one SPEF.

@@ -7,75 +7,122 @@ Behind it the chip drives two real 8-bit asynchronous SDR NAND channels at
 timing mode 5, each with two dies of two planes, and moves pages between the
 two sides through eight 4 KiB page buffers. The core runs at 115 MHz, holds
 about 31,000 logic cells and eleven SRAM macros, and sits in a ring of 88
-pads with a 400 um keep-out at its northeast corner for the analog team.
+pads on a 2929 um square die, with a 400 um keep-out at its northeast corner
+for the analog team's process monitor and temperature sensor.
 
-![Routed chip, run route13](runs/img/route13_routed.png)
+![Routed chip, run route14c](runs/img/route14c_routed.png)
 
-The design is **not signed off**. Route13 is the whole chain from a clean
-checkout with the ECO on the routed database (`flow/eco.tcl`) in it, run as
-`make route` at 2d483f9 and then `make signoff-build` at c4c1967 in the same
-clone (the commits between change no input of the steps up to routing), and
-the best run: its sign-off leaves open only what `signoff/pending` lists.
-Setup and hold pass in all three modes at every corner on sign-off's own
-extraction (setup +0.103 ns at the slow corner, hold +0.072 ns slow and
-+0.050 ns fast). Slew, capacitance and fanout meet their limits, and every
-clock pin is under 150 ps at the typical corner (worst 126.7 ps). DRC (with
-density fill and the seal ring) finds no marker, LVS passes, and the
-project's checks all pass. What stays open: the mutant score (25 of 30, 26
-needed), the die-plane busy goal, the bench's run time, and the routing
-check's top layer, which the specification's limit sets to Metal5 for ports
-too, where each signal port of this chip is a pad's bond pad on TopMetal2.
-
-The RTL is frozen at 36f21b4: the misses that route7 leaves are layout
-ones, and none asks for an RTL change. From here on an RTL change needs a
-reason from a report, a review finding or a failing test. One change has
-been made since, for a failing test: a 06h-E0h that changed LUN returned A5h
-for its first data byte when RE# fell at the specified minimum of 16 core
-cycles after WE# rose, because the target's LUN select moved one cycle ahead
-of that LUN's read column and the data cache first fetched the old column's
-word. In 02e4d65 the data source reads as invalid in that cycle, and
-`+test=basic` now makes eight column changes at 16 and at 17 cycles (it
-fails with A5h on every LUN switch at 36f21b4's RTL). With the freeze
-the core outline was derived again from route7's routed cell area: the core
-is 2128.32 x 2128.14 um in a 2929 um die (`die_area_um2` 8,579,041), the
-outline of route8 and of route10 to route13. Route6 and route7 ran on the
-previous outline, 2108.64 x 2109.24 um in 2910 um.
-
-The chip is one flat level, so its timing is flat already: sign-off times the
-whole netlist, pads included, with no block models.
-
-Sign-off's routing check holds ports to the top signal layer too, and
-finds the 66 signal pads' bond pads on TopMetal2. The requirement routes
-signals on Metal1 to Metal5, which the layout keeps (no signal wire on
-TopMetal1 or TopMetal2 in route13), so the limit misstates the requirement
-for a chip with pads; the item stays in the pending list.
+**The design is not signed off.** Route14c, one `make signoff` from a clean checkout of b68aa40,
+ends `SIGNOFF OPEN`: 27 of sign-off's checks pass, and the only open item is
+the die-plane busy goal on the pending list (`signoff/pending`). Its figure,
+32.8% against 90%, is set by the architecture, not by the layout: the
+specification's Throughput section derives it from the target port's rate
+of 4 core cycles a byte and the mix of commands that a flash translation
+layer sends, and an emulator at a few MHz strobes far slower than the
+bench's fastest legal strobes, so the share in use will be lower still. The
+project's own pending row, the bench's run time (44.0 s against the plan's
+40 s), limits no function. Timing, clocks, electrical rules, DRC, LVS,
+antennas, IR drop, power, coverage, mutants, equivalence and the gate-level
+runs all pass.
 
 ## Targets
 
-| Target | Specification | Measured | Run, commit | State |
-|---|---|---|---|---|
-| Core clock, slow corner with 5% OCV | 8.695 ns, WNS >= 0 | WNS +0.103 ns on extracted wires with propagated clocks (placed with ideal clocks: +0.17 ns at a073dda, +0.013 ns at 5895ee8) | route13 sign-off, c4c1967; place4; ci_flow clone | closed |
-| Setup and hold after the clock trees | >= 0 | after the second repair at global route setup -0.452 ns on the scheduler's held-command clock-gate enables, hold -0.089 ns, which the ECO on the routed database closes | route13, 2d483f9 | closed at sign-off |
-| Setup and hold on extracted wires, every mode | >= 0 | setup +0.103 ns slow in func and bist (+2.296 ns in shift), hold +0.072 ns slow and +0.050 ns fast in every mode, TNS 0; before the ECO setup -0.648 ns and hold +0.041 / -0.024 ns | route13 sign-off, c4c1967 | closed |
-| Slew, capacitance, fanout, clock-pin slew | Liberty, 300 fF, 8, 150 ps at typical | no miss; worst clock pin 126.7 ps (route12: 3 SRAM inputs over their slew limit and 56 clock pins over 150 ps) | route13 sign-off, c4c1967 | closed |
-| SRAM clock lead over the register leaves | about 1 ns | 1.214 ns (slow corner, mean of the 11 macro pins against the 6,870 registers) | route13, `scripts/clock_skew.tcl`, c4c1967 | closed |
-| Logic cells at the first synthesis | about 31,000, `WINDOW` 8 to 32 | 30,871 at `WINDOW` = 17 | window, aabb156 | closed |
-| Utilization (cells and macros over the core less the keep-out) | 52% | 52.01% on the frozen outline (`scripts/utilization.tcl`, 901,965 um2 of cells) | route13, c4c1967 | closed |
-| Global-route overflow, router violations | 0 | 0 tiles; 0 violations after detailed routing and after each of the three ECO passes | route13, 2d483f9 and c4c1967 | closed |
-| Die-plane busy share on the sustained workload | >= 90% | 32.8% (derived 32.8) | bench `+test=workload`, 3eab6d9 | open: the specification's derivation shows the cause |
-| Scheduler select, issue and mark | one core cycle | RTL assertion and unit bench pass | tests/unit, in CI on 5e67e96 | closed |
-| Page-buffer read to channel FIFO | <= 5 core cycles | 5, RTL assertion and unit bench | tests/unit, in CI on 5e67e96 | closed |
-| Virus power against the workload | >= 1.3 | 1.757: virus 39.10 mW, workload 22.26 mW of core power (sign-off's power reads 36.20 mW on the virus, pads included) | route13, `scripts/power_ratio.sh`, c4c1967 | closed |
-| Static IR drop per rail at the virus power | <= 1.6% (24 mV at 1.25 times) | sign-off: VDD 0.111% (1.33 mV), VSS 0.133% (1.60 mV); the hand-off maps at 1.25 times the virus read 9.20 mV (VDD) and 6.58 mV (VSS) | route13 sign-off and `scripts/ir_maps.tcl`, c4c1967 | closed |
-| DRC, LVS, antennas | clean | DRC 0 markers (density included, the kit's extra rules off for over 10,000 cells), LVS 27 of 27, antennas pass | route13 sign-off, c4c1967 | closed |
-| Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL in 50.5 s beside the other checks (route13; 43.4 s in route11, 57.2 s in route12), 34.3 to 46.0 s in bench-only runs; gate simulation 24 of 24 | route13 sign-off, c4c1967 | open: time |
-| Mutants | 26 of 30 and 14 of 20 caught | 25 of 30 (3 equivalent), control 19 of 20 | route13 sign-off, c4c1967 (route10 and route11 the same, route12 24) | open |
-| Equivalence, RTL to final netlist | equal | passes (6 of 6 items, scan held off) | route13 sign-off, c4c1967 | closed |
-| Coverage | 90% of lines and branches | lines 98.8%, branches 97.5% | route13 sign-off, c4c1967 | closed |
-| Protocol models | no error, each under 5 min | operation model 3 runs, scheduler model 1 run, no error; planted faults caught | `make model`; model records at 8ab0ec8 (operation) and 01cf0d2 (scheduler) | closed |
+Every figure below comes from route14c, one `make signoff` from a clean
+checkout of b68aa40 (`runs/route14c.rst`), unless the row names another
+run. The column "Before" gives route13, the best run before it.
 
-The figures come from the run records in `runs/`, each of which names its
-commit.
+| Target | Specification | route14c, b68aa40 | Before: route13, c4c1967 | State |
+|---|---|---|---|---|
+| Setup, every mode and corner | WNS >= 0 at 8.695 ns (core), 20 ns (NAND), 50 ns (SPI), slow corner with 5% OCV | func and bist +0.151 ns slow, +2.348 typical, +2.838 fast; shift +2.518 slow; TNS 0 | +0.103 ns slow | closed |
+| Hold, every mode and corner | >= 0 | +0.083 ns slow, +0.093 ns typical, +0.050 ns fast in every mode | +0.072 / +0.081 / +0.050 ns | closed |
+| Slew, capacitance, fanout | Liberty, 300 fF, 8 | no miss (28 of 28 items) | no miss | closed |
+| Clock-pin slew | 150 ps at typical | worst 83.5 ps | 126.7 ps | closed |
+| Port skew | 0.5 ns core, 0.6 ns NAND | 0.254 ns core, 0.246 ns NAND (slow) | 0.338 ns | closed |
+| SRAM clock lead over the registers | about 1 ns | 1.084 ns | 1.214 ns | closed |
+| Logic cells at the first synthesis | about 31,000, `WINDOW` 8 to 32 | 30,134 logic cells at `WINDOW` = 17 (sign-off's count; 30,871 in run window, aabb156) | same netlist | closed |
+| Utilization (cells and macros over the core less the keep-out) | 52% | 51.97% (`scripts/utilization.tcl`) | 52.01% | closed |
+| Die area | at most 8,579,041 um2 (2929 um square) | 8,579,041 um2 | same | closed |
+| Signal and clock wire on TopMetal1 and TopMetal2 | 0 um | 0 um on both | 0 um (power13) | closed |
+| Global-route overflow, router violations | 0 | 0 tiles; 0 after detailed routing and after each ECO pass | 0 | closed |
+| DRC, LVS, antennas | clean | DRC 0 markers with density fill and seal ring, LVS 27 of 27, antennas pass | same | closed |
+| Static IR drop per rail at the virus power | <= 1.6% (24 mV at 1.25 times) | sign-off VDD 0.205% (2.46 mV), VSS 0.247% (2.96 mV), fed at the pads; project maps at 1.25 times 9.92 mV (VDD), 8.31 mV (VSS) | 2.54 / 2.87 mV (power13, route13's database) | closed |
+| Virus power against the workload | >= 1.3 | 3.782: virus 84.91 mW, workload 22.45 mW of core power (`scripts/power_ratio.sh`); sign-off 91.55 mW on the virus window, pads included | 3.788 (power13) | closed |
+| Die-plane busy share on the sustained workload | >= 90% | 32.8% (derived 32.8) | 32.8% | open: pending row, the specification's derivation |
+| Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL in 44.0 s beside the other checks (37.1 s in route14a); 24 of 24 gate-level runs, `+test=bist` on the final netlist among them | 50.5 s | open: time (project row) |
+| Scan shift on the final netlist | every chain flushes | 4 chains of 2290, 2290, 2290 and 1129 flops flushed (`scripts/scan_shift.sh`) | same | closed |
+| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 (3 equivalent), control 19 of 20 | 25 of 30 | closed |
+| Equivalence, RTL to final netlist | equal | 6 of 6 items, scan held off | same | closed |
+| Coverage | 90% of lines and branches | lines 98.8%, branches 97.5% | same | closed |
+| Scheduler select, issue and mark | one core cycle | RTL assertion and unit bench pass (tests/unit, in CI) | same | closed |
+| Page-buffer read to channel FIFO | <= 5 core cycles | 5, RTL assertion and unit bench (in CI) | same | closed |
+| Protocol models | no error, each under 5 min | operation model 3 runs, scheduler model 1 run, no error; planted faults caught | model records at 8ab0ec8 and 01cf0d2 | closed |
+
+The run and its figures are in `runs/route14c.rst`; the route13 column
+comes from `runs/route13.rst` and `runs/power13.rst`. Route14a, the same
+commit with the tree stage's clock-leaf step switched off
+(`CLOCK_LEAVES=0`), reproduced route13.
+
+## Closed and open
+
+Closed in this milestone, each in route14c:
+
+- The locked limits: the routing check's top-layer bar, which counted the
+  pads' bond pads, is replaced by two goals on TopMetal1 and TopMetal2 wire
+  and the frozen die area; all three pass.
+- Mutants: `+test=busydie` streams a channel at a 100 ns core clock, where
+  the write FIFO runs empty at every pointer value, and catches the
+  synchronizer mutant that no 115 MHz run could; 26 of 30.
+- Sign-off reads the virus's own power window, and feeds IR at the pads'
+  straps over the pads; the project's maps use the same feed points.
+- Clock leaf nets: the tree stage gives sinks across an SRAM row from their
+  buffer a buffer of their own; the ECO's clock buffers fell from 54 to 3,
+  the worst clock pin from 126.7 to 83.5 ps, the core clock's register
+  spread from 1.664 to 1.399 ns.
+- Every stage from synthesis to the ECO reruns on a change of its inputs'
+  content; the ECO finds clock nets by the timer's clock network.
+- The hand-off views (`make handoff`), read back in other tools
+  (`make handoff-readback`), and the integration notes
+  (`doc/integration.rst`).
+
+Open:
+
+- The die-plane busy goal (32.8% against 90%), as above.
+- The bench's run time over 40 s (project row).
+- The IR maps read about three times sign-off's drop at their hot spot for
+  the same power; the mean drops agree, and the cause was not found
+  (`runs/power13.rst`). Both lie far below the limit.
+- The nand_clk register spread rose by 0.12 ns with the clock-leaf step;
+  not looked into.
+
+## Release 1.0
+
+Release 1.0 is the tag `v1.0` on b68aa40, the commit of route14c, whose
+clean `make signoff` gave every figure of the targets table. The commits
+after it change documents, run records, the wording of the project's
+bench-time row in the pending list, and one failing-input case for the
+power ratio's window cut; none changes an input of the flow or a check that
+sign-off makes.
+
+`signoff run signoff/fsa_chip.toml --release` ran once on route14c's
+database: `SIGNOFF FAIL fsa_chip (not signed off): 28 passed; failed: goals; not
+applicable: lock, frozen, rebuilt, levels, faults` (13:52 to 14:28, 6
+threads, `--out build/signoff/release`). The one bar that it does not pass
+is the goal `bench_dieplane_busy_pct`, 32.8 against at least 90: a release
+takes no pending row, and this figure is the specification's derivation for
+the workload's mix (Throughput section), not a layout result. Every other
+bar passed as in the run itself: timing, clocks, electrical, routing, DRC
+(591 rules with density; the kit's extra rules are not run above 10,000
+cells, and 1,069 markers where bond pads meet their I/O cells lie inside
+the pad cells, which sign-off reads as black boxes), LVS, antennas, IR,
+power, coverage, mutants, gate-level runs, equivalence and the other goals.
+Lock, frozen, rebuilt, levels and faults had nothing to judge in this
+configuration (no locked copy beside the clone; nothing frozen, rebuilt or
+hardened; no fault listed).
+
+The release is therefore not signed off. What is open at 1.0: the die-plane
+busy goal and the bench time, as above. The hand-off views of 1.0 are those
+that `make handoff` writes from route14c's database; `doc/integration.rst`
+lists them, their origin and their read-back.
 
 ## Tools
 
@@ -98,7 +145,7 @@ floorplan check, the placement checks, their failing cases and
 use and calls it.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`,
-`make eco` (the three-pass ECO on the routed database, part of the `gds` chain), `make handoff` (the hand-off views in `build/handoff/`, which `make handoff-readback` reads back), `make model` (Murphi models, outside CI), `make cells` (cell count per unit)
+`make eco` (the three-pass ECO on the routed database, part of the `gds` chain), `make check-power-window-fails` (after `make checks`: the power ratio's window cut must stop on a broken SAIF), `make handoff` (the hand-off views in `build/handoff/`, which `make handoff-readback` reads back), `make model` (Murphi models, outside CI), `make cells` (cell count per unit)
 `make signoff` (rebuilds from a clean checkout and runs the whole
 sign-off and the project's own checks) and `make signoff-build` (the same
 on the build as it stands, redoing only the stages whose inputs changed).
@@ -117,3 +164,19 @@ on the build as it stands, redoing only the stages whose inputs changed).
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, models, integration notes, checks |
 | `runs/` | run table and records |
+
+## Design history
+
+The RTL was frozen at 36f21b4, when the misses that route7 left were layout
+ones. Since then an RTL change needs a reason from a report, a review finding
+or a failing test, and one has been made, for a failing test: a 06h-E0h that
+changed LUN returned A5h for its first data byte when RE# fell at the
+specified minimum of 16 core cycles after WE# rose, because the target's LUN
+select moved one cycle ahead of that LUN's read column. In 02e4d65 the data
+source reads as invalid in that cycle, and `+test=basic` makes eight column
+changes at 16 and at 17 cycles (it fails with A5h on every LUN switch at
+36f21b4's RTL). With the freeze the core outline was derived again from
+route7's routed cell area: the core is 2128.32 x 2128.14 um in a 2929 um die
+(8,579,041 um2), the outline of route8 and every run since. The chip is one
+flat level, so sign-off times the whole netlist, pads included, with no block
+models. Every run and what it decided is in `runs/README.rst`.

@@ -1,7 +1,7 @@
 One clean make signoff: route14c
 ================================
 
-This run is the closure milestone's single ``make signoff``: one command,
+This run is the single clean ``make signoff`` of the closure work: one command,
 ``NUM_CORES=8 make signoff``, in a fresh clone of b68aa40 with ``build/``
 linked to an empty folder under /var/cache. The flow inputs of b68aa40 are
 those of 4b62126 (the commit after it changes the specification and the

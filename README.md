@@ -64,7 +64,7 @@ commit with the tree stage's clock-leaf step switched off
 
 ## Closed and open
 
-Closed in this milestone, each in route14c:
+Closed since route13, each shown in route14c:
 
 - The locked limits: the routing check's top-layer bar, which counted the
   pads' bond pads, is replaced by two goals on TopMetal1 and TopMetal2 wire

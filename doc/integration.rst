@@ -192,7 +192,8 @@ Power
 -----
 
 Power is read at the typical corner on the extracted final netlist, with the
-activity of the bench's runs on that netlist. On route14c (b68aa40):
+activity of the bench's runs on that netlist (``scripts/power_ratio.sh``).
+On route14c (b68aa40):
 
 =====================================  ==========  ==========
 Window                                 Core (mW)   Pads (mW)
@@ -245,7 +246,7 @@ Memory BIST runs in func mode over SPI, on any of the eleven macros:
    run.
 
 This sequence is the bench's ``+test=bist`` run, which sign-off's gate
-simulation repeats on the final netlist (route14c (b68aa40): pass).
+simulation repeats on the final netlist (passed on route14c, b68aa40).
 
 Hand-off views
 --------------
@@ -365,7 +366,8 @@ Known limits
   port's 4 core cycles a byte and the mix of a flash translation layer cap
   the share far below 90%. An emulator at a few MHz strobes far slower than
   the bench's fastest legal strobes, so the share in use will be lower still.
-* The twelve bench runs take 44.0 (37.1 in another run of the same commit) s together against the plan's 40 s,
+* The twelve bench runs took 44.0 s together in route14c (37.1 s in route14a,
+  the same commit) against the plan's 40 s,
   which only slows the gate simulation and mutant checks.
 * The Liberty models of ``fsa_chip`` are timed on the typical extraction at
   both corners, because the flow's abstract step reads one SPEF.

@@ -49,6 +49,7 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 `power13`_        2026-12-24  9b53cad  power, IR, goals  --       --         --        --        --             --  --
 `leaves13`_       2026-12-24  e7d75fb  global route      -2.34    -223.9     -0.36     0         --        869,089  --
 `route14a`_       2026-12-24  b68aa40  sign-off          +0.10    0          +0.05     0         0         901,965  52.0%
+`route14b`_       2026-12-24  4b62126  fill (cut off)    --       --         --        0         --             --  --
 `route14c`_       2026-12-24  b68aa40  sign-off          +0.15    0          +0.05     0         0         900,271  52.0%
 ================  ==========  =======  ================  =======  =========  ========  ========  =====  ==========  ===========
 
@@ -82,4 +83,5 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 .. _power13: power13.rst
 .. _leaves13: leaves13.rst
 .. _route14a: route14c.rst
+.. _route14b: route14c.rst
 .. _route14c: route14c.rst

@@ -11,10 +11,11 @@ ran sign-off beside the project's checks. The run started at 10:25 and ended
 at 12:48 with exit status 0.
 
 Route14b, the same chain at 4b62126, was cut off in its fill step when its
-machine was shut down; none of its results remain and none is quoted here.
-Its global-route and ECO log lines, read while it ran, were the same as
-route14c's to the last digit, as one expects of a run at a fixed thread
-count.
+machine was shut down; none of its files remain. The figures read from its
+global-route and ECO logs while it ran (global route setup -0.474 and hold
++0.034 ns, 2 clock pins over 0.18 ns and 3 clock buffers in the ECO's first
+pass, setup +0.151 and hold +0.083 / +0.050 ns after the third) equal
+route14c's, as one expects of runs at a fixed thread count.
 
 Beside it, route14a ran the same commit with ``NUM_CORES=6 make signoff
 CLOCK_LEAVES=0``, that is without the clock-leaf step, for comparison. It
@@ -202,10 +203,11 @@ IR maps       DONE: at 1.25 times the virus power, worst drop 9.92 mV on
               (1351, 1531)) and 8.31 mV on VSS, limit 24 mV
 ============  =================================================================
 
-The maps read about four times sign-off's drop at the hot spot for the same
-power (VDD 9.92 / 1.25 = 7.94 mV against 2.46 mV); their mean drop agrees
-with sign-off's. Runs power13 states what was compared; the cause of the
-difference at the hot spot was not found.
+The maps read about three times sign-off's worst drop for the same power
+(VDD 9.92 / 1.25 = 7.94 mV against 2.46 mV). Only the worst drops were
+compared on this run; on route13's database (runs power13) the mean drops
+agreed and the hot spot differed in the same way, and the cause was not
+found.
 
 After the run
 -------------
@@ -229,6 +231,12 @@ In the same clone, on the same database:
   ("a net at 0 for less than the time before the window"). Its first form,
   which broke only the first net of the file, passed unseen, because that net
   lies in a package scope that the cut drops; the case now breaks every net.
+
+- ``.ci/run`` in a fresh clone of d2c0900 (this record's commit before
+  its last corrections), with HOME unset and ``NUM_CORES=8``: passed in 12
+  minutes, with the eight unit benches, the function checks, the flow
+  through placement, the floorplan and placement checks with their broken
+  cases, and the early sign-off on the placed database.
 
 Not run or left open
 --------------------

@@ -53,8 +53,8 @@ run. The column "Before" gives route13, the best run before it.
 | Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 (3 equivalent), control 19 of 20 | 25 of 30 | closed |
 | Equivalence, RTL to final netlist | equal | 6 of 6 items, scan held off | same | closed |
 | Coverage | 90% of lines and branches | lines 98.8%, branches 97.5% | same | closed |
-| Scheduler select, issue and mark | one core cycle | RTL assertion and unit bench pass (tests/unit, in CI) | same | closed |
-| Page-buffer read to channel FIFO | <= 5 core cycles | 5, RTL assertion and unit bench (in CI) | same | closed |
+| Scheduler select, issue and mark | one core cycle | RTL assertion and unit bench pass (tests/unit, in CI on 5e67e96; the unit benches passed again in the clean-clone CI run of d2c0900, runs route14c) | same | closed |
+| Page-buffer read to channel FIFO | <= 5 core cycles | 5, RTL assertion and unit bench (tests/unit, in CI on 5e67e96) | same | closed |
 | Protocol models | no error, each under 5 min | operation model 3 runs, scheduler model 1 run, no error; planted faults caught | model records at 8ab0ec8 and 01cf0d2 | closed |
 
 The run and its figures are in `runs/route14c.rst`; the route13 column

@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 MACRO_LIBS = $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist, \
 	$(foreach corner,typ_1p20V_25C slow_1p08V_125C fast_1p32V_m55C,$(WORK_HOME)/lib/$(macro)_$(corner).lib))
 
-.PHONY: ci ci-function unit synth floorplan place cts route eco gds handoff handoff-netlist handoff-ir handoff-readback check-handoff-readback-fails check-power-window-fails checks model ci-flow check-floorplan-fails check-place-fails maps cells signoff signoff-build clean-flow
+.PHONY: ci ci-function unit synth floorplan place cts route eco gds handoff handoff-netlist handoff-ir handoff-readback check-handoff-readback-fails check-power-window-fails check-ir-lef-fails checks model ci-flow check-floorplan-fails check-place-fails maps cells signoff signoff-build clean-flow
 
 # Stages run through flow/stage.sh, which reruns one only when the content
 # of its inputs changes: the project files below, the flow configuration and
@@ -229,8 +229,17 @@ checks:
 	scripts/utilization.tcl $(RESULTS)/6_final.odb > $(CHECKS)/utilization.log 2>&1 || failed="$$failed utilization"; \
 	scripts/clock_skew.tcl $(RESULTS)/6_final.odb constraints/func.sdc $(RESULTS)/6_final.spef > $(CHECKS)/clock_skew.log 2>&1 || failed="$$failed clock_skew"; \
 	scripts/ir_maps.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(CHECKS)/power/virus.saif > $(CHECKS)/ir_maps.log 2>&1 || failed="$$failed ir_maps"; \
+	tests/cases/ir_lef_case.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(CHECKS)/power/virus.saif \
+	  $(WORK_HOME)/bad_ir_lef > $(CHECKS)/ir_lef_case.log 2>&1 || failed="$$failed ir_lef_case"; \
+	tests/cases/power_window_case.sh $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(CHECKS)/power \
+	  $(WORK_HOME)/bad_power_window > $(CHECKS)/power_window_case.log 2>&1 || failed="$$failed power_window_case"; \
 	tail -n 2 $(CHECKS)/*.log; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
+
+# The IR maps must stop on a technology LEF that lacks a layer's resistance
+# or gives one that is not a number; run after make checks (which runs it too)
+check-ir-lef-fails:
+	tests/cases/ir_lef_case.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(CHECKS)/power/virus.saif $(WORK_HOME)/bad_ir_lef
 
 # The power ratio's window cut must stop on a SAIF that it cannot cut (a net
 # at 0 for less time than passed before the window); run after make checks

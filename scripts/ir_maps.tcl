@@ -45,6 +45,49 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Sheet and cut resistances from the kit's technology LEF. The database does
+# not hold them: every flow stage sources the platform's setRC.tcl, whose
+# set_layer_rc rewrites the layers in the database (Metal1 1.367 ohm a square
+# for the LEF's 0.135, each via 2 ohm a cut for 20), and the final database
+# keeps those figures. Solved with them, the maps read Metal1 rails ten times
+# too resistive and the vias ten times too conductive.
+set tech_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+# A broken copy may stand in, for the failing case (tests/cases/ir_lef_case.sh)
+if {[info exists ::env(IR_TECH_LEF)]} {
+  set tech_lef $::env(IR_TECH_LEF)
+}
+if {[catch {open $tech_lef} lef]} {
+  fail "cannot read $tech_lef"
+}
+set kit_ohms [dict create]
+set layer ""
+while {[gets $lef line] >= 0} {
+  if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+    set layer $name
+  } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
+    set layer ""
+  } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+(RPERSQ\s+)?(\S+)\s*;} $line -> - value]} {
+    if {![string is double -strict $value]} {
+      fail "unparsed resistance of $layer in $tech_lef: $line"
+    }
+    dict set kit_ohms $layer $value
+  }
+}
+close $lef
+foreach layer [[ord::get_db_tech] getLayers] {
+  set type [$layer getType]
+  if {$type ne "ROUTING" && $type ne "CUT"} {
+    continue
+  }
+  set name [$layer getName]
+  if {![dict exists $kit_ohms $name]} {
+    fail "no resistance for $name in $tech_lef"
+  }
+  puts [format "%s: %.4g ohm in the database, %.4g ohm in the kit's LEF; the kit's is used" \
+          $name [$layer getResistance] [dict get $kit_ohms $name]]
+  $layer setResistance [dict get $kit_ohms $name]
+}
+
 source [file join [file dirname [info script]] pad_feeds.tcl]
 
 # Static drop is linear in the load current, so the map at the virus power

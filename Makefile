@@ -30,7 +30,7 @@ FLOORPLAN_INPUTS = $(RESULTS)/sdc.stamp $(FLOW_COMMON) flow/pads.tcl flow/tracks
 PLACE_INPUTS = $(RESULTS)/floorplan.stamp $(FLOW_COMMON) flow/global_place_post.tcl flow/tie_share.tcl \
 	flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl
 TREE_INPUTS = $(RESULTS)/place.stamp $(FLOW_COMMON)
-CTS_INPUTS = $(RESULTS)/tree.stamp flow/cts.tcl flow/clock_leaves.tcl flow/clock_slew.tcl flow/clock_sinks.tcl flow/gate_skew.tcl
+CTS_INPUTS = $(RESULTS)/tree.stamp $(RESULTS)/cts.settings flow/cts.tcl flow/clock_leaves.tcl flow/clock_slew.tcl flow/clock_sinks.tcl flow/gate_skew.tcl
 ROUTE_INPUTS = $(RESULTS)/cts.stamp $(FLOW_COMMON) flow/global_route_pre.tcl flow/route_layers.tcl \
 	flow/ring_blockage.tcl flow/antennas.tcl flow/fastroute.tcl
 
@@ -50,7 +50,11 @@ place: floorplan
 
 # The tree builder, then the project's own clock step (SRAM branch, register
 # tree delay, timing repair), which rewrites 4_cts.odb and 4_cts.sdc
+# The clock-leaf switch may come from make's command line, which no input
+# file shows, so its value is written to a file that the step's stamp reads.
+CLOCK_LEAVES ?= $(shell awk '/^export CLOCK_LEAVES/ {print $$4}' flow/config.mk)
 cts: place
+	printf 'CLOCK_LEAVES=%s\n' '$(CLOCK_LEAVES)' > $(RESULTS)/cts.settings
 	$(STAGE) tree "4_1_* 4_cts.sdc" "$(TREE_INPUTS)" $(ORFS) $(RESULTS)/4_1_cts.odb
 	$(STAGE) cts "4_2_* 4_cts.odb" "$(CTS_INPUTS)" \
 		sh -c "$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_2_cts && \

@@ -83,11 +83,30 @@ proc leaf_place {sinks} {
 
 source [file join [file dirname [info script]] clock_sinks.tcl]
 
+# Clock nets as the timer traces them from the clock sources, and the
+# buffers and inverters among the cells, by their Liberty function. A leaf
+# is a buffer that drives a clock net with registers and no macro on it.
+set clock_nets [dict create]
+foreach db_net [sta::find_all_clk_nets] {
+  dict set clock_nets [$db_net getName] 1
+}
+if {[dict size $clock_nets] == 0} {
+  utl::error FLW 816 "the timer traces no clock net"
+}
+proc buffer_or_inverter {inst} {
+  set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+  if {$cell eq "" || $cell eq "NULL"} {
+    return 0
+  }
+  return [expr {[$cell is_buffer] || [$cell is_inverter]}]
+}
+
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]] || [$inst findITerm X] eq "NULL"
-      || [[$inst findITerm X] getNet] eq "NULL"} {
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || ![dict exists $clock_nets [[$output getNet] getName]]
+      || ![[$inst getMaster] isCore] || ![buffer_or_inverter $inst]} {
     continue
   }
   set sinks {}
@@ -100,7 +119,7 @@ foreach inst [$block getInsts] {
     set master [[$iterm getInst] getMaster]
     if {[$master isBlock]} {
       incr macros
-    } elseif {![string match clkbuf_* [[$iterm getInst] getName]] && ![string match clkload* [[$iterm getInst] getName]]} {
+    } elseif {![buffer_or_inverter [$iterm getInst]]} {
       incr registers
     }
     set box [$iterm getBBox]

@@ -156,8 +156,14 @@ IR maps
 -------
 
 The script reads the final database, its SPEF and the virus run's SAIF from
-the power ratio script, at the typical corner, with the kit's layer
-resistances. Each rail is fed only at its six core supply pads, at the same
+the power ratio script, at the typical corner. It sets every routing and cut
+layer's resistance from the kit's technology LEF (Metal1 0.135 ohm a square,
+Metal2 to Metal5 0.103, each via 20 ohm a cut, TopVia1 4.0, TopVia2 2.2),
+because the database does not hold the kit's figures: every flow stage
+sources the platform's ``setRC.tcl``, whose ``set_layer_rc`` writes its own
+into the layers (Metal1 1.367, each via 2 ohm), and the final database keeps
+them. A layer without a resistance in the LEF, or with one that is not a
+number, stops the script. Each rail is fed only at its six core supply pads, at the same
 points as sign-off's ``[power]`` sources, which ``scripts/ir_sources.tcl``
 writes. Both scripts take the points from ``scripts/pad_feeds.tcl``: one for
 each piece of the rail's top-layer strap over a pad, in the middle of the
@@ -173,6 +179,19 @@ cell's supply pin. Static drop is linear in the load current, so the drop at
 1.25 times the virus power is the solved drop times 1.25, which is what the
 files hold. The script prints the worst drop per rail but judges no limit,
 because the limit is sign-off's.
+
+Sign-off's IR check and the maps solve the same grid with the same solver
+and feed points; sign-off sets each instance's power from its own power run
+and the resistances from the kit, and keeps the net's bond pad as wire,
+where the maps take the power from the virus SAIF in their own session and
+remove that pin. Until the maps read the kit's resistances they read about
+three times sign-off's worst drop, at a spot where Metal1 rails run far
+between vias, while their average lay below sign-off's (runs ir14c). Now,
+on route14c's database, the two agree: VDD 2.48 against 2.46 mV and VSS
+3.00 against 2.96 mV at the virus power, at the same place beside page
+buffer 4, and pin by pin within 0.2 mV everywhere but at some pad cells and
+I/O fillers in the ring (at most 0.58 mV). The maps carry 0.3% more core
+power (84.91 against 84.67 mW).
 
 Runs and failing inputs
 -----------------------
@@ -236,6 +255,12 @@ DRT-0302 (several pins on one port).
    * - power ratio
      - routed copy of the trial
      - FAIL: ``workload run does not pass`` (see below)
+   * - IR maps
+     - route14c's final database with the kit's LEF without Metal1's
+       resistance, and with Via2's given as a word
+       (``tests/cases/ir_lef_case.sh``, runs ir14c)
+     - FAIL on each: ``no resistance for Metal1``, ``unparsed resistance of
+       Via2``
 
 Clock insertion delay of route14c (the clean ``make signoff`` of b68aa40) at
 the slow corner, from the flow's SPEF of the final database:

@@ -51,6 +51,7 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 `route14a`_       2026-12-24  b68aa40  sign-off          +0.10    0          +0.05     0         0         901,965  52.0%
 `route14b`_       2026-12-24  4b62126  fill (cut off)    --       --         --        0         --             --  --
 `route14c`_       2026-12-24  b68aa40  sign-off          +0.15    0          +0.05     0         0         900,271  52.0%
+`ir14c`_          2026-12-24  2e5bf13  IR maps, tree     --       --         --        --        --             --  --
 ================  ==========  =======  ================  =======  =========  ========  ========  =====  ==========  ===========
 
 .. _synth_w16: synth_w16.rst
@@ -85,3 +86,4 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 .. _route14a: route14c.rst
 .. _route14b: route14c.rst
 .. _route14c: route14c.rst
+.. _ir14c: ir14c.rst

@@ -207,7 +207,11 @@ The maps read about three times sign-off's worst drop for the same power
 (VDD 9.92 / 1.25 = 7.94 mV against 2.46 mV). Only the worst drops were
 compared on this run; on route13's database (runs power13) the mean drops
 agreed and the hot spot differed in the same way, and the cause was not
-found.
+found. It was found afterwards on this run's database (runs ir14c): the maps
+solved with the resistances that the platform's ``setRC.tcl`` leaves in the
+database, Metal1 ten times the kit's and each via a tenth. With the kit's,
+the maps read 3.09 mV (VDD) and 3.75 mV (VSS) at 1.25 times, that is 2.48
+and 3.00 mV at the virus power against sign-off's 2.46 and 2.96 mV.
 
 After the run
 -------------

@@ -159,9 +159,10 @@ The script reads the final database, its SPEF and the virus run's SAIF from
 the power ratio script, at the typical corner. It sets every routing and cut
 layer's resistance from the kit's technology LEF (Metal1 0.135 ohm a square,
 Metal2 to Metal5 0.103, each via 20 ohm a cut, TopVia1 4.0, TopVia2 2.2),
-because the database does not hold the kit's figures: every flow stage
-sources the platform's ``setRC.tcl``, whose ``set_layer_rc`` writes its own
-into the layers (Metal1 1.367, each via 2 ohm), and the final database keeps
+because the database does not hold the kit's figures: the flow's detailed
+placement script sources the platform's ``setRC.tcl`` whatever
+``LAYER_PARASITICS_FILE`` names, its ``set_layer_rc`` writes its own figures
+into the layers (Metal1 1.367, each via 2 ohm), and every later stage keeps
 them. A layer without a resistance in the LEF, or with one that is not a
 number, stops the script. Each rail is fed only at its six core supply pads, at the same
 points as sign-off's ``[power]`` sources, which ``scripts/ir_sources.tcl``

@@ -30,9 +30,12 @@ Resistances. The maps' log printed the layers' resistances as the database
 holds them: Metal1 1.367 ohm a square, Metal2 0.507, Metal3 0.309, Metal4
 0.126, Metal5 0.137, each via 2 ohm a cut, TopVia1 0.4 and TopVia2 0.22.
 The kit's technology LEF gives Metal1 0.135, Metal2 to Metal5 0.103, each via
-20 ohm a cut, TopVia1 4.0 and TopVia2 2.2. Every flow stage sources the
-platform's ``setRC.tcl``, whose ``set_layer_rc`` writes its wire-estimate
-figures into the database's layers, and the final database keeps them.
+20 ohm a cut, TopVia1 4.0 and TopVia2 2.2. The flow's detailed placement
+script (``detail_place.tcl``) sources the platform's ``setRC.tcl`` whatever
+``LAYER_PARASITICS_FILE`` names, its ``set_layer_rc`` writes its
+wire-estimate figures into the database's layers, and every later stage
+keeps them (the project's ``flow/layer_rc.tcl`` sets its figures per corner,
+which leaves the layers alone).
 Runs power13 had taken the maps off that script and believed them to read
 the kit's figures; they did not. With Metal1 ten times too resistive, a
 rail segment between two via stacks drops ten times as much, which is what

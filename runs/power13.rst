@@ -125,9 +125,9 @@ Correction
 ----------
 
 The maps did not read the kit's resistances after this change. Taking them
-off the platform's ``setRC.tcl`` was not enough, since every flow stage runs
-that script and the final database keeps the figures that it writes into
-the layers; the rows "maps, pads and kit resistances" and "and the mended
+off the platform's ``setRC.tcl`` was not enough, since the flow's detailed
+placement script runs it too and the final database keeps the figures that
+it writes into the layers; the rows "maps, pads and kit resistances" and "and the mended
 SAIF" were solved with them. That, and not the solve, made the remaining
 difference at the SRAM clock root buffers. Runs ir14c found it and mended
 the maps.

@@ -105,15 +105,16 @@ gds: eco $(WORK_HOME)/sealring.gds
 
 # Hand-off views. Each Liberty view is written in a session of its own,
 # because with both corners loaded the fast view takes the slow corner's
-# clock to output times. Each mode's SDC is written with the constraint
+# clock to output times, and on that corner's SPEF of the hand-off
+# (flow/handoff_lib.tcl). Each mode's SDC is written with the constraint
 # scripts that it sources in place, so that it reads from any folder.
 HANDOFF = $(CURDIR)/build/handoff
 handoff: gds handoff-netlist handoff-ir
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
+	for corner in slow fast; do \
+	  $(ORFS) run CORNERS=$$corner HANDOFF_DIR=$(HANDOFF) RUN_SCRIPT=$(CURDIR)/flow/handoff_lib.tcl \
+	    RUN_LOG_NAME_STEM=handoff_lib_$$corner || exit 1; done
 	mkdir -p $(HANDOFF)/sdc
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/fsa_chip.gds
-	cp $(RESULTS)/fsa_chip.lef $(RESULTS)/fsa_chip_slow.lib $(RESULTS)/fsa_chip_fast.lib $(HANDOFF)/
 	cp $(RESULTS)/6_final.sdc $(HANDOFF)/sdc/fsa_chip_flow.sdc
 	for mode in func shift bist; do \
 	  awk '/^source constraints\// { file = $$2; print "# " file; \
@@ -156,9 +157,9 @@ handoff-readback:
 check-handoff-readback-fails:
 	tests/cases/handoff_cases.sh $(HANDOFF) $(WORK_HOME)/bad_handoff
 	! scripts/handoff_readback.sh $(WORK_HOME)/bad_handoff > $(WORK_HOME)/bad_handoff.log 2>&1
-	for view in gds spef_slow sdc_func; do \
+	for view in gds spef_slow sdc_func liberty_corners; do \
 		grep -q "^FAIL $$view" $(WORK_HOME)/bad_handoff.log || { echo "missed $$view"; exit 1; }; done
-	for view in netlist spef_typ spef_fast sdc_shift sdc_bist; do \
+	for view in netlist spef_typ spef_fast sdc_shift sdc_bist liberty_slow liberty_fast; do \
 		grep -q "^PASS $$view" $(WORK_HOME)/bad_handoff.log || { echo "$$view failed on a good view"; exit 1; }; done
 	@echo "hand-off read-back rejected the broken views"
 

@@ -29,6 +29,23 @@ else
   echo "PASS files: $count views in $handoff"
 fi
 
+# The two Liberty models, read as text: corner conditions, the one cell, and
+# every delay arc faster in the fast model than in the slow one
+liberty_log=$(python3 "$project/scripts/handoff_liberty.py" "$handoff/fsa_chip_slow.lib" "$handoff/fsa_chip_fast.lib" 2>&1)
+status=$?
+echo "$liberty_log" | grep -E '^(PASS|FAIL) liberty_'
+for view in liberty_slow liberty_fast liberty_corners; do
+  if ! echo "$liberty_log" | grep -q "^PASS $view:"; then
+    echo "$liberty_log" | grep -q "^FAIL $view:" || echo "FAIL $view: no verdict; $(echo "$liberty_log" | tail -n 2 | tr '\n' ' ')"
+    failed=1
+  fi
+done
+if echo "$liberty_log" | grep -qvE '^(PASS|FAIL) liberty_' || [ $status -ne 0 ]; then
+  echo "$liberty_log" | grep -vE '^(PASS|FAIL) liberty_' | head -n 3
+  [ $status -ne 0 ] || { echo "FAIL liberty session: lines not understood"; }
+  failed=1
+fi
+
 # The sessions run in an empty folder, so that a view that still refers to
 # a project file cannot find it
 scratch=$(mktemp -d)

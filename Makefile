@@ -137,11 +137,13 @@ handoff-netlist: gds
 	  echo $$stamp > $(RESULTS)/handoff_netlist.done; fi
 
 # IR maps per rail as make checks writes them (scripts/ir_maps.tcl), with a
-# picture of each; the maps must be newer than the final database
+# picture of each; the maps must be of the final database as it stands, by
+# the content hash that the maps script writes beside them
 handoff-ir: gds
+	[ "$$(cat $(CHECKS)/ir/database.sha1 2>/dev/null)" = "$$(sha1sum < $(RESULTS)/6_final.odb | cut -c1-40)" ] || \
+	  { echo "$(CHECKS)/ir holds no maps of the final database: run make checks"; exit 1; }
 	for rail in VDD VSS; do \
-	  [ $(CHECKS)/ir/$$rail.csv -nt $(RESULTS)/6_final.odb ] || \
-	    { echo "$(CHECKS)/ir/$$rail.csv is missing or older than the final database: run make checks"; exit 1; }; done
+	  [ -s $(CHECKS)/ir/$$rail.csv ] || { echo "$(CHECKS)/ir/$$rail.csv is missing"; exit 1; }; done
 	mkdir -p $(HANDOFF)/ir
 	for rail in VDD VSS; do \
 	  cp $(CHECKS)/ir/$$rail.csv $(HANDOFF)/ir/fsa_chip_$$rail.csv && \

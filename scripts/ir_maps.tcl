@@ -177,4 +177,11 @@ foreach {rail master} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} {
   puts [format "%s: %d supply pins, worst drop %.2f mV at %.2f times the virus power, at %s; map in %s" \
           $rail $pins $worst $scale $worst_at $out/$rail.csv]
 }
+# The database that the maps belong to, by content, for the hand-off step
+if {[catch {exec sha1sum $database} digest]} {
+  fail "cannot hash $database: $digest"
+}
+set stamp [open $out/database.sha1 w]
+puts $stamp [lindex $digest 0]
+close $stamp
 puts "IR MAPS DONE"

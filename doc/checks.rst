@@ -188,7 +188,7 @@ where the maps take the power from the virus SAIF in their own session and
 remove that pin. Until the maps read the kit's resistances they read about
 three times sign-off's worst drop, at a spot where Metal1 rails run far
 between vias, while their average lay below sign-off's (runs ir14c). Now,
-on route14c's database, the two agree: VDD 2.48 against 2.46 mV and VSS
+on route14c's database and on route15's (the same layout), the two agree: VDD 2.48 against 2.46 mV and VSS
 3.00 against 2.96 mV at the virus power, at the same place beside page
 buffer 4, and pin by pin within 0.2 mV everywhere but at some pad cells and
 I/O fillers in the ring (at most 0.58 mV). The maps carry 0.3% more core
@@ -263,8 +263,8 @@ DRT-0302 (several pins on one port).
      - FAIL on each: ``no resistance for Metal1``, ``unparsed resistance of
        Via2``
 
-Clock insertion delay of route14c (the clean ``make signoff`` of b68aa40) at
-the slow corner, from the flow's SPEF of the final database:
+Clock insertion delay of route15 (the clean ``make signoff`` of 2e5bf13, the
+same as route14c's of b68aa40) at the slow corner, from the flow's SPEF of the final database:
 
 .. list-table::
    :header-rows: 1
@@ -340,15 +340,15 @@ each other.
 Results on the chip
 -------------------
 
-``make checks`` ran every script on route14c's final results (the clean
-``make signoff`` of b68aa40) beside its sign-off, and all passed:
+``make checks`` ran every script on route15's final results (the clean
+``make signoff`` of 2e5bf13) beside its sign-off, and all passed:
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
    * - Script
-     - Result on route14c
+     - Result on route15
    * - scan shift
      - PASS: chains of 2290, 2290, 2290 and 1129 flops (chain 3 with one
        lockup latch), up to 3,515 bits checked on each
@@ -363,12 +363,18 @@ Results on the chip
    * - clock skew
      - DONE: the table above
    * - IR maps
-     - DONE: at 1.25 times the virus activity, worst drop 9.92 mV on VDD and
-       8.31 mV on VSS (limit 24 mV)
+     - DONE: at 1.25 times the virus activity, worst drop 3.09 mV on VDD and
+       3.75 mV on VSS (limit 24 mV), with the kit's layer resistances
+   * - IR maps, broken LEF
+     - FAIL on each of the two broken copies, as required
+   * - power window case
+     - the window cut stopped on the broken SAIF, as required
 
-The power ratio's window cut was seen to stop on a broken SAIF
-(``tests/cases/power_window_case.sh``, ``make check-power-window-fails``,
-on route14c's checks). On route13 (c4c1967) all passed with power ratio
+The scripts' results are the same as on route14c (b68aa40), whose layout
+route15 reproduced, except the IR maps, which read 9.92 mV (VDD) and 8.31 mV
+(VSS) there with the database's resistances. The power ratio's window cut
+was first seen to stop on a broken SAIF on route14c's checks
+(``tests/cases/power_window_case.sh``, ``make check-power-window-fails``). On route13 (c4c1967) all passed with power ratio
 1.757 (3.788 once the window cut was mended, runs power13), utilization
 52.01% and IR maps 9.20 mV (VDD) and 6.58 mV (VSS), before the maps took
 sign-off's feed points and the kit's layer resistances.

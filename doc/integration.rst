@@ -173,27 +173,30 @@ overlap the pad cells, so the straps from the pads to the ring are in the
 path, and loads the grid with the virus's power in the virus's own window.
 The project's maps use the same feed points and the same activity and give
 the drop at every cell at 1.25 times that power (hand-off views). On
-route14c (b68aa40):
+route15 (2e5bf13):
 
 =========================  ==============  ==============
 Figure                     VDD             VSS
 =========================  ==============  ==============
 sign-off, virus power      2.46 mV         2.96 mV
-maps, 1.25 times           9.92 mV         8.31 mV
+maps, virus power          2.48 mV         3.00 mV
+maps, 1.25 times           3.09 mV         3.75 mV
 limit, 1.25 times          24 mV           24 mV
 =========================  ==============  ==============
 
-The two solutions agree on the mean drop but not at a few spots, where the
-maps read about three times sign-off's figure for the same power (runs,
-power13 and route14c). The maps are
-the pessimistic view, and both lie far below the limit.
+Both put the worst drop at the same place, beside page buffer 4, and agree
+pin by pin within 0.2 mV everywhere but at some pad cells and I/O fillers in
+the ring. Until the maps took the kit's layer resistances (runs ir14c) they
+read about three times sign-off's worst drop, because the final database
+holds the platform's wire-estimate resistances (Metal1 ten times the kit's).
+Both lie far below the limit.
 
 Power
 -----
 
 Power is read at the typical corner on the extracted final netlist, with the
 activity of the bench's runs on that netlist (``scripts/power_ratio.sh``).
-On route14c (b68aa40):
+On route15 (2e5bf13):
 
 =====================================  ==========  ==========
 Window                                 Core (mW)   Pads (mW)
@@ -214,7 +217,7 @@ waveform on all three clock pads. In ``test_mode`` the reset synchronizers
 and the ``RESET`` register are bypassed, so ``rst_n`` drives every reset.
 There are four chains from ``scan_in[k]`` to ``scan_out[k]``, and every
 port has 10 ns of input or output delay on its clock. The lengths are those
-that the flush of the final netlist of route14c (b68aa40) found:
+that the flush of the final netlist of route15 (2e5bf13) found:
 
 =====  ==========================  ===========  =========================
 Chain  Domain                      Flops        Clock at ``scan_in``,
@@ -230,7 +233,7 @@ Chain  Domain                      Flops        Clock at ``scan_in``,
 The scan flop is ``sg13g2_sdfrbpq_1``. No test patterns beyond the flush of
 every chain are part of the design. The flush (``scripts/scan_shift.sh``,
 in ``make checks``) shifts a pattern through each chain of the final netlist
-and passes on route14c (b68aa40).
+and passes on route15 (2e5bf13).
 
 Memory BIST runs in func mode over SPI, on any of the eleven macros:
 
@@ -246,15 +249,17 @@ Memory BIST runs in func mode over SPI, on any of the eleven macros:
    run.
 
 This sequence is the bench's ``+test=bist`` run, which sign-off's gate
-simulation repeats on the final netlist (passed on route14c, b68aa40).
+simulation repeats on the final netlist (passed on route15, 2e5bf13).
 
 Hand-off views
 --------------
 
 The integrator receives these views of ``fsa_chip``, all written from the
-final database by ``make handoff`` into ``build/handoff/``. The views of release 1.0
-are those of route14c, the clean ``make signoff`` of b68aa40, written and
-read back in the same clone after its sign-off:
+final database by ``make handoff`` into ``build/handoff/``. The views of release 1.0.1
+are those that ``make handoff`` of 4c3d479 wrote from the database of route15,
+the clean ``make signoff`` of 2e5bf13, in the same clone after its sign-off
+(4c3d479 builds the same chip: every stage kept its outputs there), and read
+back there:
 
 ==============================  ===============================================
 File                            View
@@ -275,13 +280,15 @@ File                            View
 ``ir/fsa_chip_RAIL.png``        picture of that map in 10 um tiles
 ==============================  ===============================================
 
-Each Liberty view is written in a session of its own, because with both
-corners loaded the fast view takes the slow corner's clock-to-output times.
-Both are timed on the typical extraction, which the flow's abstract step
-reads for every corner.
+Each Liberty view is written in a session of its own
+(``flow/handoff_lib.tcl``), because with both corners loaded the fast view
+takes the slow corner's clock-to-output times, and each is timed on its own
+corner's SPEF below. The views carry the clock's insertion delay and no
+source latency. Two sessions write the same timing groups in different
+orders.
 
 The netlist and the three SPEF files come from one session on the final
-database (``flow/handoff.tcl``). The netlist keeps the antenna diodes (475 on route14c)
+database (``flow/handoff.tcl``). The netlist keeps the antenna diodes (475 on route15)
 (``sg13g2_antennanp``), which the flow's own ``6_final.v`` leaves out as
 physical-only cells. The extracted nets run through the diodes' pins, so
 that netlist does not match the SPEF. The typical SPEF is the extraction
@@ -298,7 +305,8 @@ OpenSTA's object queries (``get_full_name``, ``all_registers``).
 The IR tables are those that ``scripts/ir_maps.tcl`` writes in ``make
 checks`` (``build/checks/ir/``), on the virus activity of the power ratio
 check. ``make handoff`` copies them and draws a picture of each, and stops
-when they are missing or older than the final database.
+unless they are of the final database by content (the hash of
+``6_final.odb`` that the maps script writes beside them).
 
 Read-back
 ~~~~~~~~~
@@ -314,6 +322,12 @@ core and the EdgeSeal boundary (39/4) on the die, and fill shapes inside the
 ring on each layer that ``flow/fill.drc`` fills (datatype 22 on Activ,
 GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2).
 
+Python reads the two Liberty models as text (``scripts/handoff_liberty.py``):
+each must name its corner's voltage and temperature and hold the one cell
+``fsa_chip`` with numbers in every table, both must hold the same arcs, and
+on every delay arc the fast model's mean delay must lie below the slow one's,
+which a fast view written with the slow corner loaded would not.
+
 OpenSTA then reads, once for each mode, the netlist, the three SPEF files and
 the mode's SDC with the platform's Liberty of each corner (standard cells,
 pads and SRAMs, as the flow and sign-off read them). Any warning while
@@ -324,11 +338,13 @@ and the net between a port and its pad cell's pad pin, which is the bond pad
 itself and has no wire. The worst setup and hold slack of each corner is
 printed beside the verdicts, for comparison with sign-off.
 
-The same target then breaks three views (``tests/cases/handoff_cases.sh``: the
+The same target then breaks four views (``tests/cases/handoff_cases.sh``: the
 GDS without fill, the slow SPEF without one net, the func SDC with a port
-that does not exist) and requires the read-back to fail on exactly those.
+that does not exist, and a fast Liberty model that is the slow one under the
+fast corner's conditions) and requires the read-back to fail on exactly
+those.
 
-On route14c's final database (b68aa40) every view read back:
+On route15's final database (2e5bf13), with the views of 4c3d479, every view read back:
 
 =============  =================================================================
 View           Result
@@ -343,6 +359,9 @@ SPEF           43,877 nets at each corner, no warning; 559 drivers without
                port to pad nets); wire capacitance 940.7, 839.9 and 739.1 pF
                at slow, typical and fast
 SDC            func, shift and bist with 3 clocks each, no warning
+Liberty        slow at 1.08 V and 125 C, fast at 1.32 V and -40 C, one cell
+               with 167 tables each; the fast model faster on all 54 delay
+               arcs (at most 0.54 of the slow mean)
 timing         setup +0.151 ns slow in func and bist, +2.518 ns in shift;
                hold +0.083 ns slow, +0.093 ns typical and +0.050 ns fast in
                every mode, equal to sign-off's figures on that database
@@ -354,9 +373,10 @@ from their parasitics, and fast hold read +0.026 ns instead of +0.050 ns.
 That is why the hand-off writes its own netlist. The broken
 copies failed on the GDS (no fill on any of the 9 layers), on the slow SPEF
 (one driver without parasitics, ``_42522_/Y``) and on the func SDC
-(``port 'tgt_busy_n' not found``), and passed on every other view. The LEF,
-the two Liberty models and the IR maps are checked only for being present and
-not empty.
+(``port 'tgt_busy_n' not found``) and on the corners of the Liberty models
+(54 of 54 delay arcs not faster in the fast model), and passed on every other
+view. The LEF and the IR maps are checked only for being present and not
+empty.
 
 Known limits
 ------------
@@ -366,11 +386,12 @@ Known limits
   port's 4 core cycles a byte and the mix of a flash translation layer cap
   the share far below 90%. An emulator at a few MHz strobes far slower than
   the bench's fastest legal strobes, so the share in use will be lower still.
-* The twelve bench runs took 44.0 s together in route14c (37.1 s in route14a,
-  the same commit) against the plan's 40 s,
-  which only slows the gate simulation and mutant checks.
-* The Liberty models of ``fsa_chip`` are timed on the typical extraction at
-  both corners, because the flow's abstract step reads one SPEF.
+* The twelve bench runs took 57.1 s together in route15 and 44.0 s in
+  route14c on the same RTL and bench (37.1 s in route14a), against the plan's
+  40 s, which only slows the gate simulation and mutant checks.
+* The slow and fast SPEF files, and so the Liberty models, are the typical
+  extraction with sign-off's capacitance scale; the kit's extraction rules
+  give only the nominal corner.
 * Every timing figure here comes from the platform's Liberty copies, which
   the flow and sign-off read. The kit's own ``libs.ref`` views are a later
   revision and time differently. In one trial on route13's views they gave

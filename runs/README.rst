@@ -52,6 +52,7 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 `route14b`_       2026-12-24  4b62126  fill (cut off)    --       --         --        0         --             --  --
 `route14c`_       2026-12-24  b68aa40  sign-off          +0.15    0          +0.05     0         0         900,271  52.0%
 `ir14c`_          2026-12-24  2e5bf13  IR maps, tree     --       --         --        --        --             --  --
+`route15`_        2026-12-24  2e5bf13  sign-off          +0.15    0          +0.05     0         0         900,271  52.0%
 ================  ==========  =======  ================  =======  =========  ========  ========  =====  ==========  ===========
 
 .. _synth_w16: synth_w16.rst
@@ -87,3 +88,4 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 .. _route14b: route14c.rst
 .. _route14c: route14c.rst
 .. _ir14c: ir14c.rst
+.. _route15: route15.rst

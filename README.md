@@ -10,9 +10,9 @@ about 31,000 logic cells and eleven SRAM macros, and sits in a ring of 88
 pads on a 2929 um square die, with a 400 um keep-out at its northeast corner
 for the analog team's process monitor and temperature sensor.
 
-![Routed chip, run route14c](runs/img/route14c_routed.png)
+![Routed chip, run route15](runs/img/route15_routed.png)
 
-**The design is not signed off.** Route14c, one `make signoff` from a clean checkout of b68aa40,
+**The design is not signed off.** Route15, one `make signoff` from a clean checkout of 2e5bf13,
 ends `SIGNOFF OPEN`: 27 of sign-off's checks pass, and the only open item is
 the die-plane busy goal on the pending list (`signoff/pending`). Its figure,
 32.8% against 90%, is set by the architecture, not by the layout: the
@@ -20,18 +20,21 @@ specification's Throughput section derives it from the target port's rate
 of 4 core cycles a byte and the mix of commands that a flash translation
 layer sends, and an emulator at a few MHz strobes far slower than the
 bench's fastest legal strobes, so the share in use will be lower still. The
-project's own pending row, the bench's run time (44.0 s against the plan's
-40 s), limits no function. Timing, clocks, electrical rules, DRC, LVS,
+project's own pending row, the bench's run time (57.1 s in route15 and 44.0 s
+in route14c against the plan's 40 s), limits no function. Timing, clocks, electrical rules, DRC, LVS,
 antennas, IR drop, power, coverage, mutants, equivalence and the gate-level
 runs all pass.
 
 ## Targets
 
-Every figure below comes from route14c, one `make signoff` from a clean
-checkout of b68aa40 (`runs/route14c.rst`), unless the row names another
-run. The column "Before" gives route13, the best run before it.
+Every figure below comes from route15, one `make signoff` from a clean
+checkout of 2e5bf13 (`runs/route15.rst`), unless the row names another
+run. Route15 built a final database byte for byte equal to that of route14c
+(the clean `make signoff` of b68aa40), and every sign-off figure but the
+bench's run time is equal in the two. The column "Before" gives route13, the
+best run before the closure work.
 
-| Target | Specification | route14c, b68aa40 | Before: route13, c4c1967 | State |
+| Target | Specification | route15, 2e5bf13 | Before: route13, c4c1967 | State |
 |---|---|---|---|---|
 | Setup, every mode and corner | WNS >= 0 at 8.695 ns (core), 20 ns (NAND), 50 ns (SPI), slow corner with 5% OCV | func and bist +0.151 ns slow, +2.348 typical, +2.838 fast; shift +2.518 slow; TNS 0 | +0.103 ns slow | closed |
 | Hold, every mode and corner | >= 0 | +0.083 ns slow, +0.093 ns typical, +0.050 ns fast in every mode | +0.072 / +0.081 / +0.050 ns | closed |
@@ -45,26 +48,26 @@ run. The column "Before" gives route13, the best run before it.
 | Signal and clock wire on TopMetal1 and TopMetal2 | 0 um | 0 um on both | 0 um (power13) | closed |
 | Global-route overflow, router violations | 0 | 0 tiles; 0 after detailed routing and after each ECO pass | 0 | closed |
 | DRC, LVS, antennas | clean | DRC 0 markers with density fill and seal ring, LVS 27 of 27, antennas pass | same | closed |
-| Static IR drop per rail at the virus power | <= 1.6% (24 mV at 1.25 times) | sign-off VDD 0.205% (2.46 mV), VSS 0.247% (2.96 mV), fed at the pads; project maps at 1.25 times 9.92 mV (VDD), 8.31 mV (VSS) | 2.54 / 2.87 mV (power13, route13's database) | closed |
+| Static IR drop per rail at the virus power | <= 1.6% (24 mV at 1.25 times) | sign-off VDD 0.205% (2.46 mV), VSS 0.247% (2.96 mV), fed at the pads; project maps at 1.25 times 3.09 mV (VDD), 3.75 mV (VSS), that is 2.48 / 3.00 mV at the virus power | 2.54 / 2.87 mV (power13, route13's database) | closed |
 | Virus power against the workload | >= 1.3 | 3.782: virus 84.91 mW, workload 22.45 mW of core power (`scripts/power_ratio.sh`); sign-off 91.55 mW on the virus window, pads included | 3.788 (power13) | closed |
 | Die-plane busy share on the sustained workload | >= 90% | 32.8% (derived 32.8) | 32.8% | open: pending row, the specification's derivation |
-| Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL in 44.0 s beside the other checks (37.1 s in route14a); 24 of 24 gate-level runs, `+test=bist` on the final netlist among them | 50.5 s | open: time (project row) |
+| Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL in 57.1 s beside the other checks (44.0 s in route14c, 37.1 s in route14a); 24 of 24 gate-level runs, `+test=bist` on the final netlist among them | 50.5 s | open: time (project row) |
 | Scan shift on the final netlist | every chain flushes | 4 chains of 2290, 2290, 2290 and 1129 flops flushed (`scripts/scan_shift.sh`) | same | closed |
 | Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 (3 equivalent), control 19 of 20 | 25 of 30 | closed |
 | Equivalence, RTL to final netlist | equal | 6 of 6 items, scan held off | same | closed |
 | Coverage | 90% of lines and branches | lines 98.8%, branches 97.5% | same | closed |
-| Scheduler select, issue and mark | one core cycle | RTL assertion and unit bench pass (tests/unit, in CI on 5e67e96; the unit benches passed again in the clean-clone CI run of d2c0900, runs route14c) | same | closed |
+| Scheduler select, issue and mark | one core cycle | RTL assertion and unit bench pass (tests/unit, in CI on 5e67e96; the unit benches passed again in the clean-clone CI runs of d2c0900 and ae944b0) | same | closed |
 | Page-buffer read to channel FIFO | <= 5 core cycles | 5, RTL assertion and unit bench (tests/unit, in CI on 5e67e96) | same | closed |
 | Protocol models | no error, each under 5 min | operation model 3 runs, scheduler model 1 run, no error; planted faults caught | model records at 8ab0ec8 and 01cf0d2 | closed |
 
-The run and its figures are in `runs/route14c.rst`; the route13 column
-comes from `runs/route13.rst` and `runs/power13.rst`. Route14a, the same
-commit with the tree stage's clock-leaf step switched off
-(`CLOCK_LEAVES=0`), reproduced route13.
+The run and its figures are in `runs/route15.rst`, route14c's fuller tables
+in `runs/route14c.rst`; the route13 column comes from `runs/route13.rst`
+and `runs/power13.rst`. Route14a, b68aa40 with the tree stage's clock-leaf
+step switched off (`CLOCK_LEAVES=0`), reproduced route13.
 
 ## Closed and open
 
-Closed since route13, each shown in route14c:
+Closed since route13, each shown in route14c and again in route15:
 
 - The locked limits: the routing check's top-layer bar, which counted the
   pads' bond pads, is replaced by two goals on TopMetal1 and TopMetal2 wire
@@ -73,56 +76,73 @@ Closed since route13, each shown in route14c:
   the write FIFO runs empty at every pointer value, and catches the
   synchronizer mutant that no 115 MHz run could; 26 of 30.
 - Sign-off reads the virus's own power window, and feeds IR at the pads'
-  straps over the pads; the project's maps use the same feed points.
+  straps over the pads; the project's maps use the same feed points and,
+  since 5b3f93b, the kit's layer resistances, where they had read the
+  wire-estimate figures that the flow leaves in the database. The two now
+  agree within 0.04 mV on the worst drop of each rail (runs ir14c, route15).
 - Clock leaf nets: the tree stage gives sinks across an SRAM row from their
   buffer a buffer of their own; the ECO's clock buffers fell from 54 to 3,
   the worst clock pin from 126.7 to 83.5 ps, the core clock's register
   spread from 1.664 to 1.399 ns.
 - Every stage from synthesis to the ECO reruns on a change of its inputs'
-  content; the ECO finds clock nets by the timer's clock network.
+  content, the tree step also on a `CLOCK_LEAVES` value from the command
+  line; the ECO and the clock-leaf step find clock nets by the timer's clock
+  network. The hand-off takes the IR maps only when they are of the final
+  database by content.
 - The hand-off views (`make handoff`), read back in other tools
   (`make handoff-readback`), and the integration notes
-  (`doc/integration.rst`).
+  (`doc/integration.rst`). Each Liberty model is now timed on its own
+  corner's SPEF, and the read-back checks that the fast model is faster on
+  every arc.
 
 Open:
 
 - The die-plane busy goal (32.8% against 90%), as above.
 - The bench's run time over 40 s (project row).
-- The IR maps read about three times sign-off's drop at their hot spot for
-  the same power; the mean drops agree, and the cause was not found
-  (`runs/power13.rst`). Both lie far below the limit.
-- The nand_clk register spread rose by 0.12 ns with the clock-leaf step;
-  not looked into.
+- The nand_clk register spread is 0.12 ns wider than without the
+  clock-leaf step: the tree as a whole arrives 0.17 ns earlier while channel
+  0's gated read-FIFO entries keep their arrival (runs ir14c). The NAND port
+  skew, which sign-off judges, is 0.246 ns against 0.6 ns; nothing was
+  changed for it.
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is the tag `v1.0` on b68aa40, the commit of route14c, whose
-clean `make signoff` gave every figure of the targets table. The commits
-after it change documents, run records, the wording of the project's
-bench-time row in the pending list, and one failing-input case for the
-power ratio's window cut; none changes an input of the flow or a check that
-sign-off makes.
+Release 1.0.1 is the tag `v1.0.1` on 4c3d479. Route15, the clean
+`make signoff` that gave the targets table, ran 2e5bf13. 4c3d479 follows it
+with the hand-off step's per-corner Liberty models and their read-back, the
+content check of the IR maps in the hand-off (the maps script now writes the
+final database's hash beside the maps), and documents. In route15's clone,
+`make gds` at 4c3d479 kept all eight flow stages and the finish and fill
+steps by their content stamps, so it builds the same chip; the maps script
+of 4c3d479 wrote the same two maps byte for byte. `make handoff` of 4c3d479
+then wrote the views of 1.0.1 from route15's database, and `make
+handoff-readback` passed on them and rejected the four broken copies
+(`runs/route15.rst`, `doc/integration.rst`).
 
-`signoff run signoff/fsa_chip.toml --release` ran once on route14c's
-database: `SIGNOFF FAIL fsa_chip (not signed off): 28 passed; failed: goals; not
-applicable: lock, frozen, rebuilt, levels, faults` (13:52 to 14:28, 6
+`signoff run signoff/fsa_chip.toml --release` ran once on route15's
+database: `SIGNOFF FAIL fsa_chip (not signed off): 28 passed; failed: goals;
+not applicable: lock, frozen, rebuilt, levels, faults` (18:05 to 18:40, 6
 threads, `--out build/signoff/release`). The one bar that it does not pass
 is the goal `bench_dieplane_busy_pct`, 32.8 against at least 90: a release
 takes no pending row, and this figure is the specification's derivation for
 the workload's mix (Throughput section), not a layout result. Every other
 bar passed as in the run itself: timing, clocks, electrical, routing, DRC
-(591 rules with density; the kit's extra rules are not run above 10,000
-cells, and 1,069 markers where bond pads meet their I/O cells lie inside
-the pad cells, which sign-off reads as black boxes), LVS, antennas, IR,
-power, coverage, mutants, gate-level runs, equivalence and the other goals.
-Lock, frozen, rebuilt, levels and faults had nothing to judge in this
-configuration (no locked copy beside the clone; nothing frozen, rebuilt or
-hardened; no fault listed).
+(the kit's extra rules are not run above 10,000 cells, and 1,069 markers
+where bond pads meet their I/O cells lie inside the pad cells, which
+sign-off reads as black boxes), LVS, antennas, IR, power, coverage,
+mutants, gate-level runs, equivalence and the other goals. Lock, frozen,
+rebuilt, levels and faults had nothing to judge in this configuration (no
+locked copy beside the clone; nothing frozen, rebuilt or hardened; no fault
+listed).
 
-The release is therefore not signed off. What is open at 1.0: the die-plane
-busy goal and the bench time, as above. The hand-off views of 1.0 are those
-that `make handoff` writes from route14c's database; `doc/integration.rst`
-lists them, their origin and their read-back.
+The release is therefore not signed off. What is open at 1.0.1: the
+die-plane busy goal and the bench time, as above.
+
+Release 1.0 (tag `v1.0` on b68aa40, route14c) had the same layout and the
+same sign-off verdict. Its hand-off differed in two views: the IR maps
+solved with the database's wire-estimate resistances (9.92 / 8.31 mV at
+1.25 times, against 3.09 / 3.75 mV now) and Liberty models timed on the
+typical extraction at both corners. Use the views of 1.0.1.
 
 ## Tools
 
@@ -145,7 +165,7 @@ floorplan check, the placement checks, their failing cases and
 use and calls it.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`,
-`make eco` (the three-pass ECO on the routed database, part of the `gds` chain), `make check-power-window-fails` (after `make checks`: the power ratio's window cut must stop on a broken SAIF), `make handoff` (the hand-off views in `build/handoff/`, which `make handoff-readback` reads back), `make model` (Murphi models, outside CI), `make cells` (cell count per unit)
+`make eco` (the three-pass ECO on the routed database, part of the `gds` chain), `make check-power-window-fails` (after `make checks`: the power ratio's window cut must stop on a broken SAIF), `make check-ir-lef-fails` (after `make checks`, which also runs both cases: the IR maps must stop on a technology LEF without a layer's resistance), `make handoff` (the hand-off views in `build/handoff/`, which `make handoff-readback` reads back), `make model` (Murphi models, outside CI), `make cells` (cell count per unit)
 `make signoff` (rebuilds from a clean checkout and runs the whole
 sign-off and the project's own checks) and `make signoff-build` (the same
 on the build as it stands, redoing only the stages whose inputs changed).

@@ -40,7 +40,7 @@ the routed vias (374,407), the ECO's log lines and the final database
 ``6_final.odb`` are byte for byte or line for line equal to route14c's (the
 clean ``make signoff`` of b68aa40), and the routed picture is the same file.
 Every figure that sign-off wrote to ``runs/signoff.csv`` is equal to
-route14c's, and so is every figure in its report but the bench's run time.
+route14c's (the committed file, written again by this run, is unchanged), and so is every figure in its report but the bench's run time.
 The clock-leaf step by query therefore changed nothing in the layout, as the
 trial on route14c's tree database (runs ir14c) had shown.
 

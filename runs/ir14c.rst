@@ -67,7 +67,7 @@ Pin by pin, against sign-off's voltage file, the maps now read 0.02 mV
 filler in the ring (39 on VDD along the south side, 7 on VSS on the east),
 not a core cell. The worst drop of both solves lies at the same place, beside
 page buffer 4 (908 to 925, 1640 to 1645 um). What remains is the 0.3% more
-core power that the maps carry, and the ring's pins, which we did not trace
+core power that the maps carry, and the ring's pins, which were not traced
 further. The solve took 3 minutes for both rails.
 
 ``tests/cases/ir_lef_case.sh`` wrote two broken copies of the kit's LEF, one

@@ -156,6 +156,13 @@ its read-back and the IR maps' hash file, and no stage input):
   ``bench_dieplane_busy_pct`` at 32.8 against 90 alone, since a release
   takes no pending row.
 
+CI
+--
+
+``.ci/run`` with HOME unset and ``NUM_CORES=8`` passed on a fresh clone of
+a5cbe00 (the records after the run) in about 16 minutes, unit benches
+included, as it had on ae944b0 at 4 threads while route15 ran.
+
 Not run
 -------
 

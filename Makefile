@@ -225,6 +225,13 @@ cells: synth
 	python3 flow/unit_cells.py build/flow-hier/reports/ihp-sg13g2/fsa_chip/$(FLOW_VARIANT)/synth_stat.txt \
 		$(WORK_HOME)/reports/ihp-sg13g2/fsa_chip/$(FLOW_VARIANT)/synth_stat.txt
 
+# Failing-input cases of the IR maps and of the power ratio's window cut,
+# run in make checks and by their own targets below
+IR_LEF_CASE = tests/cases/ir_lef_case.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef \
+	$(CHECKS)/power/virus.saif $(WORK_HOME)/bad_ir_lef
+POWER_WINDOW_CASE = tests/cases/power_window_case.sh $(RESULTS)/6_final.v $(RESULTS)/6_final.spef \
+	$(CHECKS)/power $(WORK_HOME)/bad_power_window
+
 # The project's own checks on the final results; every one runs, and the
 # target fails if any of them does
 checks:
@@ -236,22 +243,20 @@ checks:
 	scripts/utilization.tcl $(RESULTS)/6_final.odb > $(CHECKS)/utilization.log 2>&1 || failed="$$failed utilization"; \
 	scripts/clock_skew.tcl $(RESULTS)/6_final.odb constraints/func.sdc $(RESULTS)/6_final.spef > $(CHECKS)/clock_skew.log 2>&1 || failed="$$failed clock_skew"; \
 	scripts/ir_maps.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(CHECKS)/power/virus.saif > $(CHECKS)/ir_maps.log 2>&1 || failed="$$failed ir_maps"; \
-	tests/cases/ir_lef_case.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(CHECKS)/power/virus.saif \
-	  $(WORK_HOME)/bad_ir_lef > $(CHECKS)/ir_lef_case.log 2>&1 || failed="$$failed ir_lef_case"; \
-	tests/cases/power_window_case.sh $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(CHECKS)/power \
-	  $(WORK_HOME)/bad_power_window > $(CHECKS)/power_window_case.log 2>&1 || failed="$$failed power_window_case"; \
+	$(IR_LEF_CASE) > $(CHECKS)/ir_lef_case.log 2>&1 || failed="$$failed ir_lef_case"; \
+	$(POWER_WINDOW_CASE) > $(CHECKS)/power_window_case.log 2>&1 || failed="$$failed power_window_case"; \
 	tail -n 2 $(CHECKS)/*.log; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
 
 # The IR maps must stop on a technology LEF that lacks a layer's resistance
 # or gives one that is not a number; run after make checks (which runs it too)
 check-ir-lef-fails:
-	tests/cases/ir_lef_case.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(CHECKS)/power/virus.saif $(WORK_HOME)/bad_ir_lef
+	$(IR_LEF_CASE)
 
 # The power ratio's window cut must stop on a SAIF that it cannot cut (a net
 # at 0 for less time than passed before the window); run after make checks
 check-power-window-fails:
-	tests/cases/power_window_case.sh $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(CHECKS)/power $(WORK_HOME)/bad_power_window
+	$(POWER_WINDOW_CASE)
 
 # Outside CI: rebuild the chip from synthesis to GDS, then sign-off (which
 # writes its figures to runs/signoff.csv) and the project's checks side by

@@ -71,9 +71,9 @@ def read(path):
             group = stack[-1][0] if stack else ""
             if group in TABLES and len(stack) >= 2 and stack[-2][0] == "timing":
                 pins = [name for kind, name in stack if kind in ("pin", "bus")]
-                numbers = re.findall(r'[-+0-9.eE]+', match.group(1).replace('"', ' '))
+                entries = [entry.strip() for entry in match.group(1).replace('"', ' ').split(",")]
                 try:
-                    table = [float(value) for value in numbers]
+                    table = [float(entry) for entry in entries if entry]
                 except ValueError:
                     raise LibertyError(f"{path}:{number}: values that are not numbers")
                 if not table:

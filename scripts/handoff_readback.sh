@@ -40,11 +40,12 @@ for view in liberty_slow liberty_fast liberty_corners; do
     failed=1
   fi
 done
-if echo "$liberty_log" | grep -qvE '^(PASS|FAIL) liberty_' || [ $status -ne 0 ]; then
+if echo "$liberty_log" | grep -qvE '^(PASS|FAIL) liberty_'; then
+  echo "FAIL liberty session: lines not understood:"
   echo "$liberty_log" | grep -vE '^(PASS|FAIL) liberty_' | head -n 3
-  [ $status -ne 0 ] || { echo "FAIL liberty session: lines not understood"; }
   failed=1
 fi
+[ $status -eq 0 ] || failed=1
 
 # The sessions run in an empty folder, so that a view that still refers to
 # a project file cannot find it

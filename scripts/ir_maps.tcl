@@ -49,8 +49,9 @@ set dbu [$block getDbUnitsPerMicron]
 # not hold them: the flow's detailed placement script sources the platform's
 # setRC.tcl whatever LAYER_PARASITICS_FILE says, its set_layer_rc rewrites
 # the layers in the database (Metal1 1.367 ohm a square for the LEF's 0.135,
-# each via 2 ohm a cut for 20), and every later stage keeps those figures. Solved with them, the maps read Metal1 rails ten times
-# too resistive and the vias ten times too conductive.
+# each via 2 ohm a cut for 20), and every later stage keeps those figures.
+# Solved with them, the maps read Metal1 rails ten times too resistive and
+# the vias ten times too conductive.
 set tech_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 # A broken copy may stand in, for the failing case (tests/cases/ir_lef_case.sh)
 if {[info exists ::env(IR_TECH_LEF)]} {

@@ -104,6 +104,19 @@ the gated branch did not, so the spread grew by the gain. The port
 registers' spread fell from 0.263 to 0.226 ns, and the NAND port skew that
 sign-off judges is 0.246 ns (limit 0.6 ns). No change was made for it.
 
+Liberty models on their own corner's SPEF
+-----------------------------------------
+
+``flow/handoff_lib.tcl`` (08d2cd8) wrote the slow and fast models of
+route14c's database, one corner a session, each on that corner's hand-off
+SPEF, into a scratch folder. Against release 1.0's models, written by the
+flow's abstract step on the typical extraction, the slow model's table
+values moved by -0.17 to +0.53 ns and the fast model's by -0.21 to
++0.06 ns; the LEF came out equal. The read-back's new Liberty check passed
+on both pairs, and on route14c's other views with the new models the whole
+read-back passed; a fast model made from the slow one under fast conditions
+failed it (54 of 54 delay arcs not faster).
+
 Not run
 -------
 

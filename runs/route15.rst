@@ -150,6 +150,10 @@ its read-back and the IR maps' hash file, and no stage input):
   to sign-off's) and rejected the four broken copies: the GDS without fill,
   the slow SPEF without one net, the func SDC with an unknown port, and the
   fast model made from the slow one (54 of 54 arcs not faster).
+* After the tag, 0c8f8d1 made the read-back's Liberty reader fail on a
+  table entry that is not a number (it had skipped such entries); that
+  read-back passed again on the same views, and the broken copies failed on
+  the same four views.
 * ``signoff run signoff/fsa_chip.toml --release -j 6 --out
   build/signoff/release`` (18:05 to 18:40): ``SIGNOFF FAIL fsa_chip (not
   signed off): 28 passed; failed: goals``, the goal

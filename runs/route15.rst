@@ -165,7 +165,8 @@ CI
 
 ``.ci/run`` with HOME unset and ``NUM_CORES=8`` passed on a fresh clone of
 a5cbe00 (the records after the run) in about 16 minutes, unit benches
-included, as it had on ae944b0 at 4 threads while route15 ran.
+included, as it had on ae944b0 at 4 threads while route15 ran, and again on
+0c8f8d1 (the read-back and Makefile mends) in about 17 minutes.
 
 Not run
 -------

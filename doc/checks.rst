@@ -188,7 +188,8 @@ where the maps take the power from the virus SAIF in their own session and
 remove that pin. Until the maps read the kit's resistances they read about
 three times sign-off's worst drop, at a spot where Metal1 rails run far
 between vias, while their average lay below sign-off's (runs ir14c). Now,
-on route14c's database and on route15's (the same layout), the two agree: VDD 2.48 against 2.46 mV and VSS
+on route14c's database and on route15's and route16's (the same layout),
+the two agree: VDD 2.48 against 2.46 mV and VSS
 3.00 against 2.96 mV at the virus power, at the same place beside page
 buffer 4, and pin by pin within 0.2 mV everywhere but at some pad cells and
 I/O fillers in the ring (at most 0.58 mV). The maps carry 0.3% more core
@@ -263,8 +264,8 @@ DRT-0302 (several pins on one port).
      - FAIL on each: ``no resistance for Metal1``, ``unparsed resistance of
        Via2``
 
-Clock insertion delay of route15 (the clean ``make signoff`` of 2e5bf13, the
-same as route14c's of b68aa40) at the slow corner, from the flow's SPEF of the final database:
+Clock insertion delay of route16 (the clean ``make signoff`` of 594252c, the
+same as route15's of 2e5bf13 and route14c's of b68aa40) at the slow corner, from the flow's SPEF of the final database:
 
 .. list-table::
    :header-rows: 1
@@ -340,15 +341,16 @@ each other.
 Results on the chip
 -------------------
 
-``make checks`` ran every script on route15's final results (the clean
-``make signoff`` of 2e5bf13) beside its sign-off, and all passed:
+``make checks`` ran every script on route16's final results (the clean
+``make signoff`` of 594252c) beside its sign-off, and all passed, with the
+same figures as on route15 (2e5bf13):
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
    * - Script
-     - Result on route15
+     - Result on route16
    * - scan shift
      - PASS: chains of 2290, 2290, 2290 and 1129 flops (chain 3 with one
        lockup latch), up to 3,515 bits checked on each
@@ -371,7 +373,7 @@ Results on the chip
      - the window cut stopped on the broken SAIF, as required
 
 The scripts' results are the same as on route14c (b68aa40), whose layout
-route15 reproduced, except the IR maps, which read 9.92 mV (VDD) and 8.31 mV
+route15 and route16 reproduced, except the IR maps, which read 9.92 mV (VDD) and 8.31 mV
 (VSS) there with the database's resistances. The power ratio's window cut
 was first seen to stop on a broken SAIF on route14c's checks
 (``tests/cases/power_window_case.sh``, ``make check-power-window-fails``). On route13 (c4c1967) all passed with power ratio
@@ -401,3 +403,61 @@ on route6 once mended.
 The IR maps' worst VSS drop nearly tripled from route6 to route7 on the same
 grid and fell back on route8. The cause was not looked into; sign-off's own
 IR check on route7 reads 0.17% (2.0 mV) at the virus power.
+
+Mutants that survive the bench
+------------------------------
+
+Sign-off's mutant check passes (26 of 30 caught over all modules, at least
+85% needed; 19 of 20 in the control units, at least 70%), but it leaves
+survivors, and each is a place where the twelve bench runs do not look.
+These are the survivors that sign-off's report named on route16 (the clean
+``make signoff`` of 594252c), the same as on route14c and route15, with
+why no stimulus that the interface document allows shows them. The reasons
+for 10, 19, 20 and 31 come from a trace of each survivor on the ports
+through all twelve runs (runs mut8) and two later searches for a legal
+stimulus; the reason for 94 is reasoned from the RTL only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - Mutant
+     - What is changed
+     - Why no legal stimulus shows it
+   * - 10
+     - The target's read cache writes an entry's buffer tag while that
+       entry's fetch is still in flight (the response condition inverted,
+       ``fsa_target_data``)
+     - A fetch lasts 5 to 6 core cycles, and a read strobe inside that
+       window gets A5h from the unmutated design too; the front end's own
+       fetch waits 2 cycles at most.
+   * - 19
+     - Channel 1's event FIFO: a stage of the reset synchronizer from the
+       core side to the channel side stuck at 1
+     - The FIFO's channel side then leaves a core reset one edge early,
+       while the channel offers no event until after its FFh recovery.
+   * - 20
+     - A scheduler clock gate's test enable stuck at 0
+     - It shows only with ``scan_en`` at 1, which the interface document
+       holds at 0 in function. Sign-off sets such a mutant aside where an
+       inserted input is held at 0, but ``scan_en`` reaches the gates
+       through its input pad, and the mutant was not set aside. What stands
+       in is the scan shift simulation of the final netlist
+       (``scripts/scan_shift.sh``): it shifts every chain with ``scan_en``
+       at 1, through the flops behind these gates, and a gate whose test
+       enable did not open would break its chain there.
+   * - 31
+     - Channel 1's sequencer ends a segment outside its step state
+     - The step state looks at R/B# one NAND cycle later; the interface
+       document gives the wait after R/B# only as a minimum, and R/B#
+       passes a synchronizer.
+   * - 94 (control)
+     - The read cache's drop flag, set at a cache clear, takes the inverse
+       of "a fetch is in flight and not answered"
+     - After a clear with no fetch in flight the mutant drops the next
+       fetched word, and the cache fetches it again, so the data stays
+       right and only comes one fetch later. Whether a legal read strobe
+       can fall into that delay was not worked out.
+
+No bench check was added for these; the design was not changed for any of
+them.

@@ -173,7 +173,7 @@ overlap the pad cells, so the straps from the pads to the ring are in the
 path, and loads the grid with the virus's power in the virus's own window.
 The project's maps use the same feed points and the same activity and give
 the drop at every cell at 1.25 times that power (hand-off views). On
-route15 (2e5bf13):
+route16 (594252c; route15 of 2e5bf13 gave the same figures):
 
 =========================  ==============  ==============
 Figure                     VDD             VSS
@@ -196,7 +196,7 @@ Power
 
 Power is read at the typical corner on the extracted final netlist, with the
 activity of the bench's runs on that netlist (``scripts/power_ratio.sh``).
-On route15 (2e5bf13):
+On route16 (594252c; the same figures on route15, 2e5bf13):
 
 =====================================  ==========  ==========
 Window                                 Core (mW)   Pads (mW)
@@ -217,7 +217,8 @@ waveform on all three clock pads. In ``test_mode`` the reset synchronizers
 and the ``RESET`` register are bypassed, so ``rst_n`` drives every reset.
 There are four chains from ``scan_in[k]`` to ``scan_out[k]``, and every
 port has 10 ns of input or output delay on its clock. The lengths are those
-that the flush of the final netlist of route15 (2e5bf13) found:
+that the flush of the final netlist of route16 (594252c) found, as on
+route15:
 
 =====  ==========================  ===========  =========================
 Chain  Domain                      Flops        Clock at ``scan_in``,
@@ -233,7 +234,7 @@ Chain  Domain                      Flops        Clock at ``scan_in``,
 The scan flop is ``sg13g2_sdfrbpq_1``. No test patterns beyond the flush of
 every chain are part of the design. The flush (``scripts/scan_shift.sh``,
 in ``make checks``) shifts a pattern through each chain of the final netlist
-and passes on route15 (2e5bf13).
+and passes on route16 (594252c) and route15 (2e5bf13).
 
 Memory BIST runs in func mode over SPI, on any of the eleven macros:
 
@@ -249,17 +250,19 @@ Memory BIST runs in func mode over SPI, on any of the eleven macros:
    run.
 
 This sequence is the bench's ``+test=bist`` run, which sign-off's gate
-simulation repeats on the final netlist (passed on route15, 2e5bf13).
+simulation repeats on the final netlist (passed on route16, 594252c, and
+route15, 2e5bf13).
 
 Hand-off views
 --------------
 
 The integrator receives these views of ``fsa_chip``, all written from the
-final database by ``make handoff`` into ``build/handoff/``. The views of release 1.0.1
-are those that ``make handoff`` of 4c3d479 wrote from the database of route15,
-the clean ``make signoff`` of 2e5bf13, in the same clone after its sign-off
-(4c3d479 builds the same chip: every stage kept its outputs there), and read
-back there:
+final database by ``make handoff`` into ``build/handoff/``. The views of
+release 1.0.2 are those that ``make handoff`` wrote from the database of
+route16, the clean ``make signoff`` of 594252c, in the same clone after its
+sign-off, and read back there. They equal the views of release 1.0.1
+(route15's database, ``make handoff`` of 4c3d479) byte for byte, but for the
+date line of each SPEF file and the order of shapes in the GDS:
 
 ==============================  ===============================================
 File                            View
@@ -285,10 +288,11 @@ Each Liberty view is written in a session of its own
 takes the slow corner's clock-to-output times, and each is timed on its own
 corner's SPEF below. The views carry the clock's insertion delay and no
 source latency. Two sessions write the same timing groups in different
-orders.
+orders (route14c's trial against route15); route15's and route16's are
+byte for byte equal.
 
 The netlist and the three SPEF files come from one session on the final
-database (``flow/handoff.tcl``). The netlist keeps the antenna diodes (475 on route15)
+database (``flow/handoff.tcl``). The netlist keeps the antenna diodes (475 on route16)
 (``sg13g2_antennanp``), which the flow's own ``6_final.v`` leaves out as
 physical-only cells. The extracted nets run through the diodes' pins, so
 that netlist does not match the SPEF. The typical SPEF is the extraction
@@ -344,7 +348,8 @@ that does not exist, and a fast Liberty model that is the slow one under the
 fast corner's conditions) and requires the read-back to fail on exactly
 those.
 
-On route15's final database (2e5bf13), with the views of 4c3d479, every view read back:
+On route16's final database (594252c), every view read back, as it had on
+route15's with the views of 4c3d479:
 
 =============  =================================================================
 View           Result
@@ -386,8 +391,8 @@ Known limits
   port's 4 core cycles a byte and the mix of a flash translation layer cap
   the share far below 90%. An emulator at a few MHz strobes far slower than
   the bench's fastest legal strobes, so the share in use will be lower still.
-* The twelve bench runs took 57.1 s together in route15 and 44.0 s in
-  route14c on the same RTL and bench (37.1 s in route14a), against the plan's
+* The twelve bench runs took 59.3 s together in route16, 57.1 s in route15
+  and 44.0 s in route14c on the same RTL and bench (37.1 s in route14a), against the plan's
   40 s, which only slows the gate simulation and mutant checks.
 * The slow and fast SPEF files, and so the Liberty models, are the typical
   extraction with sign-off's capacitance scale; the kit's extraction rules

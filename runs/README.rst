@@ -53,6 +53,7 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 `route14c`_       2026-12-24  b68aa40  sign-off          +0.15    0          +0.05     0         0         900,271  52.0%
 `ir14c`_          2026-12-24  2e5bf13  IR maps, tree     --       --         --        --        --             --  --
 `route15`_        2026-12-24  2e5bf13  sign-off          +0.15    0          +0.05     0         0         900,271  52.0%
+`route16`_        2026-12-24  594252c  sign-off          +0.15    0          +0.05     0         0         900,271  52.0%
 ================  ==========  =======  ================  =======  =========  ========  ========  =====  ==========  ===========
 
 .. _synth_w16: synth_w16.rst
@@ -89,3 +90,4 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 .. _route14c: route14c.rst
 .. _ir14c: ir14c.rst
 .. _route15: route15.rst
+.. _route16: route16.rst

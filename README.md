@@ -10,9 +10,9 @@ about 31,000 logic cells and eleven SRAM macros, and sits in a ring of 88
 pads on a 2929 um square die, with a 400 um keep-out at its northeast corner
 for the analog team's process monitor and temperature sensor.
 
-![Routed chip, run route15](runs/img/route15_routed.png)
+![Routed chip, runs route15 and route16 (the same picture)](runs/img/route15_routed.png)
 
-**The design is not signed off.** Route15, one `make signoff` from a clean checkout of 2e5bf13,
+**The design is not signed off.** Route16, one `make signoff` from a clean checkout of 594252c,
 ends `SIGNOFF OPEN`: 27 of sign-off's checks pass, and the only open item is
 the die-plane busy goal on the pending list (`signoff/pending`). Its figure,
 32.8% against 90%, is set by the architecture, not by the layout: the
@@ -20,21 +20,23 @@ specification's Throughput section derives it from the target port's rate
 of 4 core cycles a byte and the mix of commands that a flash translation
 layer sends, and an emulator at a few MHz strobes far slower than the
 bench's fastest legal strobes, so the share in use will be lower still. The
-project's own pending row, the bench's run time (57.1 s in route15 and 44.0 s
-in route14c against the plan's 40 s), limits no function. Timing, clocks, electrical rules, DRC, LVS,
+project's own pending row, the bench's run time (59.3 s in route16, 57.1 s in
+route15 and 44.0 s in route14c against the plan's 40 s), limits no function. Timing, clocks, electrical rules, DRC, LVS,
 antennas, IR drop, power, coverage, mutants, equivalence and the gate-level
 runs all pass.
 
 ## Targets
 
-Every figure below comes from route15, one `make signoff` from a clean
-checkout of 2e5bf13 (`runs/route15.rst`), unless the row names another
-run. Route15 built a final database byte for byte equal to that of route14c
-(the clean `make signoff` of b68aa40), and every sign-off figure but the
-bench's run time is equal in the two. The column "Before" gives route13, the
+Every figure below comes from route16, one `make signoff` from a clean
+checkout of 594252c (`runs/route16.rst`), unless the row names another
+run. 594252c carries the final flow, checks and hand-off scripts; the
+commits after it change records and documents only. Route16 built a final
+database byte for byte equal to those of route15 (2e5bf13) and route14c
+(b68aa40), and every sign-off figure but the bench's run time is equal in
+the three. The column "Before" gives route13, the
 best run before the closure work.
 
-| Target | Specification | route15, 2e5bf13 | Before: route13, c4c1967 | State |
+| Target | Specification | route16, 594252c | Before: route13, c4c1967 | State |
 |---|---|---|---|---|
 | Setup, every mode and corner | WNS >= 0 at 8.695 ns (core), 20 ns (NAND), 50 ns (SPI), slow corner with 5% OCV | func and bist +0.151 ns slow, +2.348 typical, +2.838 fast; shift +2.518 slow; TNS 0 | +0.103 ns slow | closed |
 | Hold, every mode and corner | >= 0 | +0.083 ns slow, +0.093 ns typical, +0.050 ns fast in every mode | +0.072 / +0.081 / +0.050 ns | closed |
@@ -51,23 +53,23 @@ best run before the closure work.
 | Static IR drop per rail at the virus power | <= 1.6% (24 mV at 1.25 times) | sign-off VDD 0.205% (2.46 mV), VSS 0.247% (2.96 mV), fed at the pads; project maps at 1.25 times 3.09 mV (VDD), 3.75 mV (VSS), that is 2.48 / 3.00 mV at the virus power | 2.54 / 2.87 mV (power13, route13's database) | closed |
 | Virus power against the workload | >= 1.3 | 3.782: virus 84.91 mW, workload 22.45 mW of core power (`scripts/power_ratio.sh`); sign-off 91.55 mW on the virus window, pads included | 3.788 (power13) | closed |
 | Die-plane busy share on the sustained workload | >= 90% | 32.8% (derived 32.8) | 32.8% | open: pending row, the specification's derivation |
-| Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL in 57.1 s beside the other checks (44.0 s in route14c, 37.1 s in route14a); 24 of 24 gate-level runs, `+test=bist` on the final netlist among them | 50.5 s | open: time (project row) |
+| Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL in 59.3 s beside the other checks (57.1 s in route15, 44.0 s in route14c, 37.1 s in route14a); 24 of 24 gate-level runs, `+test=bist` on the final netlist among them | 50.5 s | open: time (project row) |
 | Scan shift on the final netlist | every chain flushes | 4 chains of 2290, 2290, 2290 and 1129 flops flushed (`scripts/scan_shift.sh`) | same | closed |
-| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 (3 equivalent), control 19 of 20 | 25 of 30 | closed |
+| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 (3 equivalent), control 19 of 20; the survivors and why each stands are in `doc/checks.rst` | 25 of 30 | closed |
 | Equivalence, RTL to final netlist | equal | 6 of 6 items, scan held off | same | closed |
 | Coverage | 90% of lines and branches | lines 98.8%, branches 97.5% | same | closed |
 | Scheduler select, issue and mark | one core cycle | RTL assertion and unit bench pass (tests/unit, in CI on 5e67e96; the unit benches passed again in the clean-clone CI runs of d2c0900 and ae944b0) | same | closed |
 | Page-buffer read to channel FIFO | <= 5 core cycles | 5, RTL assertion and unit bench (tests/unit, in CI on 5e67e96) | same | closed |
 | Protocol models | no error, each under 5 min | operation model 3 runs, scheduler model 1 run, no error; planted faults caught | model records at 8ab0ec8 and 01cf0d2 | closed |
 
-The run and its figures are in `runs/route15.rst`, route14c's fuller tables
+The run and its figures are in `runs/route16.rst`, route14c's fuller tables
 in `runs/route14c.rst`; the route13 column comes from `runs/route13.rst`
 and `runs/power13.rst`. Route14a, b68aa40 with the tree stage's clock-leaf
 step switched off (`CLOCK_LEAVES=0`), reproduced route13.
 
 ## Closed and open
 
-Closed since route13, each shown in route14c and again in route15:
+Closed since route13, each shown in route14c and again in route15 and route16:
 
 - The locked limits: the routing check's top-layer bar, which counted the
   pads' bond pads, is replaced by two goals on TopMetal1 and TopMetal2 wire
@@ -105,10 +107,37 @@ Open:
   skew, which sign-off judges, is 0.246 ns against 0.6 ns; nothing was
   changed for it.
 
+## Release 1.0.2
+
+Release 1.0.2 is the tag `v1.0.2` on 594252c, the commit whose clean
+`make signoff` (route16) gave the targets table. Its flow, checks and
+hand-off scripts are the final ones; the commits after it change records
+and documents only. In route16's clone, after its sign-off, `make handoff`
+kept every flow stage, the finish and fill steps by content and took the IR
+maps of the run's `make checks` (their hash names the final database);
+`make handoff-readback` passed on every view and rejected the four broken
+copies (`runs/route16.rst`, `doc/integration.rst`). The views equal those of
+1.0.1 byte for byte, but for the SPEF files' date lines and the order of
+shapes in the GDS.
+
+`signoff run signoff/fsa_chip.toml --release` ran once on route16's
+database: `SIGNOFF FAIL fsa_chip (not signed off): 28 passed; failed: goals; not applicable: lock, frozen, rebuilt, levels, faults` (22:40 to 23:16, 8 threads, `--out build/signoff/release`, beside the hand-off steps for its first 6 minutes). The one bar that it does not pass is the goal
+`bench_dieplane_busy_pct`, 32.8 against at least 90: a release takes no
+pending row, and this figure is the specification's derivation for the
+workload's mix (Throughput section), not a layout result. Every other bar
+passed as in the run itself (DRC with the kit's extra rules not run above
+10,000 cells, and the 1,069 markers where bond pads meet their I/O cells
+lying inside the pad cells, which sign-off reads as black boxes), and lock,
+frozen, rebuilt, levels and faults had nothing to judge (no locked copy
+beside the clone; nothing frozen, rebuilt or hardened; no fault listed).
+
+The release is therefore not signed off. What is open at 1.0.2: the
+die-plane busy goal and the bench time (59.3 s in route16 against 40 s).
+
 ## Release 1.0.1
 
 Release 1.0.1 is the tag `v1.0.1` on 4c3d479. Route15, the clean
-`make signoff` that gave the targets table, ran 2e5bf13. 4c3d479 follows it
+`make signoff` that gave 1.0.1's targets table, ran 2e5bf13. 4c3d479 follows it
 with the hand-off step's per-corner Liberty models and their read-back, the
 content check of the IR maps in the hand-off (the maps script now writes the
 final database's hash beside the maps), and documents. In route15's clone,
@@ -142,7 +171,8 @@ Release 1.0 (tag `v1.0` on b68aa40, route14c) had the same layout and the
 same sign-off verdict. Its hand-off differed in two views: the IR maps
 solved with the database's wire-estimate resistances (9.92 / 8.31 mV at
 1.25 times, against 3.09 / 3.75 mV now) and Liberty models timed on the
-typical extraction at both corners. Use the views of 1.0.1.
+typical extraction at both corners. Use the views of 1.0.2, which equal
+those of 1.0.1.
 
 ## Tools
 

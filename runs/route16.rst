@@ -160,6 +160,16 @@ Hand-off and release in the same clone
   against 90, since a release takes no pending row. Every other check
   passed as in the run; its bench runs took 49 s.
 
+CI
+--
+
+``.ci/run`` with HOME unset and ``NUM_CORES=8`` passed on a fresh clone of
+ee3e3f4 (this record's first commit) in about 15 minutes, from 23:18: the
+function checks (design, bench, mutants 26 of 30 and control 19 of 20 with
+the survivors above; the bench runs took 49 s there), the eight unit
+benches, the flow through placement with the floorplan and placement checks
+and their failing cases, and the early sign-off on the placed database.
+
 Not run
 -------
 

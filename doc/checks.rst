@@ -456,8 +456,10 @@ stimulus; the reason for 94 is reasoned from the RTL only.
        of "a fetch is in flight and not answered"
      - After a clear with no fetch in flight the mutant drops the next
        fetched word, and the cache fetches it again, so the data stays
-       right and only comes one fetch later. Whether a legal read strobe
-       can fall into that delay was not worked out.
+       right and only comes one fetch later; with a fetch in flight at the
+       clear it keeps that word where the design drops it. Whether a legal
+       read strobe can fall into the delay, or read a kept word from the
+       old contents, was not worked out.
 
 No bench check was added for these; the design was not changed for any of
 them.

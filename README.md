@@ -134,38 +134,14 @@ beside the clone; nothing frozen, rebuilt or hardened; no fault listed).
 The release is therefore not signed off. What is open at 1.0.2: the
 die-plane busy goal and the bench time (59.3 s in route16 against 40 s).
 
-## Release 1.0.1
+## Earlier releases
 
-Release 1.0.1 is the tag `v1.0.1` on 4c3d479. Route15, the clean
-`make signoff` that gave 1.0.1's targets table, ran 2e5bf13. 4c3d479 follows it
-with the hand-off step's per-corner Liberty models and their read-back, the
-content check of the IR maps in the hand-off (the maps script now writes the
-final database's hash beside the maps), and documents. In route15's clone,
-`make gds` at 4c3d479 kept all eight flow stages and the finish and fill
-steps by their content stamps, so it builds the same chip; the maps script
-of 4c3d479 wrote the same two maps byte for byte. `make handoff` of 4c3d479
-then wrote the views of 1.0.1 from route15's database, and `make
-handoff-readback` passed on them and rejected the four broken copies
-(`runs/route15.rst`, `doc/integration.rst`).
-
-`signoff run signoff/fsa_chip.toml --release` ran once on route15's
-database: `SIGNOFF FAIL fsa_chip (not signed off): 28 passed; failed: goals;
-not applicable: lock, frozen, rebuilt, levels, faults` (18:05 to 18:40, 6
-threads, `--out build/signoff/release`). The one bar that it does not pass
-is the goal `bench_dieplane_busy_pct`, 32.8 against at least 90: a release
-takes no pending row, and this figure is the specification's derivation for
-the workload's mix (Throughput section), not a layout result. Every other
-bar passed as in the run itself: timing, clocks, electrical, routing, DRC
-(the kit's extra rules are not run above 10,000 cells, and 1,069 markers
-where bond pads meet their I/O cells lie inside the pad cells, which
-sign-off reads as black boxes), LVS, antennas, IR, power, coverage,
-mutants, gate-level runs, equivalence and the other goals. Lock, frozen,
-rebuilt, levels and faults had nothing to judge in this configuration (no
-locked copy beside the clone; nothing frozen, rebuilt or hardened; no fault
-listed).
-
-The release is therefore not signed off. What is open at 1.0.1: the
-die-plane busy goal and the bench time, as above.
+Release 1.0.1 (tag `v1.0.1` on 4c3d479) holds route15's layout (the clean
+`make signoff` of 2e5bf13), which 4c3d479 builds unchanged by content, and
+the views that `make handoff` of 4c3d479 wrote from it: the same views as
+1.0.2 but for the SPEF files' date lines and the GDS's shape order. Its one
+`--release` run (18:05 to 18:40) gave the same verdict as 1.0.2's, failing
+on the busy goal alone (`runs/route15.rst`).
 
 Release 1.0 (tag `v1.0` on b68aa40, route14c) had the same layout and the
 same sign-off verdict. Its hand-off differed in two views: the IR maps

@@ -6,16 +6,52 @@ FLOW_VARIANT ?= base
 WORK_HOME = $(CURDIR)/build/flow
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/fsa_chip/$(FLOW_VARIANT)
 LOGS = $(WORK_HOME)/logs/ihp-sg13g2/fsa_chip/$(FLOW_VARIANT)
+
+# Two levels: the main level (FLOW_VARIANT=base), release 1.0.2's chain on the
+# flow platform's libraries, and the ECO level (FLOW_VARIANT=eco), which starts
+# from the main level's final database and reads the kit's current libraries
+BASE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/fsa_chip/base
+KIT_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+kit_libs = $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib $(KIT_LIB)/sg13g2_io/lib/sg13g2_io_$(2).lib \
+	$(foreach macro,$(KIT_MACROS),$(KIT_LIB)/sg13g2_sram/lib/$(macro)_$(3).lib)
+KIT_SLOW_LIBS = $(call kit_libs,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow_1p08V_125C)
+KIT_FAST_LIBS = $(call kit_libs,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_1p32V_m55C)
+KIT_TYP_LIBS = $(call kit_libs,typ_1p20V_25C,typ_1p2V_3p3V_25C,typ_1p20V_25C)
+
+ifeq ($(FLOW_VARIANT),eco)
+LEVEL_LIBS = SLOW_LIB_FILES="$(KIT_SLOW_LIBS)" FAST_LIB_FILES="$(KIT_FAST_LIBS)" \
+	TYP_LIB_FILES="$(KIT_TYP_LIBS)" LIB_FILES="$(KIT_TYP_LIBS)"
+LEVEL_GDS = eco-gds
+LEVEL_CONFIG = signoff/fsa_chip-eco.toml
+LEVEL_OUT = build/signoff/eco
+CHECKS = build/checks-eco
+HANDOFF = $(CURDIR)/build/handoff-eco
+CHECK_NETLIST = $(HANDOFF)/fsa_chip.v
+CHECK_SPEF = $(HANDOFF)/fsa_chip_typ.spef
+LEVEL_NETLIST = handoff-netlist
+READBACK_LIBRARIES = kit
+export CHECK_LIBRARIES = kit
+READBACK_KEEPOUT = $(KEEPOUT_BOX)
+else
+LEVEL_GDS = gds
+LEVEL_CONFIG = signoff/fsa_chip.toml
+LEVEL_OUT = build/signoff/full
 CHECKS = build/checks
+HANDOFF = $(CURDIR)/build/handoff
+CHECK_NETLIST = $(RESULTS)/6_final.v
+CHECK_SPEF = $(RESULTS)/6_final.spef
+READBACK_LIBRARIES = platform
+endif
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
-	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
+	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) $(LEVEL_LIBS)
 
 MACRO_LIBS = $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist, \
 	$(foreach corner,typ_1p20V_25C slow_1p08V_125C fast_1p32V_m55C,$(WORK_HOME)/lib/$(macro)_$(corner).lib))
 
-.PHONY: ci ci-function unit synth floorplan place cts route eco gds handoff handoff-netlist handoff-ir handoff-readback check-handoff-readback-fails check-power-window-fails check-ir-lef-fails checks model ci-flow check-floorplan-fails check-place-fails maps cells signoff signoff-build clean-flow
+.PHONY: ci ci-function unit synth floorplan place cts route eco gds eco-route eco-gds check-eco-kit-fails signoff-level handoff handoff-netlist handoff-ir handoff-readback check-handoff-readback-fails check-power-window-fails check-ir-lef-fails checks model ci-flow check-floorplan-fails check-place-fails maps cells signoff signoff-build clean-flow
 
 # Stages run through flow/stage.sh, which reruns one only when the content
 # of its inputs changes: the project files below, the flow configuration and
@@ -103,13 +139,72 @@ gds: eco $(WORK_HOME)/sealring.gds
 	    -rd output=$(RESULTS)/6_final.gds >> $(LOGS)/6_2_fill.log 2>&1 && \
 	  echo $$stamp > $(RESULTS)/6_2_fill.done; fi
 
+# ECO level, with FLOW_VARIANT=eco. The main level's final database enters
+# as 5_4_eco1, the input of a second pass of the main level's ECO script.
+# flow/eco_kit.tcl times it on the kit's libraries. With no failing endpoint
+# and no limit miss it is the ECO level's routed database as it stands;
+# otherwise two ECO passes (flow/eco.tcl) repair it on those libraries.
+ECO_STAGE = flow/stage.sh $(RESULTS)
+ECO_LEVEL_INPUTS = $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc $(FLOW_COMMON) flow/eco_kit.tcl \
+	flow/eco.tcl flow/eco_extract.tcl flow/eco_input.tcl flow/clock_sinks.tcl flow/route_layers.tcl flow/flow.sdc \
+	$(sort $(wildcard constraints/*.tcl)) $(KIT_SLOW_LIBS) $(KIT_FAST_LIBS) $(KIT_TYP_LIBS)
+eco-route:
+	[ "$(FLOW_VARIANT)" = eco ] || { echo "the ECO level needs FLOW_VARIANT=eco"; exit 1; }
+	$(MAKE) --no-print-directory FLOW_VARIANT=base gds
+	$(ECO_STAGE) eco "5_4_* 5_route.*" "$(ECO_LEVEL_INPUTS)" sh -c \
+		'cp $(BASE_RESULTS)/6_final.odb $(RESULTS)/5_4_eco1.odb && cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/5_4_eco1.sdc && \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_kit.tcl RUN_LOG_NAME_STEM=5_4_kit || exit 1; \
+		if [ "$$(cat $(RESULTS)/5_4_kit.failing)" = 0 ]; then \
+		  cp $(RESULTS)/5_4_eco1.odb $(RESULTS)/5_route.odb && cp $(RESULTS)/5_4_eco1.sdc $(RESULTS)/5_route.sdc; \
+		else \
+		  for pass in 2 3; do \
+		    $(ORFS) run ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco$${pass}_extract && \
+		    $(ORFS) run ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco$$pass || exit 1; \
+		  done; \
+		  cp $(RESULTS)/5_4_eco3.odb $(RESULTS)/5_route.odb && cp $(RESULTS)/5_4_eco3.sdc $(RESULTS)/5_route.sdc; \
+		fi'
+
+# The ECO level's first step must count failing endpoints on the release
+# database when the core clock's setup uncertainty is raised by 0.25 ns,
+# in results of their own
+ECO_CASE_VARIANT = eco_kit_case
+ECO_CASE = $(WORK_HOME)/results/ihp-sg13g2/fsa_chip/$(ECO_CASE_VARIANT)
+check-eco-kit-fails:
+	[ "$(FLOW_VARIANT)" = eco ] || { echo "the ECO level needs FLOW_VARIANT=eco"; exit 1; }
+	rm -rf $(ECO_CASE) && mkdir -p $(ECO_CASE)
+	cp $(BASE_RESULTS)/6_final.odb $(ECO_CASE)/5_4_eco1.odb && cp $(BASE_RESULTS)/6_final.sdc $(ECO_CASE)/5_4_eco1.sdc
+	{ cat flow/flow.sdc; echo 'set_clock_uncertainty -setup 0.511 [get_clocks core_clk]'; } > $(ECO_CASE)/tight.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_CASE_VARIANT) FSA_SDC=$(ECO_CASE)/tight.sdc run RUN_SCRIPT=$(CURDIR)/flow/eco_kit.tcl \
+		RUN_LOG_NAME_STEM=5_4_kit > $(WORK_HOME)/eco_kit_case.log 2>&1
+	failing=$$(cat $(ECO_CASE)/5_4_kit.failing); [ "$$failing" -gt 0 ] || \
+		{ echo "the first step found no failing endpoint under the raised uncertainty"; exit 1; }
+	@echo "the ECO level's first step counted $$(cat $(ECO_CASE)/5_4_kit.failing) failing endpoints under the raised uncertainty"
+
+# The flow's finish and stream steps without their chain, then the fill,
+# which leaves the keep-out empty below TopMetal2 (flow/fill_eco.drc)
+KEEPOUT_BOX = $(shell awk '/^export CORE_AREA/ {x = $$6; y = $$7} /^export KEEPOUT_SIZE/ {k = $$4} \
+	END {printf "%.2f %.2f %.2f %.2f", x - k, y - k, x, y}' flow/config.mk)
+DIE_BOX = $(shell awk '/^export DIE_AREA/ {print $$4, $$5, $$6, $$7}' flow/config.mk)
+CORE_BOX = $(shell awk '/^export CORE_AREA/ {print $$4, $$5, $$6, $$7}' flow/config.mk)
+ECO_FILL_SCRIPTS = flow/fill_eco.drc flow/merge_gds.py
+eco-gds: eco-route $(WORK_HOME)/sealring.gds
+	stamp=$$(cat $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(WORK_HOME)/sealring.gds | sha1sum | cut -c1-40); \
+	if [ "$$(cat $(RESULTS)/6_finish.done 2>/dev/null)" != "$$stamp" ] || [ ! -f $(RESULTS)/6_1_merged.gds ]; then \
+	  $(ORFS) do-finish && $(ORFS) do-gds && echo $$stamp > $(RESULTS)/6_finish.done; fi
+	stamp=$$(cat $(RESULTS)/6_1_merged.gds $(ECO_FILL_SCRIPTS) | sha1sum | cut -c1-40); \
+	if [ "$$(cat $(RESULTS)/6_2_fill.done 2>/dev/null)" != "$$stamp" ]; then \
+	  klayout -b -r flow/fill_eco.drc -rd input=$(RESULTS)/6_1_merged.gds -rd output=$(RESULTS)/6_2_fill.gds \
+	    -rd keepout="$(KEEPOUT_BOX)" -rd threads=$(NUM_CORES) > $(LOGS)/6_2_fill.log 2>&1 && \
+	  klayout -b -r flow/merge_gds.py -rd chip=$(RESULTS)/6_1_merged.gds -rd fill=$(RESULTS)/6_2_fill.gds \
+	    -rd output=$(RESULTS)/6_final.gds >> $(LOGS)/6_2_fill.log 2>&1 && \
+	  echo $$stamp > $(RESULTS)/6_2_fill.done; fi
+
 # Hand-off views. Each Liberty view is written in a session of its own,
 # because with both corners loaded the fast view takes the slow corner's
 # clock to output times, and on that corner's SPEF of the hand-off
 # (flow/handoff_lib.tcl). Each mode's SDC is written with the constraint
 # scripts that it sources in place, so that it reads from any folder.
-HANDOFF = $(CURDIR)/build/handoff
-handoff: gds handoff-netlist handoff-ir
+handoff: $(LEVEL_GDS) handoff-netlist handoff-ir
 	for corner in slow fast; do \
 	  $(ORFS) run CORNERS=$$corner HANDOFF_DIR=$(HANDOFF) RUN_SCRIPT=$(CURDIR)/flow/handoff_lib.tcl \
 	    RUN_LOG_NAME_STEM=handoff_lib_$$corner || exit 1; done
@@ -129,7 +224,7 @@ handoff: gds handoff-netlist handoff-ir
 # when the database or the scripts change in content
 HANDOFF_SCRIPTS = flow/handoff.tcl flow/layer_rc.tcl
 HANDOFF_NETLIST = $(HANDOFF)/fsa_chip.v $(foreach corner,slow typ fast,$(HANDOFF)/fsa_chip_$(corner).spef)
-handoff-netlist: gds
+handoff-netlist: $(LEVEL_GDS)
 	mkdir -p $(HANDOFF)
 	stamp=$$(cat $(RESULTS)/6_final.odb $(HANDOFF_SCRIPTS) | sha1sum | cut -c1-40); \
 	if [ "$$(cat $(RESULTS)/handoff_netlist.done 2>/dev/null)" != "$$stamp" ] || ! ls $(HANDOFF_NETLIST) > /dev/null 2>&1; then \
@@ -139,7 +234,7 @@ handoff-netlist: gds
 # IR maps per rail as make checks writes them (scripts/ir_maps.tcl), with a
 # picture of each; the maps must be of the final database as it stands, by
 # the content hash that the maps script writes beside them
-handoff-ir: gds
+handoff-ir: $(LEVEL_GDS)
 	[ "$$(cat $(CHECKS)/ir/database.sha1 2>/dev/null)" = "$$(sha1sum < $(RESULTS)/6_final.odb | cut -c1-40)" ] || \
 	  { echo "$(CHECKS)/ir holds no maps of the final database: run make checks"; exit 1; }
 	for rail in VDD VSS; do \
@@ -153,16 +248,22 @@ handoff-ir: gds
 # Read-back of the hand-off views in other sessions and tools than the ones
 # that wrote them, on the views and on copies broken three ways
 handoff-readback:
-	scripts/handoff_readback.sh $(HANDOFF)
+	READBACK_LIBRARIES=$(READBACK_LIBRARIES) READBACK_KEEPOUT="$(READBACK_KEEPOUT)" scripts/handoff_readback.sh $(HANDOFF)
 	$(MAKE) --no-print-directory check-handoff-readback-fails
 
 check-handoff-readback-fails:
 	tests/cases/handoff_cases.sh $(HANDOFF) $(WORK_HOME)/bad_handoff
-	! scripts/handoff_readback.sh $(WORK_HOME)/bad_handoff > $(WORK_HOME)/bad_handoff.log 2>&1
+	! READBACK_LIBRARIES=$(READBACK_LIBRARIES) READBACK_KEEPOUT="$(READBACK_KEEPOUT)" \
+		scripts/handoff_readback.sh $(WORK_HOME)/bad_handoff > $(WORK_HOME)/bad_handoff.log 2>&1
 	for view in gds spef_slow sdc_func liberty_corners; do \
 		grep -q "^FAIL $$view" $(WORK_HOME)/bad_handoff.log || { echo "missed $$view"; exit 1; }; done
 	for view in netlist spef_typ spef_fast sdc_shift sdc_bist liberty_slow liberty_fast; do \
 		grep -q "^PASS $$view" $(WORK_HOME)/bad_handoff.log || { echo "$$view failed on a good view"; exit 1; }; done
+	if [ -n "$(READBACK_KEEPOUT)" ]; then \
+	  ! klayout -b -r scripts/handoff_gds.py -rd gds=$(BASE_RESULTS)/6_final.gds -rd die="$(DIE_BOX)" \
+	    -rd core="$(CORE_BOX)" -rd keepout="$(READBACK_KEEPOUT)" > $(WORK_HOME)/bad_handoff_keepout.log 2>&1 && \
+	  grep -q "^FAIL gds: .*fill in the keep-out" $(WORK_HOME)/bad_handoff_keepout.log || \
+	  { echo "missed the main level's fill in the keep-out"; exit 1; }; fi
 	@echo "hand-off read-back rejected the broken views"
 
 # Run-time copies of the platform's SRAM views with A_DOUT's max capacitance in pF
@@ -199,6 +300,7 @@ check-floorplan-fails:
 ci: ci-function unit ci-flow
 
 ci-function:
+	signoff validate signoff/fsa_chip-eco.toml
 	signoff run signoff/fsa_chip.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci-function
 
 unit:
@@ -229,7 +331,7 @@ cells: synth
 # run in make checks and by their own targets below
 IR_LEF_CASE = tests/cases/ir_lef_case.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef \
 	$(CHECKS)/power/virus.saif $(WORK_HOME)/bad_ir_lef
-POWER_WINDOW_CASE = tests/cases/power_window_case.sh $(RESULTS)/6_final.v $(RESULTS)/6_final.spef \
+POWER_WINDOW_CASE = tests/cases/power_window_case.sh $(CHECK_NETLIST) $(CHECK_SPEF) \
 	$(CHECKS)/power $(WORK_HOME)/bad_power_window
 
 # The project's own checks on the final results; every one runs, and the
@@ -237,14 +339,16 @@ POWER_WINDOW_CASE = tests/cases/power_window_case.sh $(RESULTS)/6_final.v $(RESU
 checks:
 	mkdir -p $(CHECKS)
 	failed=""; \
-	scripts/scan_shift.sh $(RESULTS)/6_final.v > $(CHECKS)/scan_shift.log 2>&1 || failed="$$failed scan_shift"; \
-	scripts/xprop_sim.sh $(RESULTS)/6_final.v > $(CHECKS)/xprop_sim.log 2>&1 || failed="$$failed xprop_sim"; \
-	scripts/power_ratio.sh $(RESULTS)/6_final.v $(RESULTS)/6_final.spef > $(CHECKS)/power_ratio.log 2>&1 || failed="$$failed power_ratio"; \
+	scripts/scan_shift.sh $(CHECK_NETLIST) > $(CHECKS)/scan_shift.log 2>&1 || failed="$$failed scan_shift"; \
+	scripts/xprop_sim.sh $(CHECK_NETLIST) > $(CHECKS)/xprop_sim.log 2>&1 || failed="$$failed xprop_sim"; \
+	scripts/power_ratio.sh $(CHECK_NETLIST) $(CHECK_SPEF) > $(CHECKS)/power_ratio.log 2>&1 || failed="$$failed power_ratio"; \
 	scripts/utilization.tcl $(RESULTS)/6_final.odb > $(CHECKS)/utilization.log 2>&1 || failed="$$failed utilization"; \
 	scripts/clock_skew.tcl $(RESULTS)/6_final.odb constraints/func.sdc $(RESULTS)/6_final.spef > $(CHECKS)/clock_skew.log 2>&1 || failed="$$failed clock_skew"; \
 	scripts/ir_maps.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(CHECKS)/power/virus.saif > $(CHECKS)/ir_maps.log 2>&1 || failed="$$failed ir_maps"; \
 	$(IR_LEF_CASE) > $(CHECKS)/ir_lef_case.log 2>&1 || failed="$$failed ir_lef_case"; \
 	$(POWER_WINDOW_CASE) > $(CHECKS)/power_window_case.log 2>&1 || failed="$$failed power_window_case"; \
+	if [ "$(FLOW_VARIANT)" = eco ]; then \
+	  $(MAKE) --no-print-directory check-eco-kit-fails > $(CHECKS)/eco_kit_case.log 2>&1 || failed="$$failed eco_kit_case"; fi; \
 	tail -n 2 $(CHECKS)/*.log; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
 
@@ -258,24 +362,39 @@ check-ir-lef-fails:
 check-power-window-fails:
 	$(POWER_WINDOW_CASE)
 
-# Outside CI: rebuild the chip from synthesis to GDS, then sign-off (which
-# writes its figures to runs/signoff.csv) and the project's checks side by
-# side. Both run to the end, so one run gives every result; sign-off's own
-# output is in build/signoff/full.log. signoff-build does the same on the
-# build as it stands, redoing only the stages whose inputs changed.
+# Outside CI: rebuild both levels from synthesis to GDS, then at each level
+# sign-off (which writes its figures to runs/signoff.csv) and the project's
+# checks side by side. The ECO level is built while the main level's
+# sign-off runs, and judged after it. Every step runs to the end, so one run
+# gives every result; sign-off's own output is in build/signoff/full.log and
+# build/signoff/eco.log. signoff-build does the same on the build as it
+# stands, redoing only the stages whose inputs changed.
 signoff:
-	$(MAKE) --no-print-directory clean-flow
+	$(MAKE) --no-print-directory clean-flow FLOW_VARIANT=base
+	$(MAKE) --no-print-directory clean-flow FLOW_VARIANT=eco
 	$(MAKE) --no-print-directory signoff-build
 
 signoff-build:
-	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory FLOW_VARIANT=base gds
 	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/fsa_chip.toml -j $(NUM_CORES) --record --out build/signoff/full \
-	  > build/signoff/full.log 2>&1 & judge=$$!; \
+	$(MAKE) --no-print-directory FLOW_VARIANT=base signoff-level > build/signoff/base-level.log 2>&1 & main=$$!; \
+	$(MAKE) --no-print-directory FLOW_VARIANT=eco eco-gds handoff-netlist || status=1; \
+	wait $$main || status=1; \
+	tail -n 60 build/signoff/base-level.log; \
+	$(MAKE) --no-print-directory FLOW_VARIANT=eco signoff-level || status=1; \
+	exit $$status
+
+# One level: sign-off and the project's checks on its final results; the
+# ECO level's checks read the netlist that it hands off
+signoff-level: $(LEVEL_GDS) $(LEVEL_NETLIST)
+	mkdir -p build/signoff
+	status=0; \
+	signoff run $(LEVEL_CONFIG) -j $(NUM_CORES) --record --out $(LEVEL_OUT) \
+	  > $(LEVEL_OUT).log 2>&1 & judge=$$!; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	wait $$judge || status=1; \
-	tail -n 40 build/signoff/full.log; \
+	tail -n 40 $(LEVEL_OUT).log; \
 	exit $$status
 
 clean-flow:

@@ -54,6 +54,17 @@ maps read the virus activity that the power ratio script writes, so they run
 after it. The read-back runs on the views of ``make handoff``, outside
 ``make checks``.
 
+The ECO level (``FLOW_VARIANT=eco``) runs the same checks on
+``build/flow/results/ihp-sg13g2/fsa_chip/eco`` into ``build/checks-eco/``,
+with two differences. The scan shift, the four-state check and the power
+ratio read the netlist that the level hands off, with its antenna diodes,
+and the power ratio reads the typical SPEF of the hand-off
+(``build/handoff-eco/fsa_chip.v`` and ``fsa_chip_typ.spef``). The power
+ratio, the IR maps and the clock measurement read the kit's Liberty
+(``CHECK_LIBRARIES=kit``, ``scripts/liberty_dirs.tcl``) where the main level
+reads the platform's copies. The level's read-back reads the kit's Liberty
+too, and fails on any fill shape in the keep-out below TopMetal2.
+
 Scan shift
 ----------
 
@@ -263,6 +274,17 @@ DRT-0302 (several pins on one port).
        (``tests/cases/ir_lef_case.sh``, runs ir14c)
      - FAIL on each: ``no resistance for Metal1``, ``unparsed resistance of
        Via2``
+   * - ECO level's first step (``flow/eco_kit.tcl``)
+     - route16's final database on the kit's Liberty, with the core clock's
+       setup uncertainty raised from 0.261 to 0.511 ns
+       (``make check-eco-kit-fails``, in the ECO level's ``make checks``)
+     - 57 failing endpoints counted (worst -0.241 ns at the slow corner),
+       where the same database with the specification's uncertainty gives 0
+   * - hand-off GDS, keep-out
+     - route16's GDS (release 1.0.2), read as the ECO level's view with the
+       keep-out box (in the ECO level's ``make check-handoff-readback-fails``)
+     - FAIL: fill in the keep-out on Activ (6,721 shapes), GatPoly (13,360),
+       Metal1 to Metal5 (4,761 to 10,509) and TopMetal1 (1,686)
 
 Clock insertion delay of route16 (the clean ``make signoff`` of 594252c, the
 same as route15's of 2e5bf13 and route14c's of b68aa40) at the slow corner, from the flow's SPEF of the final database:

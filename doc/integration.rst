@@ -65,6 +65,42 @@ Pad cell                           Ports
 Every output is specified for an 8 pF board load. The port timing against
 each clock pin is the specification's (Interface timing).
 
+Bond pads and the pad-exit markers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pad cell gets the flow platform's ``bondpad_70x70`` at an offset of
+(5, -70) um, so that the bond pad's lower edge lies on the cell's pad pin, a
+70 x 3 um strip on Metal2 to TopMetal2 along the cell's outer edge. The kit's
+own flow setup for its I/O library places the same bond pad at the same
+offset. The kit's DRC deck, with its recommended rules on, then reports
+1,069 markers of the pad-exit rules (minimum exit length 7 um), all inside
+the pad cells:
+
+============  =======  ================================================
+Rule          Markers  Where
+============  =======  ================================================
+Pad.fR_M2     596      3 to 24 per pad (more where the pin joins the
+                       supply through narrow fingers)
+Pad.fR_M3     88       one per pad
+Pad.fR_M4     88       one per pad
+Pad.fR_M5     88       one per pad
+Pad.fR_TM1    88       one per pad
+Pad.fR_TM2    121      one per pad, four on each VDD and IOVDD pad
+============  =======  ================================================
+
+The rules take the metal that leaves the bond pad's window and flag any part
+of the next 7 um that is not metal. Inside the I/O cell the 3 um pin strip
+is followed by a gap before the cell's IOVSS rails, so every pad gives them.
+They come from the kit's cells, not from the placement: an I/O cell alone
+gives none, and the kit's own 70 um bond-pad cell (from its PCell script)
+at the same offset still gives 473 (88 on each of Metal3 to TopMetal1 and
+121 on TopMetal2). The 596 Metal2 markers come from the platform bond pad's
+Metal2 layer, which the kit's PCell lacks. Sign-off reads the pad cells as
+black boxes and does not count these markers. A bond pad drawn 7 um longer
+towards the cell, with its window still over the outer 70 x 70 um and placed
+at (5, -77) um, gave no marker and no other rule on single cells and on two
+cut-outs of the pad ring; it is not part of this release.
+
 Clocks
 ------
 
@@ -145,17 +181,23 @@ of 10 um stripes at the pad pitch. The floorplan check in CI holds the placed de
 to the keep-out (no cells, no macros, routing blockages on every layer below
 TopMetal2).
 
-Besides the eight TopMetal2 stripes (32,000 um2), the square holds only
-density fill: the fill step covers the whole die inside the seal ring, so the
-square carries fill shapes (datatype 22) on Activ, GatPoly, Metal1 to Metal5,
-TopMetal1 and TopMetal2 (on route13 from 1,047 shapes on TopMetal2 to 13,360
-on GatPoly). The process monitor and the temperature sensor are merged into
-the GDS as cells placed inside the square. Before they go in, the fill inside
-the square must be removed, and the blocks bring their own fill. The blocks
+In release 1.1 (the ECO level) the square holds no fill on any layer below
+TopMetal2. Its fill step (``flow/fill_eco.drc``) leaves the square out on
+Activ, GatPoly, Metal1 to Metal5 and TopMetal1, and fills TopMetal2 round
+the mesh stripes as elsewhere. Without the square's fill the chip's Activ
+density would fall to about 34.5% (the kit's global minimum is 35%), so
+that step draws its Activ fill squares 4.4 um wide in place of 3.8 um.
+Release 1.0.2's GDS still carries fill in the square on all nine fill
+layers (from 1,686 shapes on TopMetal1 to 13,360 on GatPoly).
+
+The process monitor and the temperature sensor are merged into the GDS as
+cells placed inside the square, and they bring their own fill. The blocks
 must stay inside the square on every layer below TopMetal2, because the
 core's routing blockages end at its edge, and they must leave the TopMetal2
-stripes in place. No pad or signal of the ring is reserved for them. The chip's DRC and LVS must then be run again on the merged layout,
-since the checks recorded here are on the chip without the blocks.
+stripes in place. No pad or signal of the ring is reserved for them. The
+chip's DRC, density rules included, and LVS must then be run again on the
+merged layout, since the checks recorded here are on the chip without the
+blocks.
 
 Supplies and IR drop
 --------------------

@@ -18,14 +18,13 @@ proc fail {message} {
 }
 
 # Libraries of the corner
-set lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+source [file join [file dirname [info script]] liberty_dirs.tcl]
 set suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 set cell_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set io_suffix [dict get {slow slow_1p08V_3p0V_125C typ typ_1p2V_3p3V_25C fast fast_1p32V_3p6V_m40C} $corner]
-foreach lib [list $lib_dir/sg13g2_stdcell_$cell_suffix.lib $lib_dir/sg13g2_io_$io_suffix.lib \
-               $lib_dir/RM_IHPSG13_1P_512x64_c2_bm_bist_$suffix.lib \
-               $lib_dir/RM_IHPSG13_1P_256x48_c2_bm_bist_$suffix.lib \
+foreach lib [list $cell_dir/sg13g2_stdcell_$cell_suffix.lib $io_dir/sg13g2_io_$io_suffix.lib \
+               $macro_dir/RM_IHPSG13_1P_512x64_c2_bm_bist_$suffix.lib \
+               $macro_dir/RM_IHPSG13_1P_256x48_c2_bm_bist_$suffix.lib \
                $sram_dir/RM_IHPSG13_1P_256x32_c2_bm_bist_$suffix.lib] {
   if {[catch {read_liberty $lib} message]} {
     fail $message

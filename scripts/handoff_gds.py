@@ -1,5 +1,6 @@
 # Read-back of the hand-off GDS: top cell, outline, seal ring and fill
-#   klayout -b -r scripts/handoff_gds.py -rd gds=FILE -rd die="X0 Y0 X1 Y1" -rd core="X0 Y0 X1 Y1"
+#   klayout -b -r scripts/handoff_gds.py -rd gds=FILE -rd die="X0 Y0 X1 Y1" -rd core="X0 Y0 X1 Y1" \
+#     [-rd keepout="X0 Y0 X1 Y1"]
 
 import klayout.db as db
 
@@ -106,6 +107,23 @@ for name, (number, datatype) in FILL_LAYERS.items():
     elif seal_cells and not top.dbbox_per_layer(index).inside(ring.bbox().to_dtype(layout.dbu)):
         problems.append(f"{name} reaches outside the seal ring")
 figures.append("fill shapes " + ", ".join(counts))
+
+# The ECO level leaves the keep-out without fill below TopMetal2
+keepout = globals().get("keepout")
+if keepout:
+    keepout_box = db.DBox(*[float(value) for value in keepout.split()]).to_itype(layout.dbu)
+    inside_keepout = []
+    for name, (number, datatype) in FILL_LAYERS.items():
+        index = layer_index(number, datatype)
+        if name.startswith("TopMetal2") or index is None:
+            continue
+        count = db.Region(top.begin_shapes_rec_touching(index, keepout_box)).count()
+        if count:
+            inside_keepout.append(f"{name.split('.')[0]} {count}")
+    if inside_keepout:
+        problems.append("fill in the keep-out: " + ", ".join(inside_keepout))
+    else:
+        figures.append("no fill in the keep-out below TopMetal2")
 
 verdict = "FAIL" if problems else "PASS"
 print(f"{verdict} gds: " + "; ".join(problems + figures))

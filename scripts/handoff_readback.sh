@@ -2,7 +2,9 @@
 # Read-back of the hand-off views, each in another tool and session than the
 # one that wrote it: the GDS in KLayout, and for each mode the netlist, the
 # SPEF of every corner and the mode's SDC in OpenSTA.
-# Usage: scripts/handoff_readback.sh [HANDOFF_DIR]
+# Usage: [READBACK_LIBRARIES=kit|platform] [READBACK_KEEPOUT="X0 Y0 X1 Y1"] \
+#   scripts/handoff_readback.sh [HANDOFF_DIR]
+# With READBACK_KEEPOUT the GDS must hold no fill in that box below TopMetal2.
 set -uo pipefail
 handoff=$(realpath -m "${1:-build/handoff}")
 project=$(pwd)
@@ -56,7 +58,7 @@ if [ -z "$die" ] || [ -z "$core" ]; then
   failed=1
 else
   (cd "$scratch" && timeout 1200 klayout -b -r "$project/scripts/handoff_gds.py" -rd gds="$handoff/fsa_chip.gds" \
-    -rd die="$die" -rd core="$core") > "$scratch/gds.log" 2>&1
+    -rd die="$die" -rd core="$core" ${READBACK_KEEPOUT:+-rd keepout="$READBACK_KEEPOUT"}) > "$scratch/gds.log" 2>&1
   status=$?
   grep -E '^(PASS|FAIL) gds:' "$scratch/gds.log" || echo "FAIL gds: no verdict; $(tail -n 3 "$scratch/gds.log" | tr '\n' ' ')"
   grep -q '^PASS gds:' "$scratch/gds.log" || failed=1

@@ -24,11 +24,10 @@ foreach file [list $database $spef $activity] {
 file mkdir $out
 
 # Typical corner, as the power figures
-set lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-foreach lib [list $lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib $lib_dir/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-               $lib_dir/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
-               $lib_dir/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib \
+source [file join [file dirname [info script]] liberty_dirs.tcl]
+foreach lib [list $cell_dir/sg13g2_stdcell_typ_1p20V_25C.lib $io_dir/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+               $macro_dir/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+               $macro_dir/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib \
                $sram_dir/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib] {
   read_liberty $lib
 }

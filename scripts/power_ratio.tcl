@@ -8,12 +8,11 @@ proc fail {message} {
   exit 1
 }
 
-set lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-read_liberty $lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $lib_dir/sg13g2_io_typ_1p2V_3p3V_25C.lib
-read_liberty $lib_dir/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
-read_liberty $lib_dir/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib
+source [file join [file dirname [info script]] liberty_dirs.tcl]
+read_liberty $cell_dir/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $io_dir/sg13g2_io_typ_1p2V_3p3V_25C.lib
+read_liberty $macro_dir/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+read_liberty $macro_dir/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib
 read_liberty $sram_dir/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 if {[catch {
   read_verilog $::env(POWER_NETLIST)

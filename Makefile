@@ -51,7 +51,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 MACRO_LIBS = $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist, \
 	$(foreach corner,typ_1p20V_25C slow_1p08V_125C fast_1p32V_m55C,$(WORK_HOME)/lib/$(macro)_$(corner).lib))
 
-.PHONY: ci ci-function unit synth floorplan place cts route eco gds eco-route eco-gds check-eco-kit-fails signoff-level handoff handoff-netlist handoff-ir handoff-readback check-handoff-readback-fails check-power-window-fails check-ir-lef-fails checks model ci-flow check-floorplan-fails check-place-fails maps cells signoff signoff-build clean-flow
+.PHONY: ci ci-function unit synth floorplan place cts route eco gds eco-route eco-gds check-eco-kit-fails check-eco-unchanged signoff-level handoff handoff-netlist handoff-ir handoff-readback check-handoff-readback-fails check-power-window-fails check-ir-lef-fails checks model ci-flow check-floorplan-fails check-place-fails maps cells signoff signoff-build clean-flow
 
 # Stages run through flow/stage.sh, which reruns one only when the content
 # of its inputs changes: the project files below, the flow configuration and
@@ -139,30 +139,34 @@ gds: eco $(WORK_HOME)/sealring.gds
 	    -rd output=$(RESULTS)/6_final.gds >> $(LOGS)/6_2_fill.log 2>&1 && \
 	  echo $$stamp > $(RESULTS)/6_2_fill.done; fi
 
-# ECO level, with FLOW_VARIANT=eco. The main level's final database enters
-# as 5_4_eco1, the input of a second pass of the main level's ECO script.
-# flow/eco_kit.tcl times it on the kit's libraries. With no failing endpoint
-# and no limit miss it is the ECO level's routed database as it stands;
-# otherwise two ECO passes (flow/eco.tcl) repair it on those libraries.
+# ECO level, with FLOW_VARIANT=eco. flow/eco_kit.tcl times the main level's
+# final database on the kit's libraries, with sign-off's extraction. The
+# database has no failing endpoint and no limit miss there, so it is the ECO
+# level's routed database as it stands. A miss stops the step: the main
+# level's ECO passes, tried on a case with misses, lost setup and stopped in
+# their diode step (runs/kit16.rst), so a miss needs an ECO of its own.
 ECO_STAGE = flow/stage.sh $(RESULTS)
 ECO_LEVEL_INPUTS = $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc $(FLOW_COMMON) flow/eco_kit.tcl \
-	flow/eco.tcl flow/eco_extract.tcl flow/eco_input.tcl flow/clock_sinks.tcl flow/route_layers.tcl flow/flow.sdc \
-	$(sort $(wildcard constraints/*.tcl)) $(KIT_SLOW_LIBS) $(KIT_FAST_LIBS) $(KIT_TYP_LIBS)
+	flow/flow.sdc $(sort $(wildcard constraints/*.tcl)) $(KIT_SLOW_LIBS) $(KIT_FAST_LIBS) $(KIT_TYP_LIBS)
 eco-route:
 	[ "$(FLOW_VARIANT)" = eco ] || { echo "the ECO level needs FLOW_VARIANT=eco"; exit 1; }
 	$(MAKE) --no-print-directory FLOW_VARIANT=base gds
 	$(ECO_STAGE) eco "5_4_* 5_route.*" "$(ECO_LEVEL_INPUTS)" sh -c \
-		'cp $(BASE_RESULTS)/6_final.odb $(RESULTS)/5_4_eco1.odb && cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/5_4_eco1.sdc && \
+		'cp $(BASE_RESULTS)/6_final.odb $(RESULTS)/5_4_release.odb && cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/5_4_release.sdc && \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_kit.tcl RUN_LOG_NAME_STEM=5_4_kit || exit 1; \
-		if [ "$$(cat $(RESULTS)/5_4_kit.failing)" = 0 ]; then \
-		  cp $(RESULTS)/5_4_eco1.odb $(RESULTS)/5_route.odb && cp $(RESULTS)/5_4_eco1.sdc $(RESULTS)/5_route.sdc; \
-		else \
-		  for pass in 2 3; do \
-		    $(ORFS) run ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco$${pass}_extract && \
-		    $(ORFS) run ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco$$pass || exit 1; \
-		  done; \
-		  cp $(RESULTS)/5_4_eco3.odb $(RESULTS)/5_route.odb && cp $(RESULTS)/5_4_eco3.sdc $(RESULTS)/5_route.sdc; \
-		fi'
+		failing=$$(cat $(RESULTS)/5_4_kit.failing); \
+		[ "$$failing" = 0 ] || { echo "$$failing failing endpoints or limit misses on the kit libraries: the ECO level needs a repair"; exit 1; }; \
+		cp $(RESULTS)/5_4_release.odb $(RESULTS)/5_route.odb && cp $(RESULTS)/5_4_release.sdc $(RESULTS)/5_route.sdc'
+
+# The ECO level's database must be the release database itself while the
+# first step finds no miss. Sign-off's frozen check stops on a start equal
+# to the final layout, so this comparison stands in for it, and it must
+# fail on another database (the main level's second ECO pass).
+check-eco-unchanged:
+	cmp $(BASE_RESULTS)/6_final.odb $(RESULTS)/6_final.odb
+	@echo "the ECO level's final database equals the release database"
+	! cmp -s $(BASE_RESULTS)/5_4_eco2.odb $(RESULTS)/6_final.odb
+	@echo "the comparison rejected the main level's second ECO pass"
 
 # The ECO level's first step must count failing endpoints on the release
 # database when the core clock's setup uncertainty is raised by 0.25 ns,
@@ -172,7 +176,7 @@ ECO_CASE = $(WORK_HOME)/results/ihp-sg13g2/fsa_chip/$(ECO_CASE_VARIANT)
 check-eco-kit-fails:
 	[ "$(FLOW_VARIANT)" = eco ] || { echo "the ECO level needs FLOW_VARIANT=eco"; exit 1; }
 	rm -rf $(ECO_CASE) && mkdir -p $(ECO_CASE)
-	cp $(BASE_RESULTS)/6_final.odb $(ECO_CASE)/5_4_eco1.odb && cp $(BASE_RESULTS)/6_final.sdc $(ECO_CASE)/5_4_eco1.sdc
+	cp $(BASE_RESULTS)/6_final.odb $(ECO_CASE)/5_4_release.odb && cp $(BASE_RESULTS)/6_final.sdc $(ECO_CASE)/5_4_release.sdc
 	{ cat flow/flow.sdc; echo 'set_clock_uncertainty -setup 0.511 [get_clocks core_clk]'; } > $(ECO_CASE)/tight.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_CASE_VARIANT) FSA_SDC=$(ECO_CASE)/tight.sdc run RUN_SCRIPT=$(CURDIR)/flow/eco_kit.tcl \
 		RUN_LOG_NAME_STEM=5_4_kit > $(WORK_HOME)/eco_kit_case.log 2>&1
@@ -339,16 +343,17 @@ POWER_WINDOW_CASE = tests/cases/power_window_case.sh $(CHECK_NETLIST) $(CHECK_SP
 checks:
 	mkdir -p $(CHECKS)
 	failed=""; \
-	scripts/scan_shift.sh $(CHECK_NETLIST) > $(CHECKS)/scan_shift.log 2>&1 || failed="$$failed scan_shift"; \
-	scripts/xprop_sim.sh $(CHECK_NETLIST) > $(CHECKS)/xprop_sim.log 2>&1 || failed="$$failed xprop_sim"; \
-	scripts/power_ratio.sh $(CHECK_NETLIST) $(CHECK_SPEF) > $(CHECKS)/power_ratio.log 2>&1 || failed="$$failed power_ratio"; \
+	scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECKS)/scan > $(CHECKS)/scan_shift.log 2>&1 || failed="$$failed scan_shift"; \
+	scripts/xprop_sim.sh $(CHECK_NETLIST) $(CHECKS)/xprop > $(CHECKS)/xprop_sim.log 2>&1 || failed="$$failed xprop_sim"; \
+	scripts/power_ratio.sh $(CHECK_NETLIST) $(CHECK_SPEF) $(CHECKS)/power > $(CHECKS)/power_ratio.log 2>&1 || failed="$$failed power_ratio"; \
 	scripts/utilization.tcl $(RESULTS)/6_final.odb > $(CHECKS)/utilization.log 2>&1 || failed="$$failed utilization"; \
-	scripts/clock_skew.tcl $(RESULTS)/6_final.odb constraints/func.sdc $(RESULTS)/6_final.spef > $(CHECKS)/clock_skew.log 2>&1 || failed="$$failed clock_skew"; \
-	scripts/ir_maps.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(CHECKS)/power/virus.saif > $(CHECKS)/ir_maps.log 2>&1 || failed="$$failed ir_maps"; \
+	scripts/clock_skew.tcl $(RESULTS)/6_final.odb constraints/func.sdc $(RESULTS)/6_final.spef slow $(CHECKS)/clock > $(CHECKS)/clock_skew.log 2>&1 || failed="$$failed clock_skew"; \
+	scripts/ir_maps.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(CHECKS)/power/virus.saif $(CHECKS)/ir > $(CHECKS)/ir_maps.log 2>&1 || failed="$$failed ir_maps"; \
 	$(IR_LEF_CASE) > $(CHECKS)/ir_lef_case.log 2>&1 || failed="$$failed ir_lef_case"; \
 	$(POWER_WINDOW_CASE) > $(CHECKS)/power_window_case.log 2>&1 || failed="$$failed power_window_case"; \
 	if [ "$(FLOW_VARIANT)" = eco ]; then \
-	  $(MAKE) --no-print-directory check-eco-kit-fails > $(CHECKS)/eco_kit_case.log 2>&1 || failed="$$failed eco_kit_case"; fi; \
+	  $(MAKE) --no-print-directory check-eco-kit-fails > $(CHECKS)/eco_kit_case.log 2>&1 || failed="$$failed eco_kit_case"; \
+	  $(MAKE) --no-print-directory check-eco-unchanged > $(CHECKS)/eco_unchanged.log 2>&1 || failed="$$failed eco_unchanged"; fi; \
 	tail -n 2 $(CHECKS)/*.log; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
 

@@ -280,6 +280,12 @@ DRT-0302 (several pins on one port).
        (``make check-eco-kit-fails``, in the ECO level's ``make checks``)
      - 57 failing endpoints counted (worst -0.241 ns at the slow corner),
        where the same database with the specification's uncertainty gives 0
+   * - ECO level's database against the release database
+       (``make check-eco-unchanged``, in the ECO level's ``make checks``,
+       standing in for sign-off's frozen check)
+     - the ECO level's final database, then route16's database after its
+       second ECO pass in its place
+     - PASS on the first (equal byte for byte), FAIL on the second
    * - hand-off GDS, keep-out
      - route16's GDS (release 1.0.2), read as the ECO level's view with the
        keep-out box (in the ECO level's ``make check-handoff-readback-fails``)

@@ -1,14 +1,12 @@
 # Release database on the kit's current libraries
 #
-# The ECO level starts from the main level's final database, which the
-# Makefile copies in as 5_4_eco1 (the input of a second ECO pass). This
-# session times it on the kit's Liberty with the extraction that sign-off
-# makes and writes the number of failing endpoints and limit misses. With
-# none, the database goes on unchanged; otherwise the main level's ECO passes
-# (flow/eco.tcl) repair it on the same libraries.
+# The Makefile copies the main level's final database in as 5_4_release.
+# This session times it on the kit's Liberty with the extraction that
+# sign-off makes, and writes the number of failing endpoints and of limit
+# misses off the pads to 5_4_kit.failing.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco1.odb 5_4_eco1.sdc
+load_design 5_4_release.odb 5_4_release.sdc
 
 set ::clock_tree_built 1
 read_sdc $::env(FSA_SDC)

@@ -105,14 +105,40 @@ Release 1.0.2's database passes every timing and electrical check on the
 kit's current libraries, with 9 ps of setup and 13 ps of hold at their
 worst. The ECO level therefore changes no cell and no wire: its first step
 (``flow/eco_kit.tcl``) finds 0 failing endpoints and 0 limit misses off the
-pads, and its routed database is release 1.0.2's. Its goals hold it to 0
-cells added, removed, resized or moved and 0 nets rerouted. The ECO
-passes of the main level (``flow/eco.tcl``) run on the kit's views only if
-that step finds a miss; on this database they do not run, so that branch is
-untested here.
+pads, and its routed database is release 1.0.2's. A miss would stop that
+step, because the main level's ECO passes do not serve as the repair (next
+section).
 
 The margins are small. Setup at the slow corner is 0.009 ns in func and
 bist, and hold at the fast corner 0.013 ns. Sign-off's bars include the
 clock uncertainty (0.261 ns setup and 0.05 ns hold on the core clock) and
 5% OCV, so these are passes. We did not spend them: a repair to win margin
 back would change a released, clean layout for no failing check.
+
+The main level's ECO passes as the repair: a trial
+---------------------------------------------------
+
+The first version of the ECO level (a3bcc29) ran two passes of the main
+level's ECO script (``flow/eco.tcl``) on the kit's libraries whenever the
+first step found a miss. That branch never runs on the release database, so
+we ran it once on a case with misses, in results of its own: the release
+database with the core clock's setup uncertainty raised from 0.261 to
+0.511 ns (the case of ``make check-eco-kit-fails``), 57 failing endpoints,
+worst -0.241 ns at the slow corner, 4 threads.
+
+- The second pass resized and buffered 573 cells and routed 1,097 nets
+  again. Hold rose from +0.013 to +0.037 ns at the fast corner, and setup
+  at the slow corner fell from -0.241 to -0.261 ns on the new wires.
+- The third pass stopped in its antenna diode step
+  (``Error: eco.tcl, 356 invalid command name "NULL"``). The step collects
+  the gate pins over the antenna ratio before the repair and connects a
+  diode to each afterwards; here nine such pins were found and at least one
+  of their cells was resized in between, which leaves the pin's handle
+  stale. In route16's own passes no listed cell was resized, and the step
+  placed 8 and 2 diodes.
+
+So the branch was taken out in the commit after a3bcc29: a miss on the kit's
+libraries stops the ECO level with the count, and needs an ECO written for
+it. The fault in the main level's script stays, because that script is
+frozen with release 1.0.2, and its only effect there would be on a later
+run whose repair resizes a cell with an antenna pin.

@@ -18,3 +18,22 @@ fsa_chip,setup_slack_ns,0.150902
 fsa_chip,synth_cells,38416
 fsa_chip,timed_endpoints,63291
 fsa_chip,wire_length_um,4.70925e+06
+fsa_chip-eco,bench_dieplane_busy_pct,32.8
+fsa_chip-eco,bench_virus_end_ns,990592
+fsa_chip-eco,bench_virus_start_ns,938442
+fsa_chip-eco,bench_workload_end_ns,4.16369e+06
+fsa_chip-eco,bench_workload_start_ns,1.80374e+06
+fsa_chip-eco,cell_area_um2,900271
+fsa_chip-eco,core_area_um2,4.52936e+06
+fsa_chip-eco,die_area_um2,8.57904e+06
+fsa_chip-eco,excepted_endpoints,4180
+fsa_chip-eco,exceptions,21
+fsa_chip-eco,hold_slack_ns,0.012581
+fsa_chip-eco,max_delays_ns,16.695
+fsa_chip-eco,multicycles,41
+fsa_chip-eco,period_ns,8.695
+fsa_chip-eco,power_mw,91.8052
+fsa_chip-eco,setup_slack_ns,0.008691
+fsa_chip-eco,synth_cells,38416
+fsa_chip-eco,timed_endpoints,63291
+fsa_chip-eco,wire_length_um,4.70925e+06

@@ -2,7 +2,7 @@
 # Clock insertion delay and skew of a routed fsa_chip database, per clock and group \
 exec env CLOCK_SKEW_ARGS="$*" openroad -no_init -no_splash -exit -threads 2 "$0"
 
-# Usage: scripts/clock_skew.tcl [DATABASE] [SDC] [SPEF] [CORNER]
+# Usage: scripts/clock_skew.tcl [DATABASE] [SDC] [SPEF] [CORNER] [OUTPUT_DIR]
 # Without a SPEF the routed wires are extracted here. CORNER is slow, typ or fast.
 set arguments [split [string trim $::env(CLOCK_SKEW_ARGS)]]
 set results build/flow/results/ihp-sg13g2/fsa_chip/base
@@ -10,7 +10,7 @@ set database [lindex [concat $arguments $results/6_final.odb] 0]
 set sdc [expr {[llength $arguments] > 1 ? [lindex $arguments 1] : "constraints/func.sdc"}]
 set spef [expr {[llength $arguments] > 2 ? [lindex $arguments 2] : ""}]
 set corner [expr {[llength $arguments] > 3 ? [lindex $arguments 3] : "slow"}]
-set out build/checks/clock
+set out [expr {[llength $arguments] > 4 ? [lindex $arguments 4] : "build/checks/clock"}]
 
 proc fail {message} {
   puts "CLOCK SKEW FAIL: $message"

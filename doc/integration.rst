@@ -299,7 +299,12 @@ Hand-off views
 --------------
 
 The integrator receives these views of ``fsa_chip``, all written from the
-final database by ``make handoff`` into ``build/handoff/``. The views of
+final database by ``make handoff`` into ``build/handoff/``, and for release
+1.1 by ``make handoff FLOW_VARIANT=eco`` into ``build/handoff-eco/`` from
+the ECO level's database. Release 1.1's Liberty models are timed on the
+kit's libraries, its GDS carries no fill in the keep-out below TopMetal2,
+and its IR maps are solved with the kit's Liberty; its netlist and SPEF
+files are those of release 1.0.2, since the database is the same. The views of
 release 1.0.2 are those that ``make handoff`` wrote from the database of
 route16, the clean ``make signoff`` of 594252c, in the same clone after its
 sign-off, and read back there. They equal the views of release 1.0.1
@@ -439,12 +444,18 @@ Known limits
 * The slow and fast SPEF files, and so the Liberty models, are the typical
   extraction with sign-off's capacitance scale; the kit's extraction rules
   give only the nominal corner.
-* Every timing figure here comes from the platform's Liberty copies, which
-  the flow and sign-off read. The kit's own ``libs.ref`` views are a later
-  revision and time differently. In one trial on route13's views they gave
-  -0.046 ns of setup at the slow corner in func, where the platform's give
-  +0.103 ns.
+* Release 1.0.2's figures come from the flow platform's Liberty copies
+  (standard cells revision 0.1.3). Release 1.1 is signed off on the kit's
+  own ``libs.ref`` views (revision 0.1.4), which give 240 input pins a
+  capacitance range. On the same layout they leave 0.009 ns of setup at the
+  slow corner and 0.013 ns of hold at the fast corner, against 0.151 and
+  0.050 ns on the platform's copies (runs kit16). Time the chip on the
+  kit's views.
 * The flow's own netlist (``6_final.v``) leaves out the antenna diodes that
   its SPEF runs through. Use the hand-off netlist with the SPEF files.
-* The keep-out holds density fill, which must be removed before the analog
-  blocks are merged (Keep-out).
+* Release 1.0.2's GDS holds density fill in the keep-out, which must be
+  removed before the analog blocks are merged; release 1.1's holds none
+  below TopMetal2 (Keep-out).
+* The pad-exit markers of the kit's recommended rules (1,069, inside the pad
+  cells) come with the kit's I/O cells and bond pad placement (Bond pads
+  and the pad-exit markers).

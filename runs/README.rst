@@ -54,6 +54,7 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 `ir14c`_          2026-12-24  2e5bf13  IR maps, tree     --       --         --        --        --             --  --
 `route15`_        2026-12-24  2e5bf13  sign-off          +0.15    0          +0.05     0         0         900,271  52.0%
 `route16`_        2026-12-24  594252c  sign-off          +0.15    0          +0.05     0         0         900,271  52.0%
+`kit16`_          2026-12-25  a3bcc29  timing, kit libs  +0.01    0          +0.01     --        --        900,271  52.0%
 ================  ==========  =======  ================  =======  =========  ========  ========  =====  ==========  ===========
 
 .. _synth_w16: synth_w16.rst
@@ -91,3 +92,4 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 .. _ir14c: ir14c.rst
 .. _route15: route15.rst
 .. _route16: route16.rst
+.. _kit16: kit16.rst

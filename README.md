@@ -10,145 +10,131 @@ about 31,000 logic cells and eleven SRAM macros, and sits in a ring of 88
 pads on a 2929 um square die, with a 400 um keep-out at its northeast corner
 for the analog team's process monitor and temperature sensor.
 
-![Routed chip, runs route15 and route16 (the same picture)](runs/img/route15_routed.png)
+![Routed chip, runs route15 to route17 (the same picture; fill is not drawn)](runs/img/route15_routed.png)
 
-**The design is not signed off.** Route16, one `make signoff` from a clean checkout of 594252c,
-ends `SIGNOFF OPEN`: 27 of sign-off's checks pass, and the only open item is
-the die-plane busy goal on the pending list (`signoff/pending`). Its figure,
-32.8% against 90%, is set by the architecture, not by the layout: the
-specification's Throughput section derives it from the target port's rate
-of 4 core cycles a byte and the mix of commands that a flash translation
-layer sends, and an emulator at a few MHz strobes far slower than the
-bench's fastest legal strobes, so the share in use will be lower still. The
-project's own pending row, the bench's run time (59.3 s in route16, 57.1 s in
-route15 and 44.0 s in route14c against the plan's 40 s), limits no function. Timing, clocks, electrical rules, DRC, LVS,
-antennas, IR drop, power, coverage, mutants, equivalence and the gate-level
-runs all pass.
+**The design is not signed off.** The current release, 1.1, is the ECO
+level: release 1.0.2's layout signed off on the kit's current cell, pad
+and SRAM libraries. Route17, one `make signoff` from a clean checkout of
+af58e31, builds both levels and ends `SIGNOFF OPEN` at each. What stays
+open is the die-plane busy goal, 32.8% against 90%, which the architecture
+sets, not the layout: the specification's Throughput section derives it
+from the target port's rate of 4 core cycles a byte and the mix of
+commands that a flash translation layer sends. At the ECO level sign-off's
+frozen check, and the goals that take its figures, stop on an ECO that
+changes nothing; a byte comparison with the release database stands in
+(rows starting with `tool:` in `signoff/pending`). The project's own row,
+the bench's run time against the plan's 40 s, limits no function.
+Timing, clocks, electrical rules, DRC with the density rules, LVS,
+antennas, IR drop, power, coverage, mutants, equivalence and the
+gate-level runs all pass at both levels.
+
+## Levels
+
+The main level (`FLOW_VARIANT=base`) is release 1.0.2's chain, unchanged,
+timed on the flow platform's Liberty copies (standard cells revision 0.1.3).
+The ECO level (`FLOW_VARIANT=eco`, `signoff/fsa_chip-eco.toml`) starts from
+the main level's final database and reads the kit's own Liberty
+(`$PDK_ROOT/ihp-sg13g2/libs.ref`, standard cells 0.1.4) for cells, pads
+and SRAMs. On those libraries release 1.0.2's database misses no timing or
+electrical bar, so the ECO changes no cell and no wire (`runs/kit16.rst`):
+the revision widens the input capacitance of 240 pins into ranges, which
+took 0.2 ns of setup and 37 ps of hold, leaving +0.009 ns and +0.013 ns.
+The ECO level's GDS differs in its fill: the keep-out carries none below
+TopMetal2, and the Activ fill squares are wider to keep the chip's Activ
+density at 35.6%.
 
 ## Targets
 
-Every figure below comes from route16, one `make signoff` from a clean
-checkout of 594252c (`runs/route16.rst`), unless the row names another
-run. 594252c carries the final flow, checks and hand-off scripts; the
-commits after it change records and documents only. Route16 built a final
-database byte for byte equal to those of route15 (2e5bf13) and route14c
-(b68aa40), and every sign-off figure but the bench's run time is equal in
-the three. The column "Before" gives route13, the
-best run before the closure work.
+Release 1.1's figures come from route17's ECO level (af58e31), release
+1.0.2's from route16 (594252c), whose final database route17's main level
+rebuilt byte for byte (`runs/route17.rst`, `runs/route16.rst`). A row names
+another run where it uses one.
 
-| Target | Specification | route16, 594252c | Before: route13, c4c1967 | State |
+| Target | Specification | Release 1.1: ECO level, route17, af58e31 | Release 1.0.2: route16, 594252c | State |
 |---|---|---|---|---|
-| Setup, every mode and corner | WNS >= 0 at 8.695 ns (core), 20 ns (NAND), 50 ns (SPI), slow corner with 5% OCV | func and bist +0.151 ns slow, +2.348 typical, +2.838 fast; shift +2.518 slow; TNS 0 | +0.103 ns slow | closed |
-| Hold, every mode and corner | >= 0 | +0.083 ns slow, +0.093 ns typical, +0.050 ns fast in every mode | +0.072 / +0.081 / +0.050 ns | closed |
+| Setup, every mode and corner | WNS >= 0 at 8.695 ns (core), 20 ns (NAND), 50 ns (SPI), slow corner with 5% OCV | func and bist +0.009 ns slow, +2.329 typical, +2.822 fast; shift +2.478 slow; TNS 0 | func and bist +0.151 ns slow, +2.348 typical, +2.838 fast; shift +2.518 slow; TNS 0 | closed |
+| Hold, every mode and corner | >= 0 | +0.038 ns slow, +0.057 ns typical, +0.013 ns fast in every mode | +0.083 / +0.093 / +0.050 ns | closed |
 | Slew, capacitance, fanout | Liberty, 300 fF, 8 | no miss (28 of 28 items) | no miss | closed |
-| Clock-pin slew | 150 ps at typical | worst 83.5 ps | 126.7 ps | closed |
-| Port skew | 0.5 ns core, 0.6 ns NAND | 0.254 ns core, 0.246 ns NAND (slow) | 0.338 ns | closed |
-| SRAM clock lead over the registers | about 1 ns | 1.084 ns | 1.214 ns | closed |
+| Clock-pin slew | 150 ps at typical | worst 84.2 ps | 83.5 ps | closed |
+| Port skew | 0.5 ns core, 0.6 ns NAND | 0.255 ns core, 0.246 ns NAND (slow) | 0.254 / 0.246 ns | closed |
 | Logic cells at the first synthesis | about 31,000, `WINDOW` 8 to 32 | 30,134 logic cells at `WINDOW` = 17 (sign-off's count; 30,871 in run window, aabb156) | same netlist | closed |
-| Utilization (cells and macros over the core less the keep-out) | 52% | 51.97% (`scripts/utilization.tcl`) | 52.01% | closed |
+| Utilization (cells and macros over the core less the keep-out) | 52% | 51.97% (`scripts/utilization.tcl`) | 51.97% | closed |
 | Die area | at most 8,579,041 um2 (2929 um square) | 8,579,041 um2 | same | closed |
-| Signal and clock wire on TopMetal1 and TopMetal2 | 0 um | 0 um on both | 0 um (power13) | closed |
-| Global-route overflow, router violations | 0 | 0 tiles; 0 after detailed routing and after each ECO pass | 0 | closed |
-| DRC, LVS, antennas | clean | DRC 0 markers with density fill and seal ring, LVS 27 of 27, antennas pass | same | closed |
-| Static IR drop per rail at the virus power | <= 1.6% (24 mV at 1.25 times) | sign-off VDD 0.205% (2.46 mV), VSS 0.247% (2.96 mV), fed at the pads; project maps at 1.25 times 3.09 mV (VDD), 3.75 mV (VSS), that is 2.48 / 3.00 mV at the virus power | 2.54 / 2.87 mV (power13, route13's database) | closed |
-| Virus power against the workload | >= 1.3 | 3.782: virus 84.91 mW, workload 22.45 mW of core power (`scripts/power_ratio.sh`); sign-off 91.55 mW on the virus window, pads included | 3.788 (power13) | closed |
+| Signal and clock wire on TopMetal1 and TopMetal2 | 0 um | 0 um on both | 0 um | closed |
+| Global-route overflow, router violations | 0 | 0 (the release's wires) | 0 tiles; 0 after detailed routing and after each ECO pass | closed |
+| DRC, LVS, antennas | clean | DRC 0 markers with density fill and seal ring (Activ 35.60%, GatPoly 15.53%, no 800 um window under its minimum), LVS 27 of 27, antennas pass | DRC 0 (Activ 35.53%), LVS 27 of 27, antennas pass | closed |
+| Keep-out | no cells, macros or wires below TopMetal2 | none, and no fill below TopMetal2 | no cells, macros or wires; fill on every layer | closed |
+| Static IR drop per rail at the virus power | <= 1.6% (24 mV at 1.25 times) | sign-off VDD 0.206% (2.47 mV), VSS 0.248% (2.97 mV), fed at the pads | 0.205% (2.46 mV), 0.247% (2.96 mV) | closed |
+| Virus power against the workload | >= 1.3 | see `runs/route17.rst` (kit Liberty, hand-off netlist); sign-off 91.81 mW on the virus window, pads included | 3.782: virus 84.91 mW, workload 22.45 mW of core power; sign-off 91.55 mW | closed |
 | Die-plane busy share on the sustained workload | >= 90% | 32.8% (derived 32.8) | 32.8% | open: pending row, the specification's derivation |
-| Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL in 59.3 s beside the other checks (57.1 s in route15, 44.0 s in route14c, 37.1 s in route14a); 24 of 24 gate-level runs, `+test=bist` on the final netlist among them | 50.5 s | open: time (project row) |
-| Scan shift on the final netlist | every chain flushes | 4 chains of 2290, 2290, 2290 and 1129 flops flushed (`scripts/scan_shift.sh`) | same | closed |
-| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 (3 equivalent), control 19 of 20; the survivors and why each stands are in `doc/checks.rst` | 25 of 30 | closed |
+| ECO changes | none needed on the kit's libraries | 0 failing endpoints before the ECO; final database equal to the release's byte for byte (`make check-eco-unchanged`) | not applicable | closed; sign-off's frozen check stops on it (tool rows) |
+| Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL, 24 of 24 gate-level runs; time in `runs/route17.rst` | 12 pass on RTL in 59.3 s beside the other checks; 24 of 24 gate-level runs | open: time (project row) |
+| Scan shift on the final netlist | every chain flushes | on the hand-off netlist with its antenna diodes: 4 chains of 2290, 2290, 2290 and 1129 flops | same chains on the flow's netlist | closed |
+| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 (3 equivalent), control 19 of 20; the survivors and why each stands are in `doc/checks.rst` | same | closed |
 | Equivalence, RTL to final netlist | equal | 6 of 6 items, scan held off | same | closed |
 | Coverage | 90% of lines and branches | lines 98.8%, branches 97.5% | same | closed |
-| Scheduler select, issue and mark | one core cycle | RTL assertion and unit bench pass (tests/unit, in CI on 5e67e96; the unit benches passed again in the clean-clone CI runs of d2c0900 and ae944b0) | same | closed |
-| Page-buffer read to channel FIFO | <= 5 core cycles | 5, RTL assertion and unit bench (tests/unit, in CI on 5e67e96) | same | closed |
+| Scheduler select, issue and mark | one core cycle | RTL assertion and unit bench pass (tests/unit, in CI) | same | closed |
+| Page-buffer read to channel FIFO | <= 5 core cycles | 5, RTL assertion and unit bench (tests/unit, in CI) | same | closed |
 | Protocol models | no error, each under 5 min | operation model 3 runs, scheduler model 1 run, no error; planted faults caught | model records at 8ab0ec8 and 01cf0d2 | closed |
 
-The run and its figures are in `runs/route16.rst`, route14c's fuller tables
-in `runs/route14c.rst`; the route13 column comes from `runs/route13.rst`
-and `runs/power13.rst`. Route14a, b68aa40 with the tree stage's clock-leaf
-step switched off (`CLOCK_LEAVES=0`), reproduced route13.
+The runs and their figures are in `runs/route17.rst`, `runs/kit16.rst`
+(release 1.0.2's database on the kit's libraries, path classes and the
+libraries' differences) and `runs/route16.rst`; every run is listed in
+`runs/README.rst`.
 
-## Closed and open
+## Open
 
-Closed since route13, each shown in route14c and again in route15 and route16:
-
-- The locked limits: the routing check's top-layer bar, which counted the
-  pads' bond pads, is replaced by two goals on TopMetal1 and TopMetal2 wire
-  and the frozen die area; all three pass.
-- Mutants: `+test=busydie` streams a channel at a 100 ns core clock, where
-  the write FIFO runs empty at every pointer value, and catches the
-  synchronizer mutant that no 115 MHz run could; 26 of 30.
-- Sign-off reads the virus's own power window, and feeds IR at the pads'
-  straps over the pads; the project's maps use the same feed points and,
-  since 5b3f93b, the kit's layer resistances, where they had read the
-  wire-estimate figures that the flow leaves in the database. The two now
-  agree within 0.04 mV on the worst drop of each rail (runs ir14c, route15).
-- Clock leaf nets: the tree stage gives sinks across an SRAM row from their
-  buffer a buffer of their own; the ECO's clock buffers fell from 54 to 3,
-  the worst clock pin from 126.7 to 83.5 ps, the core clock's register
-  spread from 1.664 to 1.399 ns.
-- Every stage from synthesis to the ECO reruns on a change of its inputs'
-  content, the tree step also on a `CLOCK_LEAVES` value from the command
-  line; the ECO and the clock-leaf step find clock nets by the timer's clock
-  network. The hand-off takes the IR maps only when they are of the final
-  database by content.
-- The hand-off views (`make handoff`), read back in other tools
-  (`make handoff-readback`), and the integration notes
-  (`doc/integration.rst`). Each Liberty model is now timed on its own
-  corner's SPEF, and the read-back checks that the fast model is faster on
-  every arc.
-
-Open:
-
-- The die-plane busy goal (32.8% against 90%), as above.
+- The die-plane busy goal (32.8% against 90%), as above, at both levels.
 - The bench's run time over 40 s (project row).
-- The nand_clk register spread is 0.12 ns wider than without the
-  clock-leaf step: the tree as a whole arrives 0.17 ns earlier while channel
-  0's gated read-FIFO entries keep their arrival (runs ir14c). The NAND port
-  skew, which sign-off judges, is 0.246 ns against 0.6 ns; nothing was
-  changed for it.
+- Sign-off's frozen check at the ECO level, and the five goals on its
+  figures: the check stops on a start equal to the final layout, which an
+  ECO without a change gives, and on the release's DEF, whose bond pads have
+  no LEF in sign-off's cell set (`tool:` rows).
+- Margins on the kit's libraries are 9 ps of setup and 13 ps of hold. They
+  pass every bar, uncertainty and OCV included, and were not widened, so
+  as not to change a clean, released layout for no failing check.
+- The 1,069 pad-exit markers of the kit's recommended rules inside the pad
+  cells come from the kit's I/O cells as the kit places their bond pads;
+  the integration notes give the rules, counts and cause and a bond pad
+  that would clear them, which is not in this release.
 
-## Release 1.0.2
+## Releases
 
-Release 1.0.2 is the tag `v1.0.2` on 594252c, the commit whose clean
-`make signoff` (route16) gave the targets table. Its flow, checks and
-hand-off scripts are the final ones; the commits after it change records
-and documents only. In route16's clone, after its sign-off, `make handoff`
-kept every flow stage, the finish and fill steps by content and took the IR
-maps of the run's `make checks` (their hash names the final database);
-`make handoff-readback` passed on every view and rejected the four broken
-copies (`runs/route16.rst`, `doc/integration.rst`). The views equal those of
-1.0.1 byte for byte, but for the SPEF files' date lines and the order of
-shapes in the GDS.
+A release is identified by its commit. The tags that earlier records name
+(`v1.0`, `v1.0.1`, `v1.0.2`) were made in the clones where those releases
+were built and are not part of this repository. Each release is recorded
+here, in its run record under `runs/` and in the integration notes
+(`doc/integration.rst`), which describe its hand-off views.
 
-`signoff run signoff/fsa_chip.toml --release` ran once on route16's
-database: `SIGNOFF FAIL fsa_chip (not signed off): 28 passed; failed: goals; not applicable: lock, frozen, rebuilt, levels, faults` (22:40 to 23:16, 8 threads, `--out build/signoff/release`, beside the hand-off steps for its first 6 minutes). The one bar that it does not pass is the goal
-`bench_dieplane_busy_pct`, 32.8 against at least 90: a release takes no
-pending row, and this figure is the specification's derivation for the
-workload's mix (Throughput section), not a layout result. Every other bar
-passed as in the run itself (DRC with the kit's extra rules not run above
-10,000 cells, and the 1,069 markers where bond pads meet their I/O cells
-lying inside the pad cells, which sign-off reads as black boxes), and lock,
-frozen, rebuilt, levels and faults had nothing to judge (no locked copy
-beside the clone; nothing frozen, rebuilt or hardened; no fault listed).
+| Release | Commit | Layout and run | Libraries timed on | Verdict of `signoff run --release` |
+|---|---|---|---|---|
+| 1.1 | af58e31 | ECO level of route17 | kit `libs.ref` (cells 0.1.4) | see `runs/route17.rst` |
+| 1.0.2 | 594252c | route16 | flow platform (cells 0.1.3) | FAIL on the busy goal alone |
+| 1.0.1 | 4c3d479 | route15 (2e5bf13), the same layout | flow platform | FAIL on the busy goal alone |
+| 1.0 | b68aa40 | route14c, the same layout | flow platform | FAIL on the busy goal alone |
 
-The release is therefore not signed off. What is open at 1.0.2: the
-die-plane busy goal and the bench time (59.3 s in route16 against 40 s).
+### Release 1.1
 
-## Earlier releases
+Release 1.1 is af58e31 and route17's ECO level. `make handoff
+FLOW_VARIANT=eco` writes its views to `build/handoff-eco/`: the same views
+as 1.0.2 from the ECO level's database, with the two Liberty models timed on
+the kit's libraries and the GDS with the keep-out free of fill. `make
+handoff-readback FLOW_VARIANT=eco` reads them back on the kit's Liberty,
+checks the keep-out and rejects the broken copies. The scan shift, the
+four-state check and the power ratio run on the hand-off netlist, with its
+antenna diodes. The release is not signed off: a release run takes no
+pending row, and the busy goal and the frozen check's rows stay open.
 
-Release 1.0.1 (tag `v1.0.1` on 4c3d479) holds route15's layout (the clean
-`make signoff` of 2e5bf13), which 4c3d479 builds unchanged by content, and
-the views that `make handoff` of 4c3d479 wrote from it: the same views as
-1.0.2 but for the SPEF files' date lines and the GDS's shape order. Its one
-`--release` run (18:05 to 18:40) gave the same verdict as 1.0.2's, failing
-on the busy goal alone (`runs/route15.rst`).
+### Release 1.0.2
 
-Release 1.0 (tag `v1.0` on b68aa40, route14c) had the same layout and the
-same sign-off verdict. Its hand-off differed in two views: the IR maps
-solved with the database's wire-estimate resistances (9.92 / 8.31 mV at
-1.25 times, against 3.09 / 3.75 mV now) and Liberty models timed on the
-typical extraction at both corners. Use the views of 1.0.2, which equal
-those of 1.0.1.
+Release 1.0.2 is 594252c and route16, on the flow platform's libraries. Its
+views equal those of 1.0.1 but for the SPEF files' date lines and the order
+of shapes in the GDS. `signoff run signoff/fsa_chip.toml --release` failed
+on the busy goal alone (`runs/route16.rst`). Release 1.0.1 differed from it
+only in scripts, and release 1.0 in two views: IR maps solved with the
+database's wire-estimate resistances and Liberty models timed on the
+typical extraction at both corners. Use the views of 1.1, or of 1.0.2 for
+the platform's libraries.
 
 ## Tools
 
@@ -164,16 +150,16 @@ numpy for the wire parasitics fit (`scripts/rc_fit.py`, outside CI).
 make ci
 ```
 
-runs `signoff run signoff/fsa_chip.toml --only lock,design,bench,mutants`, every unit
+runs `signoff validate` on the ECO level's configuration, `signoff run signoff/fsa_chip.toml --only lock,design,bench,mutants`, every unit
 bench (`tests/unit/run.sh`), and the flow through placement with the
 floorplan check, the placement checks, their failing cases and
 `signoff run --early` on the placed database. `.ci/run` installs what these
 use and calls it.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`,
-`make eco` (the three-pass ECO on the routed database, part of the `gds` chain), `make check-power-window-fails` (after `make checks`: the power ratio's window cut must stop on a broken SAIF), `make check-ir-lef-fails` (after `make checks`, which also runs both cases: the IR maps must stop on a technology LEF without a layer's resistance), `make handoff` (the hand-off views in `build/handoff/`, which `make handoff-readback` reads back), `make model` (Murphi models, outside CI), `make cells` (cell count per unit)
-`make signoff` (rebuilds from a clean checkout and runs the whole
-sign-off and the project's own checks) and `make signoff-build` (the same
+`make eco` (the three-pass ECO on the routed database, part of the `gds` chain), `make eco-gds FLOW_VARIANT=eco` (the ECO level to its GDS), `make check-eco-kit-fails` and `make check-eco-unchanged` (with `FLOW_VARIANT=eco`, both in that level's `make checks`), `make check-power-window-fails` (after `make checks`: the power ratio's window cut must stop on a broken SAIF), `make check-ir-lef-fails` (after `make checks`, which also runs both cases: the IR maps must stop on a technology LEF without a layer's resistance), `make handoff` (the hand-off views in `build/handoff/`, or `build/handoff-eco/` with `FLOW_VARIANT=eco`, which `make handoff-readback` reads back), `make model` (Murphi models, outside CI), `make cells` (cell count per unit)
+`make signoff` (rebuilds both levels from a clean checkout and runs the
+whole sign-off and the project's own checks at each) and `make signoff-build` (the same
 on the build as it stands, redoing only the stages whose inputs changed).
 
 ## Layout of the repository

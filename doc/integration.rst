@@ -214,17 +214,19 @@ Sign-off feeds each rail at its six pads, on the pads' straps where they
 overlap the pad cells, so the straps from the pads to the ring are in the
 path, and loads the grid with the virus's power in the virus's own window.
 The project's maps use the same feed points and the same activity and give
-the drop at every cell at 1.25 times that power (hand-off views). On
-route16 (594252c; route15 of 2e5bf13 gave the same figures):
+the drop at every cell at 1.25 times that power (hand-off views). Release
+1.1 is route17's ECO level (af58e31, the kit's Liberty), release 1.0.2
+route16 (594252c, the platform's copies; route15 of 2e5bf13 gave the same
+figures):
 
-=========================  ==============  ==============
-Figure                     VDD             VSS
-=========================  ==============  ==============
-sign-off, virus power      2.46 mV         2.96 mV
-maps, virus power          2.48 mV         3.00 mV
-maps, 1.25 times           3.09 mV         3.75 mV
-limit, 1.25 times          24 mV           24 mV
-=========================  ==============  ==============
+=========================  ============  ============  ============  ============
+Figure                     VDD, 1.1      VSS, 1.1      VDD, 1.0.2    VSS, 1.0.2
+=========================  ============  ============  ============  ============
+sign-off, virus power      2.47 mV       2.97 mV       2.46 mV       2.96 mV
+maps, virus power          2.49 mV       3.01 mV       2.48 mV       3.00 mV
+maps, 1.25 times           3.11 mV       3.76 mV       3.09 mV       3.75 mV
+limit, 1.25 times          24 mV         24 mV         24 mV         24 mV
+=========================  ============  ============  ============  ============
 
 Both put the worst drop at the same place, beside page buffer 4, and agree
 pin by pin within 0.2 mV everywhere but at some pad cells and I/O fillers in
@@ -238,14 +240,16 @@ Power
 
 Power is read at the typical corner on the extracted final netlist, with the
 activity of the bench's runs on that netlist (``scripts/power_ratio.sh``).
-On route16 (594252c; the same figures on route15, 2e5bf13):
+Release 1.1 reads the hand-off netlist and the kit's Liberty (route17's ECO
+level), release 1.0.2 the flow's netlist and the platform's copies
+(route16, and route15 the same):
 
-=====================================  ==========  ==========
-Window                                 Core (mW)   Pads (mW)
-=====================================  ==========  ==========
-power virus (52 us)                    84.91       6.91      
-sustained workload (2.36 ms)           22.45       17.22     
-=====================================  ==========  ==========
+=====================================  ===========  ===========  ==========
+Window                                 Core, 1.1    Core, 1.0.2  Pads
+=====================================  ===========  ===========  ==========
+power virus (52 us)                    85.17 mW     84.91 mW     6.91 mW
+sustained workload (2.36 ms)           22.63 mW     22.45 mW     17.22 mW
+=====================================  ===========  ===========  ==========
 
 The eight 512x64 page buffers take about 6 mW each in the virus, which
 reads or writes every bank in every cycle, and about half of the core's
@@ -418,6 +422,17 @@ timing         setup +0.151 ns slow in func and bist, +2.518 ns in shift;
                hold +0.083 ns slow, +0.093 ns typical and +0.050 ns fast in
                every mode, equal to sign-off's figures on that database
 =============  =================================================================
+
+Release 1.1's views, written by ``make handoff FLOW_VARIANT=eco`` from the
+ECO level's database and read back with the kit's Liberty, passed in the
+same way: the same netlist, LEF, SDC and SPEF files as 1.0.2 (the SPEF but
+for its date line), fill on all 9 layers (from 33,554 shapes on TopMetal1
+to 522,583 on Metal2) and none in the keep-out below TopMetal2, the fast
+Liberty model faster on all 54 delay arcs, and timing on the kit's
+libraries equal to the ECO level's sign-off: setup +0.009 ns slow in func
+and bist and +2.478 ns in shift, hold +0.038, +0.057 and +0.013 ns at slow,
+typical and fast. The read-back also rejects release 1.0.2's GDS as a view
+of the ECO level, for its fill in the keep-out.
 
 On route13's views the flow's ``6_final.v`` read against the same kind of
 SPEF gave 2,311 warnings on the 418 diodes and 32 drivers with loads cut off

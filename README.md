@@ -57,6 +57,7 @@ another run where it uses one.
 | Slew, capacitance, fanout | Liberty, 300 fF, 8 | no miss (28 of 28 items) | no miss | closed |
 | Clock-pin slew | 150 ps at typical | worst 84.2 ps | 83.5 ps | closed |
 | Port skew | 0.5 ns core, 0.6 ns NAND | 0.255 ns core, 0.246 ns NAND (slow) | 0.254 / 0.246 ns | closed |
+| SRAM clock lead over the registers | about 1 ns | 1.098 ns | 1.084 ns | closed |
 | Logic cells at the first synthesis | about 31,000, `WINDOW` 8 to 32 | 30,134 logic cells at `WINDOW` = 17 (sign-off's count; 30,871 in run window, aabb156) | same netlist | closed |
 | Utilization (cells and macros over the core less the keep-out) | 52% | 51.97% (`scripts/utilization.tcl`) | 51.97% | closed |
 | Die area | at most 8,579,041 um2 (2929 um square) | 8,579,041 um2 | same | closed |
@@ -64,8 +65,8 @@ another run where it uses one.
 | Global-route overflow, router violations | 0 | 0 (the release's wires) | 0 tiles; 0 after detailed routing and after each ECO pass | closed |
 | DRC, LVS, antennas | clean | DRC 0 markers with density fill and seal ring (Activ 35.60%, GatPoly 15.53%, no 800 um window under its minimum), LVS 27 of 27, antennas pass | DRC 0 (Activ 35.53%), LVS 27 of 27, antennas pass | closed |
 | Keep-out | no cells, macros or wires below TopMetal2 | none, and no fill below TopMetal2 | no cells, macros or wires; fill on every layer | closed |
-| Static IR drop per rail at the virus power | <= 1.6% (24 mV at 1.25 times) | sign-off VDD 0.206% (2.47 mV), VSS 0.248% (2.97 mV), fed at the pads | 0.205% (2.46 mV), 0.247% (2.96 mV) | closed |
-| Virus power against the workload | >= 1.3 | see `runs/route17.rst` (kit Liberty, hand-off netlist); sign-off 91.81 mW on the virus window, pads included | 3.782: virus 84.91 mW, workload 22.45 mW of core power; sign-off 91.55 mW | closed |
+| Static IR drop per rail at the virus power | <= 1.6% (24 mV at 1.25 times) | sign-off VDD 0.206% (2.47 mV), VSS 0.248% (2.97 mV), fed at the pads; project maps at 1.25 times 3.11 / 3.76 mV | 0.205% (2.46 mV), 0.247% (2.96 mV); maps 3.09 / 3.75 mV | closed |
+| Virus power against the workload | >= 1.3 | 3.764: virus 85.17 mW, workload 22.63 mW of core power (kit Liberty, hand-off netlist); sign-off 91.81 mW on the virus window, pads included | 3.782: virus 84.91 mW, workload 22.45 mW of core power; sign-off 91.55 mW | closed |
 | Die-plane busy share on the sustained workload | >= 90% | 32.8% (derived 32.8) | 32.8% | open: pending row, the specification's derivation |
 | ECO changes | none needed on the kit's libraries | 0 failing endpoints before the ECO; final database equal to the release's byte for byte (`make check-eco-unchanged`) | not applicable | closed; sign-off's frozen check stops on it (tool rows) |
 | Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL, 24 of 24 gate-level runs; time in `runs/route17.rst` | 12 pass on RTL in 59.3 s beside the other checks; 24 of 24 gate-level runs | open: time (project row) |

@@ -453,9 +453,10 @@ Known limits
   port's 4 core cycles a byte and the mix of a flash translation layer cap
   the share far below 90%. An emulator at a few MHz strobes far slower than
   the bench's fastest legal strobes, so the share in use will be lower still.
-* The twelve bench runs took 59.3 s together in route16, 57.1 s in route15
-  and 44.0 s in route14c on the same RTL and bench (37.1 s in route14a), against the plan's
-  40 s, which only slows the gate simulation and mutant checks.
+* The twelve bench runs took 41.2 s together in route17's ECO level, 45.9 s
+  in its main level and 59.3 s in route16 on the same RTL and bench,
+  depending on what else ran beside them, against the plan's 40 s, which
+  only slows the gate simulation and mutant checks.
 * The slow and fast SPEF files, and so the Liberty models, are the typical
   extraction with sign-off's capacitance scale; the kit's extraction rules
   give only the nominal corner.

@@ -137,7 +137,7 @@ worst -0.241 ns at the slow corner, 4 threads.
   stale. In route16's own passes no listed cell was resized, and the step
   placed 8 and 2 diodes.
 
-So the branch was taken out in the commit after a3bcc29: a miss on the kit's
+So the branch was taken out in af58e31: a miss on the kit's
 libraries stops the ECO level with the count, and needs an ECO written for
 it. The fault in the main level's script stays, because that script is
 frozen with release 1.0.2, and its only effect there would be on a later

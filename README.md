@@ -13,8 +13,8 @@ for the analog team's process monitor and temperature sensor.
 ![Routed chip, runs route15 to route17 (the same picture; fill is not drawn)](runs/img/route15_routed.png)
 
 **The design is not signed off.** The current release, 1.1, is the ECO
-level: release 1.0.2's layout signed off on the kit's current cell, pad
-and SRAM libraries. Route17, one `make signoff` from a clean checkout of
+level: release 1.0.2's layout, judged by sign-off on the kit's current
+cell, pad and SRAM libraries. Route17, one `make signoff` from a clean checkout of
 af58e31, builds both levels and ends `SIGNOFF OPEN` at each. What stays
 open is the die-plane busy goal, 32.8% against 90%, which the architecture
 sets, not the layout: the specification's Throughput section derives it
@@ -38,7 +38,8 @@ the main level's final database and reads the kit's own Liberty
 and SRAMs. On those libraries release 1.0.2's database misses no timing or
 electrical bar, so the ECO changes no cell and no wire (`runs/kit16.rst`):
 the revision widens the input capacitance of 240 pins into ranges, which
-took 0.2 ns of setup and 37 ps of hold, leaving +0.009 ns and +0.013 ns.
+took up to 0.22 ns of setup and 37 ps of hold from a path, leaving
++0.009 ns and +0.013 ns at worst.
 The ECO level's GDS differs in its fill: the keep-out carries none below
 TopMetal2, and the Activ fill squares are wider to keep the chip's Activ
 density at 35.6%.
@@ -69,7 +70,7 @@ another run where it uses one.
 | Virus power against the workload | >= 1.3 | 3.764: virus 85.17 mW, workload 22.63 mW of core power (kit Liberty, hand-off netlist); sign-off 91.81 mW on the virus window, pads included | 3.782: virus 84.91 mW, workload 22.45 mW of core power; sign-off 91.55 mW | closed |
 | Die-plane busy share on the sustained workload | >= 90% | 32.8% (derived 32.8) | 32.8% | open: pending row, the specification's derivation |
 | ECO changes | none needed on the kit's libraries | 0 failing endpoints before the ECO; final database equal to the release's byte for byte (`make check-eco-unchanged`) | not applicable | closed; sign-off's frozen check stops on it (tool rows) |
-| Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL, 24 of 24 gate-level runs; time in `runs/route17.rst` | 12 pass on RTL in 59.3 s beside the other checks; 24 of 24 gate-level runs | open: time (project row) |
+| Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL in 41.2 s (45.9 s in route17's main level, beside the ECO level's build); 24 of 24 gate-level runs, `+test=bist` on the final netlist among them | 12 pass on RTL in 59.3 s beside the other checks; 24 of 24 gate-level runs | open: time (project row) |
 | Scan shift on the final netlist | every chain flushes | on the hand-off netlist with its antenna diodes: 4 chains of 2290, 2290, 2290 and 1129 flops | same chains on the flow's netlist | closed |
 | Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 (3 equivalent), control 19 of 20; the survivors and why each stands are in `doc/checks.rst` | same | closed |
 | Equivalence, RTL to final netlist | equal | 6 of 6 items, scan held off | same | closed |
@@ -109,7 +110,7 @@ here, in its run record under `runs/` and in the integration notes
 
 | Release | Commit | Layout and run | Libraries timed on | Verdict of `signoff run --release` |
 |---|---|---|---|---|
-| 1.1 | af58e31 | ECO level of route17 | kit `libs.ref` (cells 0.1.4) | see `runs/route17.rst` |
+| 1.1 | af58e31 | ECO level of route17 | kit `libs.ref` (cells 0.1.4) | FAIL on the busy goal and on the frozen check and its five goals (open rows) |
 | 1.0.2 | 594252c | route16 | flow platform (cells 0.1.3) | FAIL on the busy goal alone |
 | 1.0.1 | 4c3d479 | route15 (2e5bf13), the same layout | flow platform | FAIL on the busy goal alone |
 | 1.0 | b68aa40 | route14c, the same layout | flow platform | FAIL on the busy goal alone |
@@ -123,8 +124,13 @@ the kit's libraries and the GDS with the keep-out free of fill. `make
 handoff-readback FLOW_VARIANT=eco` reads them back on the kit's Liberty,
 checks the keep-out and rejects the broken copies. The scan shift, the
 four-state check and the power ratio run on the hand-off netlist, with its
-antenna diodes. The release is not signed off: a release run takes no
-pending row, and the busy goal and the frozen check's rows stay open.
+antenna diodes. In route17's clone both targets ran after its sign-off
+and every view read back; the views equal those written first in the
+working build, from which `signoff run signoff/fsa_chip-eco.toml
+--release` ran once on the same database: `SIGNOFF FAIL fsa_chip-eco (not
+signed off): 29 passed; failed: frozen, goals`. The release is not signed
+off: a release run takes no pending row, and the busy goal and the frozen
+check's rows stay open.
 
 ### Release 1.0.2
 

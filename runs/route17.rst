@@ -1,8 +1,8 @@
 Both levels from a clean checkout: route17
 ==========================================
 
-Route17 is one ``make signoff`` of af58e31, the commit that adds the ECO
-level for release 1.1 (``runs/kit16.rst``); the commits after it change
+Route17 is one ``make signoff`` of af58e31, the commit that completes the
+ECO level for release 1.1 (``runs/kit16.rst``); the commits after it change
 records and documents only. It ran as one command,
 ``NUM_CORES=8 make signoff``, in a fresh clone beside the locked limits,
 with ``build/`` linked to an empty folder under /var/cache, early in the
@@ -141,3 +141,13 @@ pending list, 4 threads, 04:43 to 05:25)::
 
 A release takes no pending row, so it fails on the busy goal and on the
 frozen check and its figures. Release 1.1 is therefore not signed off.
+
+CI
+--
+
+``.ci/run`` with HOME unset and ``NUM_CORES=4`` on a fresh clone of
+c777a58 passed in 19 minutes (05:37 to 05:56): the ECO level's
+configuration validated, the function checks, the unit benches, and the
+flow through placement with its checks, failing cases and early sign-off.
+The commits after c777a58 change records and documents only.
+

@@ -30,7 +30,6 @@ HANDOFF = $(CURDIR)/build/handoff-eco
 CHECK_NETLIST = $(HANDOFF)/fsa_chip.v
 CHECK_SPEF = $(HANDOFF)/fsa_chip_typ.spef
 LEVEL_NETLIST = handoff-netlist
-READBACK_LIBRARIES = kit
 export CHECK_LIBRARIES = kit
 READBACK_KEEPOUT = $(KEEPOUT_BOX)
 else
@@ -41,7 +40,6 @@ CHECKS = build/checks
 HANDOFF = $(CURDIR)/build/handoff
 CHECK_NETLIST = $(RESULTS)/6_final.v
 CHECK_SPEF = $(RESULTS)/6_final.spef
-READBACK_LIBRARIES = platform
 endif
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -145,13 +143,12 @@ gds: eco $(WORK_HOME)/sealring.gds
 # level's routed database as it stands. A miss stops the step: the main
 # level's ECO passes, tried on a case with misses, lost setup and stopped in
 # their diode step (runs/kit16.rst), so a miss needs an ECO of its own.
-ECO_STAGE = flow/stage.sh $(RESULTS)
 ECO_LEVEL_INPUTS = $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc $(FLOW_COMMON) flow/eco_kit.tcl \
 	flow/flow.sdc $(sort $(wildcard constraints/*.tcl)) $(KIT_SLOW_LIBS) $(KIT_FAST_LIBS) $(KIT_TYP_LIBS)
 eco-route:
 	[ "$(FLOW_VARIANT)" = eco ] || { echo "the ECO level needs FLOW_VARIANT=eco"; exit 1; }
 	$(MAKE) --no-print-directory FLOW_VARIANT=base gds
-	$(ECO_STAGE) eco "5_4_* 5_route.*" "$(ECO_LEVEL_INPUTS)" sh -c \
+	$(STAGE) eco "5_4_* 5_route.*" "$(ECO_LEVEL_INPUTS)" sh -c \
 		'cp $(BASE_RESULTS)/6_final.odb $(RESULTS)/5_4_release.odb && cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/5_4_release.sdc && \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_kit.tcl RUN_LOG_NAME_STEM=5_4_kit || exit 1; \
 		failing=$$(cat $(RESULTS)/5_4_kit.failing); \
@@ -252,12 +249,12 @@ handoff-ir: $(LEVEL_GDS)
 # Read-back of the hand-off views in other sessions and tools than the ones
 # that wrote them, on the views and on copies broken three ways
 handoff-readback:
-	READBACK_LIBRARIES=$(READBACK_LIBRARIES) READBACK_KEEPOUT="$(READBACK_KEEPOUT)" scripts/handoff_readback.sh $(HANDOFF)
+	READBACK_KEEPOUT="$(READBACK_KEEPOUT)" scripts/handoff_readback.sh $(HANDOFF)
 	$(MAKE) --no-print-directory check-handoff-readback-fails
 
 check-handoff-readback-fails:
 	tests/cases/handoff_cases.sh $(HANDOFF) $(WORK_HOME)/bad_handoff
-	! READBACK_LIBRARIES=$(READBACK_LIBRARIES) READBACK_KEEPOUT="$(READBACK_KEEPOUT)" \
+	! READBACK_KEEPOUT="$(READBACK_KEEPOUT)" \
 		scripts/handoff_readback.sh $(WORK_HOME)/bad_handoff > $(WORK_HOME)/bad_handoff.log 2>&1
 	for view in gds spef_slow sdc_func liberty_corners; do \
 		grep -q "^FAIL $$view" $(WORK_HOME)/bad_handoff.log || { echo "missed $$view"; exit 1; }; done

@@ -55,6 +55,8 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 `route15`_        2026-12-24  2e5bf13  sign-off          +0.15    0          +0.05     0         0         900,271  52.0%
 `route16`_        2026-12-24  594252c  sign-off          +0.15    0          +0.05     0         0         900,271  52.0%
 `kit16`_          2026-12-25  a3bcc29  timing, kit libs  +0.01    0          +0.01     --        --        900,271  52.0%
+`eco16`_          2026-12-25  a3bcc29  sign-off, kit     +0.01    0          +0.01     0         0         900,271  52.0%
+`repair16`_       2026-12-25  a3bcc29  ECO pass, case    -0.26    --         +0.04     --        --             --  --
 `route17`_        2026-12-25  af58e31  sign-off          +0.15    0          +0.05     0         0         900,271  52.0%
 `route17`_ ECO    2026-12-25  af58e31  sign-off, kit     +0.01    0          +0.01     0         0         900,271  52.0%
 ================  ==========  =======  ================  =======  =========  ========  ========  =====  ==========  ===========
@@ -95,4 +97,6 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 .. _route15: route15.rst
 .. _route16: route16.rst
 .. _kit16: kit16.rst
+.. _eco16: route17.rst#the-eco-level-in-the-working-build-eco16
+.. _repair16: kit16.rst#the-main-level-s-eco-passes-as-the-repair-a-trial
 .. _route17: route17.rst

@@ -2,8 +2,8 @@ Both levels from a clean checkout: route17
 ==========================================
 
 Route17 is one ``make signoff`` of af58e31, the commit that completes the
-ECO level for release 1.1 (``runs/kit16.rst``); the commits after it change
-records and documents only. It ran as one command,
+ECO level for release 1.1 (``runs/kit16.rst``). The commits after it change
+records and documents, but for one clean-up after the run (below, CI). It ran as one command,
 ``NUM_CORES=8 make signoff``, in a fresh clone beside the locked limits,
 with ``build/`` linked to an empty folder under /var/cache, early in the
 session. It started at 04:00 and ended at 06:48 with exit status
@@ -114,10 +114,25 @@ pass. The power ratio and IR maps on the platform's Liberty (main level)
 and the kit's (ECO level) differ by 0.3 to 0.8% in core power and by up to
 0.02 mV.
 
-Route17's ECO level repeats, figure for figure, the level as first built
-and judged in the working build from route16's database (a3bcc29 to
-af58e31), where the hand-off, its read-back and the release run were made
-(below).
+The ECO level in the working build (eco16)
+------------------------------------------
+
+The level was first built and judged in a copy of route16's build, on
+route16's database, with a3bcc29's scripts (``make signoff-level
+FLOW_VARIANT=eco``, 8 threads, 03:17 to 03:54)::
+
+   SIGNOFF FAIL fsa_chip-eco (not signed off): 28 passed; failed: frozen,
+   goals
+
+Every figure equals route17's ECO level. Frozen stopped with
+``frozen.start is the final layout itself``, the five goals on its figures
+had no figure, and the busy goal had no row of its own for the level. The
+level's checks wrote scan, power and IR results into the main level's
+folders, so the IR maps read no activity. af58e31 added the pending rows,
+the byte comparison and the output folders; the checks then ran again in
+that build (all passed, the same figures as route17), followed by the
+hand-off, its read-back and the release run below. Route17's ECO level
+repeats that level figure for figure.
 
 Hand-off and release
 --------------------
@@ -149,5 +164,14 @@ CI
 c777a58 passed in 19 minutes (05:37 to 05:56): the ECO level's
 configuration validated, the function checks, the unit benches, and the
 flow through placement with its checks, failing cases and early sign-off.
-The commits after c777a58 change records and documents only.
+After the run, one commit moved the Liberty choice of the hand-off
+read-back and of ``scripts/timing_classes.tcl`` into
+``scripts/liberty_dirs.tcl``, which the checks already used (one switch,
+``CHECK_LIBRARIES``, in place of three), and dropped a second name for the
+Makefile's stage command. It changes no flow step. The read-back ran again
+with it in the working build on both levels' views: PASS, the same figures
+(platform: setup +0.151 / hold +0.050 ns; kit: +0.009 / +0.013 ns), the
+broken copies and release 1.0.2's GDS rejected, and an unknown
+``CHECK_LIBRARIES`` value failed the liberty view. The path-class script
+gave kit16's figures again. CI_AFTER
 

@@ -2,7 +2,7 @@
 # Read-back of the hand-off views, each in another tool and session than the
 # one that wrote it: the GDS in KLayout, and for each mode the netlist, the
 # SPEF of every corner and the mode's SDC in OpenSTA.
-# Usage: [READBACK_LIBRARIES=kit|platform] [READBACK_KEEPOUT="X0 Y0 X1 Y1"] \
+# Usage: [CHECK_LIBRARIES=kit|platform] [READBACK_KEEPOUT="X0 Y0 X1 Y1"] \
 #   scripts/handoff_readback.sh [HANDOFF_DIR]
 # With READBACK_KEEPOUT the GDS must hold no fill in that box below TopMetal2.
 set -uo pipefail

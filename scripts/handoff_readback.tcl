@@ -30,26 +30,15 @@ proc captured {script} {
 
 # Liberty per corner, as the level's flow reads it. The main level reads the
 # flow platform's standard cells, pads and page and queue SRAMs and the
-# kit's spare SRAM; the ECO level (READBACK_LIBRARIES=kit) reads all of them
+# kit's spare SRAM; the ECO level (CHECK_LIBRARIES=kit) reads all of them
 # from the kit. The kit has its fast SRAM views at -55 C only.
 set corners {
   slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
   typ  {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C}
   fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
 }
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set spare $kit/sg13g2_sram/lib
-set source [expr {[info exists ::env(READBACK_LIBRARIES)] ? $::env(READBACK_LIBRARIES) : "platform"}]
-if {$source eq "kit"} {
-  set cell_dir $kit/sg13g2_stdcell/lib
-  set io_dir $kit/sg13g2_io/lib
-  set sram_dir $spare
-} elseif {$source eq "platform"} {
-  set cell_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-  set io_dir $cell_dir
-  set sram_dir $cell_dir
-} else {
-  puts "FAIL liberty ($mode): READBACK_LIBRARIES is $source, not kit or platform"
+if {[catch {source [file join [file dirname [info script]] liberty_dirs.tcl]} message]} {
+  puts "FAIL liberty ($mode): $message"
   exit 1
 }
 define_corners {*}[dict keys $corners]
@@ -58,15 +47,15 @@ set problems [captured {
   dict for {corner names} $corners {
     lassign $names stdcell io sram
     set files [list $cell_dir/$stdcell.lib $io_dir/$io.lib \
-      $sram_dir/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram.lib $sram_dir/RM_IHPSG13_1P_256x48_c2_bm_bist_$sram.lib \
-      $spare/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram.lib]
+      $macro_dir/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram.lib $macro_dir/RM_IHPSG13_1P_256x48_c2_bm_bist_$sram.lib \
+      $sram_dir/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram.lib]
     foreach file $files {
       read_liberty -corner $corner $file
       incr libraries
     }
   }
 }]
-verdict liberty $problems [list "$libraries files from the $source over [dict size $corners] corners"]
+verdict liberty $problems [list "$libraries files from the $library_source over [dict size $corners] corners"]
 
 # Netlist
 set problems [captured {

@@ -1,22 +1,10 @@
 # Worst setup (slow corner) and hold (fast corner) slack by class of path,
 # in one mode, on a routed database with a typical SPEF that is scaled per
 # corner as sign-off scales it:
-#   CLASSES_DB=X.odb CLASSES_SPEF=X.spef CLASSES_MODE=func CLASSES_LIBRARIES=kit|platform \
+#   CLASSES_DB=X.odb CLASSES_SPEF=X.spef CLASSES_MODE=func CHECK_LIBRARIES=kit|platform \
 #     openroad -no_init -no_splash -exit scripts/timing_classes.tcl
 
-set libraries $::env(CLASSES_LIBRARIES)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-if {$libraries eq "kit"} {
-  set cell_dir $kit/sg13g2_stdcell/lib
-  set io_dir $kit/sg13g2_io/lib
-  set sram_dir $kit/sg13g2_sram/lib
-} elseif {$libraries eq "platform"} {
-  set cell_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-  set io_dir $cell_dir
-  set sram_dir $cell_dir
-} else {
-  error "CLASSES_LIBRARIES is $libraries, not kit or platform"
-}
+source [file join [file dirname [info script]] liberty_dirs.tcl]
 
 # Corners and their Liberty
 set corners {
@@ -27,8 +15,8 @@ define_corners {*}[dict keys $corners]
 dict for {corner names} $corners {
   lassign $names stdcell io sram scale
   foreach file [list $cell_dir/$stdcell.lib $io_dir/$io.lib \
-                  $sram_dir/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram.lib $sram_dir/RM_IHPSG13_1P_256x48_c2_bm_bist_$sram.lib \
-                  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram.lib] {
+                  $macro_dir/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram.lib $macro_dir/RM_IHPSG13_1P_256x48_c2_bm_bist_$sram.lib \
+                  $sram_dir/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram.lib] {
     read_liberty -corner $corner $file
   }
 }

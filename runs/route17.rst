@@ -173,5 +173,7 @@ with it in the working build on both levels' views: PASS, the same figures
 (platform: setup +0.151 / hold +0.050 ns; kit: +0.009 / +0.013 ns), the
 broken copies and release 1.0.2's GDS rejected, and an unknown
 ``CHECK_LIBRARIES`` value failed the liberty view. The path-class script
-gave kit16's figures again. CI_AFTER
+gave kit16's figures again. ``.ci/run`` with HOME unset and
+``NUM_CORES=8`` on a fresh clone of fdf2a10 passed in 14 minutes (07:05 to
+07:19).
 

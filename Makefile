@@ -7,26 +7,39 @@ WORK_HOME = $(CURDIR)/build/flow
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/fsa_chip/$(FLOW_VARIANT)
 LOGS = $(WORK_HOME)/logs/ihp-sg13g2/fsa_chip/$(FLOW_VARIANT)
 
-# Two levels: the main level (FLOW_VARIANT=base), release 1.0.2's chain on the
-# flow platform's libraries, and the ECO level (FLOW_VARIANT=eco), which starts
-# from the main level's final database and reads the kit's current libraries
+# Three levels: the main level (FLOW_VARIANT=base), release 1.0.2's chain on
+# the flow platform's libraries; the ECO level (FLOW_VARIANT=eco), which starts
+# from the main level's final database and reads the kit's current libraries;
+# and the compact level (FLOW_VARIANT=compact), the main level's netlist in a
+# smaller outline (flow/compact.mk), laid out on the kit's libraries
 BASE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/fsa_chip/base
-KIT_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-KIT_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
-kit_libs = $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib $(KIT_LIB)/sg13g2_io/lib/sg13g2_io_$(2).lib \
-	$(foreach macro,$(KIT_MACROS),$(KIT_LIB)/sg13g2_sram/lib/$(macro)_$(3).lib)
-KIT_SLOW_LIBS = $(call kit_libs,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow_1p08V_125C)
-KIT_FAST_LIBS = $(call kit_libs,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_1p32V_m55C)
-KIT_TYP_LIBS = $(call kit_libs,typ_1p20V_25C,typ_1p2V_3p3V_25C,typ_1p20V_25C)
+include flow/kit_libs.mk
+FLOW_CONFIGS = flow/config.mk
+SEALRING = $(WORK_HOME)/sealring.gds
 
 ifeq ($(FLOW_VARIANT),eco)
 LEVEL_LIBS = SLOW_LIB_FILES="$(KIT_SLOW_LIBS)" FAST_LIB_FILES="$(KIT_FAST_LIBS)" \
 	TYP_LIB_FILES="$(KIT_TYP_LIBS)" LIB_FILES="$(KIT_TYP_LIBS)"
-LEVEL_GDS = eco-gds
+LEVEL_ROUTE = eco-route
+LEVEL_GDS = keepout-gds
 LEVEL_CONFIG = signoff/fsa_chip-eco.toml
 LEVEL_OUT = build/signoff/eco
 CHECKS = build/checks-eco
 HANDOFF = $(CURDIR)/build/handoff-eco
+CHECK_NETLIST = $(HANDOFF)/fsa_chip.v
+CHECK_SPEF = $(HANDOFF)/fsa_chip_typ.spef
+LEVEL_NETLIST = handoff-netlist
+export CHECK_LIBRARIES = kit
+READBACK_KEEPOUT = $(KEEPOUT_BOX)
+else ifeq ($(FLOW_VARIANT),compact)
+FLOW_CONFIGS = flow/config.mk flow/kit_libs.mk flow/compact.mk
+SEALRING = $(WORK_HOME)/sealring-compact.gds
+LEVEL_ROUTE = eco
+LEVEL_GDS = keepout-gds
+LEVEL_CONFIG = signoff/fsa_chip-compact.toml
+LEVEL_OUT = build/signoff/compact
+CHECKS = build/checks-compact
+HANDOFF = $(CURDIR)/build/handoff-compact
 CHECK_NETLIST = $(HANDOFF)/fsa_chip.v
 CHECK_SPEF = $(HANDOFF)/fsa_chip_typ.spef
 LEVEL_NETLIST = handoff-netlist
@@ -43,20 +56,20 @@ CHECK_SPEF = $(RESULTS)/6_final.spef
 endif
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/$(lastword $(FLOW_CONFIGS)) WORK_HOME=$(WORK_HOME) \
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) $(LEVEL_LIBS)
 
 MACRO_LIBS = $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist, \
 	$(foreach corner,typ_1p20V_25C slow_1p08V_125C fast_1p32V_m55C,$(WORK_HOME)/lib/$(macro)_$(corner).lib))
 
-.PHONY: ci ci-function unit synth floorplan place cts route eco gds eco-route eco-gds check-eco-kit-fails check-eco-unchanged signoff-level handoff handoff-netlist handoff-ir handoff-readback check-handoff-readback-fails check-power-window-fails check-ir-lef-fails checks model ci-flow check-floorplan-fails check-place-fails maps cells signoff signoff-build clean-flow
+.PHONY: ci ci-function unit synth floorplan place cts grt route eco gds eco-route keepout-gds signoff-compact check-eco-kit-fails check-eco-unchanged check-eco-diode-fails signoff-level handoff handoff-netlist handoff-ir handoff-readback check-handoff-readback-fails check-power-window-fails check-ir-lef-fails checks model ci-flow check-floorplan-fails check-place-fails maps cells signoff signoff-build clean-flow
 
 # Stages run through flow/stage.sh, which reruns one only when the content
 # of its inputs changes: the project files below, the flow configuration and
 # the previous stage's stamp. The flow's own date checks then see the kept
 # results as new, so a fresh checkout of an unchanged tree rebuilds nothing.
 STAGE = flow/stage.sh $(RESULTS)
-FLOW_COMMON = flow/config.mk flow/layer_rc.tcl
+FLOW_COMMON = $(FLOW_CONFIGS) flow/layer_rc.tcl
 SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/synth.tcl flow/abc_area.script flow/config.mk $(MACRO_LIBS)
 SDC_INPUTS = $(RESULTS)/synth.stamp flow/flow.sdc $(sort $(wildcard constraints/*.tcl constraints/*.sdc))
 FLOORPLAN_INPUTS = $(RESULTS)/sdc.stamp $(FLOW_COMMON) flow/pads.tcl flow/tracks.tcl flow/macros.tcl \
@@ -70,11 +83,22 @@ ROUTE_INPUTS = $(RESULTS)/cts.stamp $(FLOW_COMMON) flow/global_route_pre.tcl flo
 
 # Synthesis, then its database with the constraints. The flow copies its SDC
 # at synthesis, so a change of the constraints alone renews that copy and
-# restarts the flow after synthesis.
+# restarts the flow after synthesis. The compact level takes the main level's
+# results as they are, in the flow's order, so that its netlist is the main
+# level's by construction (the copy is compared after it is made).
+SYNTH_RESULTS = clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc
+ifeq ($(FLOW_VARIANT),compact)
+synth:
+	$(MAKE) --no-print-directory FLOW_VARIANT=base synth
+	$(STAGE) sdc "$(SYNTH_RESULTS)" "$(BASE_RESULTS)/synth.stamp $(BASE_RESULTS)/sdc.stamp" \
+		sh -c 'for file in $(SYNTH_RESULTS); do cp $(BASE_RESULTS)/$$file $(RESULTS)/$$file && \
+		cmp $(BASE_RESULTS)/$$file $(RESULTS)/$$file || exit 1; done'
+else
 synth: $(MACRO_LIBS)
 	$(STAGE) synth "clock_period.txt 1_1_* 1_2_yosys.v" "$(SYNTH_INPUTS)" $(ORFS) $(RESULTS)/1_2_yosys.v
 	$(STAGE) sdc "1_2_yosys.sdc 1_synth.*" "$(SDC_INPUTS)" \
 		sh -c "cp flow/flow.sdc $(RESULTS)/1_2_yosys.sdc && $(ORFS) synth"
+endif
 
 floorplan: synth
 	$(STAGE) floorplan "2_*" "$(FLOORPLAN_INPUTS)" $(ORFS) floorplan
@@ -94,14 +118,19 @@ cts: place
 		sh -c "$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_2_cts && \
 		cp $(RESULTS)/4_cts.sdc $(RESULTS)/4_2_cts.sdc && touch $(RESULTS)/4_cts.sdc"
 
-route: cts
-	$(STAGE) route "5_1_* 5_2_* 5_3_* 5_route.*" "$(ROUTE_INPUTS)" $(ORFS) route
+# Global route on its own, so that a floorplan can be judged on it before
+# the detailed route
+grt: cts
+	$(STAGE) grt "5_1_*" "$(ROUTE_INPUTS)" $(ORFS) $(RESULTS)/5_1_grt.odb
+
+route: grt
+	$(STAGE) route "5_2_* 5_3_* 5_route.*" "$(RESULTS)/grt.stamp" $(ORFS) route
 
 # Timing ECO on the routed database in three passes (flow/eco.tcl), each
 # after an extraction in a session of its own (flow/eco_extract.tcl). The
 # first pass reads the routed original, 5_3_fillcell.odb, and the last one's
 # database takes the place of 5_route.odb before the finish step.
-ECO_INPUTS = $(RESULTS)/route.stamp $(FLOW_COMMON) flow/eco.tcl flow/eco_extract.tcl flow/eco_input.tcl \
+ECO_INPUTS = $(RESULTS)/route.stamp $(FLOW_COMMON) flow/eco.tcl flow/antenna_diodes.tcl flow/eco_extract.tcl flow/eco_input.tcl \
 	flow/clock_sinks.tcl flow/route_layers.tcl flow/flow.sdc $(sort $(wildcard constraints/*.tcl))
 eco: route
 	$(STAGE) eco "5_4_* 5_route.*" "$(ECO_INPUTS)" sh -c \
@@ -119,14 +148,14 @@ eco: route
 # when the stream or its scripts do.
 FILL_SCRIPTS = flow/fill.drc flow/merge_gds.py
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-DIE_SIZE = $(shell awk '/^export DIE_AREA/ {print $$6}' flow/config.mk)
+DIE_SIZE = $(shell awk '/^export DIE_AREA/ {size = $$6} END {print size}' $(FLOW_CONFIGS))
 
-$(WORK_HOME)/sealring.gds: flow/config.mk
+$(SEALRING): $(FLOW_CONFIGS)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 		-rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) -rd output=$@
 
-gds: eco $(WORK_HOME)/sealring.gds
-	stamp=$$(cat $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(WORK_HOME)/sealring.gds | sha1sum | cut -c1-40); \
+gds: eco $(SEALRING)
+	stamp=$$(cat $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(SEALRING) | sha1sum | cut -c1-40); \
 	if [ "$$(cat $(RESULTS)/6_finish.done 2>/dev/null)" != "$$stamp" ] || [ ! -f $(RESULTS)/6_1_merged.gds ]; then \
 	  $(ORFS) finish && echo $$stamp > $(RESULTS)/6_finish.done; fi
 	stamp=$$(cat $(RESULTS)/6_1_merged.gds $(FILL_SCRIPTS) | sha1sum | cut -c1-40); \
@@ -181,15 +210,22 @@ check-eco-kit-fails:
 		{ echo "the first step found no failing endpoint under the raised uncertainty"; exit 1; }
 	@echo "the ECO level's first step counted $$(cat $(ECO_CASE)/5_4_kit.failing) failing endpoints under the raised uncertainty"
 
+# The ECO passes' diode step must give every listed pin a diode on its net,
+# with a listed cell resized and with the pass run again on its own output
+# (before the fix, the second run stopped on a diode name already taken)
+ECO_DIODE_CASE = tests/cases/eco_diode_case.tcl $(RESULTS)/5_3_fillcell.odb $(WORK_HOME)/eco_diode_case-$(FLOW_VARIANT)
+check-eco-diode-fails:
+	$(ECO_DIODE_CASE)
+
 # The flow's finish and stream steps without their chain, then the fill,
 # which leaves the keep-out empty below TopMetal2 (flow/fill_eco.drc)
 KEEPOUT_BOX = $(shell awk '/^export CORE_AREA/ {x = $$6; y = $$7} /^export KEEPOUT_SIZE/ {k = $$4} \
-	END {printf "%.2f %.2f %.2f %.2f", x - k, y - k, x, y}' flow/config.mk)
-DIE_BOX = $(shell awk '/^export DIE_AREA/ {print $$4, $$5, $$6, $$7}' flow/config.mk)
-CORE_BOX = $(shell awk '/^export CORE_AREA/ {print $$4, $$5, $$6, $$7}' flow/config.mk)
+	END {printf "%.2f %.2f %.2f %.2f", x - k, y - k, x, y}' $(FLOW_CONFIGS))
+DIE_BOX = $(shell awk '/^export DIE_AREA/ {box = $$4 " " $$5 " " $$6 " " $$7} END {print box}' $(FLOW_CONFIGS))
+CORE_BOX = $(shell awk '/^export CORE_AREA/ {box = $$4 " " $$5 " " $$6 " " $$7} END {print box}' $(FLOW_CONFIGS))
 ECO_FILL_SCRIPTS = flow/fill_eco.drc flow/merge_gds.py
-eco-gds: eco-route $(WORK_HOME)/sealring.gds
-	stamp=$$(cat $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(WORK_HOME)/sealring.gds | sha1sum | cut -c1-40); \
+keepout-gds: $(LEVEL_ROUTE) $(SEALRING)
+	stamp=$$(cat $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(SEALRING) | sha1sum | cut -c1-40); \
 	if [ "$$(cat $(RESULTS)/6_finish.done 2>/dev/null)" != "$$stamp" ] || [ ! -f $(RESULTS)/6_1_merged.gds ]; then \
 	  $(ORFS) do-finish && $(ORFS) do-gds && echo $$stamp > $(RESULTS)/6_finish.done; fi
 	stamp=$$(cat $(RESULTS)/6_1_merged.gds $(ECO_FILL_SCRIPTS) | sha1sum | cut -c1-40); \
@@ -248,14 +284,15 @@ handoff-ir: $(LEVEL_GDS)
 
 # Read-back of the hand-off views in other sessions and tools than the ones
 # that wrote them, on the views and on copies broken three ways
+READBACK = READBACK_KEEPOUT="$(READBACK_KEEPOUT)" READBACK_DIE="$(DIE_BOX)" READBACK_CORE="$(CORE_BOX)" \
+	scripts/handoff_readback.sh
 handoff-readback:
-	READBACK_KEEPOUT="$(READBACK_KEEPOUT)" scripts/handoff_readback.sh $(HANDOFF)
+	$(READBACK) $(HANDOFF)
 	$(MAKE) --no-print-directory check-handoff-readback-fails
 
 check-handoff-readback-fails:
 	tests/cases/handoff_cases.sh $(HANDOFF) $(WORK_HOME)/bad_handoff
-	! READBACK_KEEPOUT="$(READBACK_KEEPOUT)" \
-		scripts/handoff_readback.sh $(WORK_HOME)/bad_handoff > $(WORK_HOME)/bad_handoff.log 2>&1
+	! $(READBACK) $(WORK_HOME)/bad_handoff > $(WORK_HOME)/bad_handoff.log 2>&1
 	for view in gds spef_slow sdc_func liberty_corners; do \
 		grep -q "^FAIL $$view" $(WORK_HOME)/bad_handoff.log || { echo "missed $$view"; exit 1; }; done
 	for view in netlist spef_typ spef_fast sdc_shift sdc_bist liberty_slow liberty_fast; do \
@@ -278,30 +315,42 @@ model:
 
 # CI: placement (the flow stops on unconstrained endpoints, unmatched SDC
 # names, illegal placement or open supplies), the floorplan check on the
-# placed database, both checks on broken copies, and the early sign-off
+# placed database with the level's settings, and the early sign-off
 ci-flow: place
-	CHECK_DB=$(RESULTS)/3_place.odb openroad -no_init -no_splash -exit \
+	CHECK_CONFIG="$(FLOW_CONFIGS)" CHECK_DB=$(RESULTS)/3_place.odb openroad -no_init -no_splash -exit \
 		-threads $(NUM_CORES) scripts/check_floorplan.tcl
 	$(MAKE) --no-print-directory check-floorplan-fails
-	$(MAKE) --no-print-directory check-place-fails
-	signoff run signoff/fsa_chip.toml --early $(RESULTS)/3_place.odb --out $(WORK_HOME)/signoff-early
+	signoff run $(LEVEL_CONFIG) --early $(RESULTS)/3_place.odb --out $(WORK_HOME)/signoff-early-$(FLOW_VARIANT)
 
-# The floorplan check must reject a placed database broken six ways
+# The floorplan check must reject a placed database broken six ways, and one
+# whose macro stack breaks every band, the spine and the spare banks' places
+BAD_FLOORPLAN = $(WORK_HOME)/bad_floorplan-$(FLOW_VARIANT)
+BAD_STACK = $(WORK_HOME)/bad_stack-$(FLOW_VARIANT)
 check-floorplan-fails:
-	CHECK_GOOD_DB=$(RESULTS)/3_place.odb CHECK_DB=$(WORK_HOME)/bad_floorplan.odb KEEPOUT_SIZE=400 \
-		openroad -no_init -no_splash -exit tests/cases/bad_floorplan.tcl > $(WORK_HOME)/bad_floorplan.log 2>&1
-	! CHECK_DB=$(WORK_HOME)/bad_floorplan.odb openroad -no_init -no_splash -exit \
-		scripts/check_floorplan.tcl > $(WORK_HOME)/bad_floorplan_check.log 2>&1
+	CHECK_GOOD_DB=$(RESULTS)/3_place.odb CHECK_DB=$(BAD_FLOORPLAN).odb KEEPOUT_SIZE=400 \
+		openroad -no_init -no_splash -exit tests/cases/bad_floorplan.tcl > $(BAD_FLOORPLAN).log 2>&1
+	! CHECK_CONFIG="$(FLOW_CONFIGS)" CHECK_DB=$(BAD_FLOORPLAN).odb openroad -no_init -no_splash -exit \
+		scripts/check_floorplan.tcl > $(BAD_FLOORPLAN)_check.log 2>&1
 	for check in macro_orientation macro_keepout cells_keepout keepout_routing_blockage scan_chains utilization; do \
-		grep -q "^FAIL $$check:" $(WORK_HOME)/bad_floorplan_check.log || { echo "missed $$check"; exit 1; }; done
-	@echo "floorplan check rejected the broken database"
+		grep -q "^FAIL $$check:" $(BAD_FLOORPLAN)_check.log || { echo "missed $$check"; exit 1; }; done
+	CHECK_GOOD_DB=$(RESULTS)/3_place.odb CHECK_DB=$(BAD_STACK).odb KEEPOUT_SIZE=400 MACRO_PLACE_HALO="20 20" \
+		openroad -no_init -no_splash -exit tests/cases/bad_stack.tcl > $(BAD_STACK).log 2>&1
+	! CHECK_CONFIG="$(FLOW_CONFIGS)" CHECK_DB=$(BAD_STACK).odb openroad -no_init -no_splash -exit \
+		scripts/check_floorplan.tcl > $(BAD_STACK)_check.log 2>&1
+	for check in south_band channel_c1 hub channel_c2 stack_height spine_tracks spare_banks; do \
+		grep -q "^FAIL $$check:" $(BAD_STACK)_check.log || { echo "missed $$check"; exit 1; }; done
+	@echo "floorplan check rejected the broken databases"
 
 # Continuous integration: the bench and the design through sign-off's eyes,
 # the unit benches, then the flow through placement with its checks
-ci: ci-function unit ci-flow
+ci: ci-function unit
+	$(MAKE) --no-print-directory FLOW_VARIANT=base ci-flow
+	$(MAKE) --no-print-directory FLOW_VARIANT=compact ci-flow
+	$(MAKE) --no-print-directory check-place-fails
 
 ci-function:
 	signoff validate signoff/fsa_chip-eco.toml
+	signoff validate signoff/fsa_chip-compact.toml
 	signoff run signoff/fsa_chip.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci-function
 
 unit:
@@ -348,6 +397,8 @@ checks:
 	scripts/ir_maps.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(CHECKS)/power/virus.saif $(CHECKS)/ir > $(CHECKS)/ir_maps.log 2>&1 || failed="$$failed ir_maps"; \
 	$(IR_LEF_CASE) > $(CHECKS)/ir_lef_case.log 2>&1 || failed="$$failed ir_lef_case"; \
 	$(POWER_WINDOW_CASE) > $(CHECKS)/power_window_case.log 2>&1 || failed="$$failed power_window_case"; \
+	if [ "$(FLOW_VARIANT)" = compact ]; then \
+	  $(ECO_DIODE_CASE) > $(CHECKS)/eco_diode_case.log 2>&1 || failed="$$failed eco_diode_case"; fi; \
 	if [ "$(FLOW_VARIANT)" = eco ]; then \
 	  $(MAKE) --no-print-directory check-eco-kit-fails > $(CHECKS)/eco_kit_case.log 2>&1 || failed="$$failed eco_kit_case"; \
 	  $(MAKE) --no-print-directory check-eco-unchanged > $(CHECKS)/eco_unchanged.log 2>&1 || failed="$$failed eco_unchanged"; fi; \
@@ -364,27 +415,34 @@ check-ir-lef-fails:
 check-power-window-fails:
 	$(POWER_WINDOW_CASE)
 
-# Outside CI: rebuild both levels from synthesis to GDS, then at each level
+# Outside CI: rebuild every level from synthesis to GDS, then at each level
 # sign-off (which writes its figures to runs/signoff.csv) and the project's
 # checks side by side. The ECO level is built while the main level's
-# sign-off runs, and judged after it. Every step runs to the end, so one run
-# gives every result; sign-off's own output is in build/signoff/full.log and
-# build/signoff/eco.log. signoff-build does the same on the build as it
-# stands, redoing only the stages whose inputs changed.
+# sign-off runs, and judged after it; the compact level follows. Every step
+# runs to the end, so one run gives every result; sign-off's own output is
+# in build/signoff/full.log, eco.log and compact.log. signoff-build does the
+# same on the build as it stands, redoing only the stages whose inputs
+# changed, and signoff-compact rebuilds and judges the compact level alone.
 signoff:
 	$(MAKE) --no-print-directory clean-flow FLOW_VARIANT=base
 	$(MAKE) --no-print-directory clean-flow FLOW_VARIANT=eco
+	$(MAKE) --no-print-directory clean-flow FLOW_VARIANT=compact
 	$(MAKE) --no-print-directory signoff-build
+
+signoff-compact:
+	$(MAKE) --no-print-directory clean-flow FLOW_VARIANT=compact
+	$(MAKE) --no-print-directory FLOW_VARIANT=compact signoff-level
 
 signoff-build:
 	$(MAKE) --no-print-directory FLOW_VARIANT=base gds
 	mkdir -p build/signoff
 	status=0; \
 	$(MAKE) --no-print-directory FLOW_VARIANT=base signoff-level > build/signoff/base-level.log 2>&1 & main=$$!; \
-	$(MAKE) --no-print-directory FLOW_VARIANT=eco eco-gds handoff-netlist || status=1; \
+	$(MAKE) --no-print-directory FLOW_VARIANT=eco keepout-gds handoff-netlist || status=1; \
 	wait $$main || status=1; \
 	tail -n 60 build/signoff/base-level.log; \
 	$(MAKE) --no-print-directory FLOW_VARIANT=eco signoff-level || status=1; \
+	$(MAKE) --no-print-directory FLOW_VARIANT=compact signoff-level || status=1; \
 	exit $$status
 
 # One level: sign-off and the project's checks on its final results; the
@@ -400,7 +458,7 @@ signoff-level: $(LEVEL_GDS) $(LEVEL_NETLIST)
 	exit $$status
 
 clean-flow:
-	rm -f $(WORK_HOME)/sealring.gds
+	rm -f $(SEALRING)
 	rm -rf $(WORK_HOME)/results/ihp-sg13g2/fsa_chip/$(FLOW_VARIANT) \
 		$(WORK_HOME)/logs/ihp-sg13g2/fsa_chip/$(FLOW_VARIANT) \
 		$(WORK_HOME)/objects/ihp-sg13g2/fsa_chip/$(FLOW_VARIANT) \

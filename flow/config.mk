@@ -61,10 +61,16 @@ export SETUP_SLACK_MARGIN = 0.1
 export FOOTPRINT_TCL = $(FLOW_DIR)/pads.tcl
 export DIE_AREA = 0 0 2929 2929
 export CORE_AREA = 399.84 400.68 2528.16 2528.82
+export CORE_UTILIZATION_TARGET = 52
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export KEEPOUT_SIZE = 400
 export MACRO_PLACE_HALO = 20 20
+# Macro bands (um): west band, south band, spine, channel C1, hub, channel C2,
+# north margin; the specification's floorplan section derives them
+export MACRO_BANDS = 140 120 230 200 330 200 40
+export MACRO_TILE_SHIFT = 7
+export HUB_SPARES = 0
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl

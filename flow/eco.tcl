@@ -96,31 +96,11 @@ report_eco "before ECO"
 
 set block [ord::get_db_block]
 
-# Gate pins over the antenna ratio on the loaded wires. The check lists each
-# violating net with every one of its gate pins ("Pin: instance/pin
-# (master)"), each followed by its layers, where a ratio over the rule ends
-# in "(VIOLATED)".
+# Gate pins over the antenna ratio on the loaded wires, by name
+source [file join [file dirname [info script]] antenna_diodes.tcl]
 set antenna_report $::env(REPORTS_DIR)/${output}_antennas_before.log
 check_antennas -report_file $antenna_report
-set antenna_pins {}
-set pin_iterm ""
-set report [open $antenna_report]
-while {[gets $report line] >= 0} {
-  if {[regexp {^\s*(Net|Pin):} $line]} {
-    set pin_iterm ""
-  }
-  if {[regexp {^\s*Pin:\s+(\S+)/(\S+)\s} $line -> inst_name pin_name]} {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
-      utl::error FLW 1012 "antenna report names $inst_name/$pin_name, which the database does not hold"
-    }
-    set pin_iterm [$inst findITerm $pin_name]
-  } elseif {$pin_iterm ne "" && [string match "*(VIOLATED)*" $line]} {
-    lappend antenna_pins $pin_iterm
-    set pin_iterm ""
-  }
-}
-close $report
+set antenna_pins [pins_over_ratio $antenna_report]
 utl::info FLW 1013 "[llength $antenna_pins] gate pins over the antenna ratio"
 
 remove_fillers
@@ -344,17 +324,7 @@ utl::info FLW 1009 "[buffer_weak_drivers] weak drivers buffered"
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.2 -repair_tns 100
 
 # One diode beside each gate pin that was over the antenna ratio
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-foreach iterm $antenna_pins {
-  set box [[$iterm getInst] getBBox]
-  incr diodes
-  set diode [odb::dbInst_create $block $diode_master eco${pass}_diode_$diodes]
-  $diode setLocation [$box xMin] [$box yMin]
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect [$iterm getNet]
-}
-utl::info FLW 1014 "$diodes antenna diodes"
+utl::info FLW 1014 "[place_antenna_diodes $antenna_pins eco${pass}_diode] antenna diodes"
 
 # Only new, resized or reconnected cells may move
 set changed {}

@@ -16,13 +16,10 @@ set core_height [expr {double([$core dy]) / $dbu}]
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set keepout $::env(KEEPOUT_SIZE)
 
-# Bands and channels (um, from the core's south-west corner)
-set west_band 140
-set south_band 120
-set spine 230
-set channel 200
-set hub 330
-set north_margin 40
+# Bands and channels (um, from the core's south-west corner), and the
+# number of spare banks that go to the west end of the hub
+lassign $::env(MACRO_BANDS) west_band south_band spine channel_low hub channel_high north_margin
+set hub_spares $::env(HUB_SPARES)
 
 # Origins go on the site width in x and the row height in y, so rows are cut
 # cleanly and Metal2 pins land on tracks
@@ -51,9 +48,11 @@ proc bank_index {inst} {
 # The global router's tiles are 7.2 um (15 Metal2 pitches) from the die's
 # origin. A macro edge deep inside a tile leaves that tile a sliver of
 # tracks, and route1 overflowed in exactly those tiles along the spine and the
-# pin edges. Those edges are moved, within a few sites or rows, to a tile
-# boundary or just past one, at most seven sites or rows away.
+# pin edges. Those edges are moved to a tile boundary or just past one, at
+# most MACRO_TILE_SHIFT sites or rows away. In a tight stack a long move eats
+# a channel or pushes the stack into the keep-out, so the limit is per level.
 set gcell 7.2
+set ::tile_shift $::env(MACRO_TILE_SHIFT)
 
 proc edge_intrusion {low high edge} {
   global gcell
@@ -67,7 +66,7 @@ proc edge_intrusion {low high edge} {
 proc best_shift {origin size step edge} {
   set best_shift 0
   set best_cost 1e9
-  for {set k -7} {$k <= 7} {incr k} {
+  for {set k -$::tile_shift} {$k <= $::tile_shift} {incr k} {
     set low [expr {$origin + $k * $step}]
     set cost [expr {[edge_intrusion $low [expr {$low + $size}] $edge] + 0.01 * abs($k)}]
     if {$cost < $best_cost} {
@@ -115,11 +114,13 @@ set pb_height [expr {double([$pb_master getHeight]) / $dbu}]
 
 set column_x [list $west_band [expr {$west_band + $pb_width + $spine}]]
 set row_y [list $south_band]
-lappend row_y [expr {[lindex $row_y 0] + $pb_height + $channel}]
+lappend row_y [expr {[lindex $row_y 0] + $pb_height + $channel_low}]
 lappend row_y [expr {[lindex $row_y 1] + $pb_height + $hub}]
-lappend row_y [expr {[lindex $row_y 2] + $pb_height + $channel}]
+lappend row_y [expr {[lindex $row_y 2] + $pb_height + $channel_high}]
 
 # Rows 0 and 2 face up (MX), rows 1 and 3 face down (R0)
+set row_bottom [dict create]
+set row_top [dict create]
 foreach inst $page_buffers {
   set index [bank_index $inst]
   set row [expr {$index / 2}]
@@ -127,19 +128,21 @@ foreach inst $page_buffers {
   set column [expr {$index % 2}]
   place_at $inst [lindex $column_x $column] [lindex $row_y $row] $orient \
     [expr {$column == 0 ? "high" : "low"}] [expr {$orient eq "MX" ? "high" : "low"}]
+  set box [$inst getBBox]
+  dict lappend row_bottom $row [expr {double([$box yMin]) / $dbu - $core_y}]
+  dict lappend row_top $row [expr {double([$box yMax]) / $dbu - $core_y}]
 }
 
-# Stack budget below the keep-out
-set stack_top [expr {[lindex $row_y 3] + $pb_height + $halo_y}]
+# Stack budget below the keep-out, as placed
+set stack_top [expr {[tcl::mathfunc::max {*}[dict get $row_top 3]] + $halo_y}]
 set stack_limit [expr {$core_height - $keepout}]
 utl::info FLW 203 [format "macro stack %.2f um of %.2f um below the keep-out" $stack_top $stack_limit]
 if {$stack_top > $stack_limit} {
   utl::error FLW 204 "macro stack runs into the keep-out"
 }
 
-# North band: the command queue at the core's west edge, the spare banks from
-# the keep-out westwards, all facing down; the three need all but about 200 um
-# of the width west of the keep-out
+# North band: the command queue at the core's west edge and the spare banks
+# that stay there from the keep-out westwards, all facing down
 set queue [macros_of RM_IHPSG13_1P_256x48_c2_bm_bist]
 set spares [lsort -command {apply {{a b} {expr {[bank_index $a] - [bank_index $b]}}}} \
   [macros_of RM_IHPSG13_1P_256x32_c2_bm_bist]]
@@ -150,9 +153,22 @@ set band_height [expr {double([[[lindex $queue 0] getMaster] getHeight]) / $dbu}
 set band_y [expr {$core_height - $north_margin - $band_height}]
 place_at [lindex $queue 0] $halo_x $band_y R0 none low
 
+# Hub spares at the west end of the hub, under the backs of PB4 and PB5,
+# pins down towards the crossbar's bank ports. The row snap takes them down,
+# never up into PB4's halo, since their edges stay off the tile grid.
 set spare_width [expr {double([[[lindex $spares 0] getMaster] getWidth]) / $dbu}]
+set spare_height [expr {double([[[lindex $spares 0] getMaster] getHeight]) / $dbu}]
+if {$hub_spares > 0 && $spare_height + 2 * $halo_y > $hub} {
+  utl::error FLW 207 "a spare bank and its halo do not fit in the hub"
+}
+set spare_x $west_band
+foreach inst [lrange $spares 0 [expr {$hub_spares - 1}]] {
+  place_at $inst $spare_x [expr {[tcl::mathfunc::min {*}[dict get $row_bottom 2]] - $halo_y - $spare_height}] R0
+  set spare_x [expr {$spare_x + $spare_width + 3 * $halo_x}]
+}
+
 set spare_x [expr {$core_width - $keepout - 2 * $halo_x - $spare_width}]
-foreach inst [lreverse $spares] {
+foreach inst [lreverse [lrange $spares $hub_spares end]] {
   place_at $inst $spare_x $band_y R0 none low
   set spare_x [expr {$spare_x - $spare_width - 3 * $halo_x}]
 }

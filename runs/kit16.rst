@@ -132,13 +132,20 @@ worst -0.241 ns at the slow corner, 4 threads.
 - The third pass stopped in its antenna diode step
   (``Error: eco.tcl, 356 invalid command name "NULL"``). The step collects
   the gate pins over the antenna ratio before the repair and connects a
-  diode to each afterwards; here nine such pins were found and at least one
-  of their cells was resized in between, which leaves the pin's handle
-  stale. In route16's own passes no listed cell was resized, and the step
-  placed 8 and 2 diodes.
+  diode to each afterwards; here nine such pins were found. This record
+  first put the stop down to a pin handle left stale by a resize. That was
+  reasoning, not a trace, and it was wrong: a later trace of the same pass
+  (release 1.2's work) found all nine handles valid and none of their cells
+  resized. The case database is the release database, which already holds
+  the main level's own ``eco3_diode_1`` and ``eco3_diode_2``, and
+  ``odb::dbInst_create`` returns NULL for a name that is taken. In route16's
+  own passes each pass starts on a database without its own names, and the
+  step placed 8 and 2 diodes.
 
 So the branch was taken out in af58e31: a miss on the kit's
 libraries stops the ECO level with the count, and needs an ECO written for
-it. The fault in the main level's script stays, because that script is
-frozen with release 1.0.2, and its only effect there would be on a later
-run whose repair resizes a cell with an antenna pin.
+it. Release 1.2 mends the diode step for the compact level, whose ECO runs
+on the kit's libraries: it finds the pins again by name after the repair
+and skips a diode name that is taken (``flow/antenna_diodes.tcl``, with the
+case ``tests/cases/eco_diode_case.tcl``, which runs the step twice on one
+database and failed on the old step).

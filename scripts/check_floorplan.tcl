@@ -2,9 +2,11 @@
 #
 # Usage: CHECK_DB=DATABASE openroad -exit scripts/check_floorplan.tcl, from
 # the project root. The flow settings (KEEPOUT_SIZE, MACRO_PLACE_HALO,
-# MIN_ROUTING_LAYER, MAX_ROUTING_LAYER) come from flow/config.mk unless set in
-# the environment. Prints one line a check and exits 1 if any check fails or
-# cannot run.
+# MACRO_BANDS, MACRO_TILE_SHIFT, HUB_SPARES, CORE_UTILIZATION_TARGET,
+# MIN_ROUTING_LAYER, MAX_ROUTING_LAYER) come from the environment, else from
+# the configuration files in CHECK_CONFIG (default flow/config.mk; the compact
+# level is "flow/config.mk flow/compact.mk"), later files overriding earlier
+# ones. Prints one line a check and exits 1 if any check fails or cannot run.
 
 set passed 0
 set failed 0
@@ -25,19 +27,37 @@ proc finish {} {
   exit [expr {$failed > 0}]
 }
 
-if {![catch {open flow/config.mk} channel]} {
+set configs [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) : "flow/config.mk"}]
+set settings {}
+foreach config $configs {
+  if {[catch {open $config} channel]} {
+    check settings 0 "cannot read $config"
+    finish
+  }
   foreach line [split [read $channel] \n] {
-    if {[regexp {^export\s+(\w+)\s*\??=\s*(.*\S)\s*$} $line -> name value] && ![info exists ::env($name)]} {
-      set ::env($name) $value
+    if {[regexp {^export\s+(\w+)\s*(\??=)\s*(.*\S)\s*$} $line -> name operator value]
+        && !($operator eq "?=" && [dict exists $settings $name])} {
+      dict set settings $name $value
     }
   }
   close $channel
 }
-foreach name {CHECK_DB KEEPOUT_SIZE MACRO_PLACE_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+dict for {name value} $settings {
+  if {![info exists ::env($name)]} {
+    set ::env($name) $value
+  }
+}
+foreach name {CHECK_DB KEEPOUT_SIZE MACRO_PLACE_HALO MACRO_BANDS MACRO_TILE_SHIFT HUB_SPARES CORE_UTILIZATION_TARGET
+              MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if {![info exists ::env($name)]} {
     check settings 0 "$name is not set"
     finish
   }
+}
+set numbers [list {*}$::env(MACRO_BANDS) $::env(MACRO_TILE_SHIFT) $::env(HUB_SPARES) $::env(CORE_UTILIZATION_TARGET)]
+if {[llength $::env(MACRO_BANDS)] != 7 || [lsearch -not -regexp $numbers {^[0-9]+(\.[0-9]+)?$}] >= 0} {
+  check settings 0 "unreadable MACRO_BANDS, MACRO_TILE_SHIFT, HUB_SPARES or CORE_UTILIZATION_TARGET: $numbers"
+  finish
 }
 if {[catch {read_db $::env(CHECK_DB)} message]} {
   check database 0 $message
@@ -241,10 +261,11 @@ foreach net [$block getNets] {
 check routed_layers [expr {$high_wires == 0}] "$high_wires signal wire shapes above $::env(MAX_ROUTING_LAYER)"
 
 # Utilization as the floorplan defines it: cells (no fill or decap) and
-# macros over the core less the keep-out. The 52% holds once routed, and
-# route7 added 2.8 points from placement to its routed database (the clock
-# trees, hold repair and repair on the global routes), so the placed database
-# must lie at 49.2% within half a point either way.
+# macros over the core less the keep-out. The level's target holds once
+# routed, and route7 added 122,342 um2 of cells from placement to its routed
+# database (the clock trees, hold repair and repair on the global routes),
+# 2.8 points of the main level's core, so the placed database must lie that
+# area below the target within half a point either way.
 set macro_area 0.0
 foreach inst $macros {
   set master [$inst getMaster]
@@ -252,8 +273,9 @@ foreach inst $macros {
 }
 set usable [expr {double([$core dx]) * [$core dy] - double($keepout) * $keepout}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $usable}]
-check utilization [expr {abs($utilization - (52.0 - 2.8)) <= 0.5}] [format "%.1f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2)" \
-  $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] [expr {$usable / $dbu / $dbu}]]
+set placed_target [expr {$::env(CORE_UTILIZATION_TARGET) - 100.0 * 122342 * $dbu * $dbu / $usable}]
+check utilization [expr {abs($utilization - $placed_target) <= 0.5}] [format "%.1f%% for %.1f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2)" \
+  $utilization $placed_target [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] [expr {$usable / $dbu / $dbu}]]
 
 # Stack height: page buffers and their halo end below the keep-out
 set stack_top [$core yMin]
@@ -265,6 +287,262 @@ foreach inst $macros {
 set stack [expr {$stack_top - [$core yMin]}]
 set limit [expr {[$core dy] - $keepout}]
 check stack_height [expr {$stack <= $limit}] "[um $stack] um of [um $limit] um"
+
+# Page-buffer rows (0 to 3 from the south) and columns (0 west, 1 east) by
+# bank number, as the macro script places them
+set row_boxes {}
+set column_boxes {}
+foreach inst $macros {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist"
+      && [regexp {pb[][_.]*(\d+)} [string map {\\ {}} [$inst getName]] -> index]} {
+    dict lappend row_boxes [expr {$index / 2}] [$inst getBBox]
+    dict lappend column_boxes [expr {$index % 2}] [$inst getBBox]
+  }
+}
+set stack_found 1
+foreach row {0 1 2 3} {
+  if {![dict exists $row_boxes $row] || [llength [dict get $row_boxes $row]] != 2} {
+    set stack_found 0
+  }
+}
+foreach column {0 1} {
+  if {![dict exists $column_boxes $column] || [llength [dict get $column_boxes $column]] != 4} {
+    set stack_found 0
+  }
+}
+if {!$stack_found} {
+  foreach name {south_band channel_c1 hub channel_c2 spine_tracks spare_banks} {
+    check $name 0 "no stack of two columns of four page buffers numbered 0 to 7"
+  }
+} else {
+  foreach row {0 1 2 3} {
+    dict set row_bottom $row [tcl::mathfunc::min {*}[lmap box [dict get $row_boxes $row] {$box yMin}]]
+    dict set row_top $row [tcl::mathfunc::max {*}[lmap box [dict get $row_boxes $row] {$box yMax}]]
+  }
+  set spine_low [tcl::mathfunc::max {*}[lmap box [dict get $column_boxes 0] {$box xMax}]]
+  set spine_high [tcl::mathfunc::min {*}[lmap box [dict get $column_boxes 1] {$box xMin}]]
+
+  # Band heights as placed. The tile move in the macro script may take
+  # MACRO_TILE_SHIFT rows at each edge of a band, and no more.
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set tile_loss [expr {2 * $::env(MACRO_TILE_SHIFT) * $row_height}]
+  set bands [list \
+    south_band "south band" 1 [$core yMin] [dict get $row_bottom 0] \
+    channel_c1 "channel C1" 3 [dict get $row_top 0] [dict get $row_bottom 1] \
+    hub "hub" 4 [dict get $row_top 1] [dict get $row_bottom 2] \
+    channel_c2 "channel C2" 5 [dict get $row_top 2] [dict get $row_bottom 3]]
+  foreach {name label field low high} $bands {
+    set planned [expr {round([lindex $::env(MACRO_BANDS) $field] * $dbu)}]
+    set budget [expr {$planned - $tile_loss}]
+    set height [expr {$high - $low}]
+    check $name [expr {$height >= $budget}] \
+      "$label [um $height] um as placed, at least [um $budget] um ([um $planned] um less $::env(MACRO_TILE_SHIFT) rows at each edge)"
+  }
+
+  # Spine: usable vertical tracks beside the PB2/PB3 row against the nets
+  # that cross that row between C1 and the hub. The router's share of each
+  # layer is what global routing leaves after the adjustments that
+  # flow/route_layers.tcl sets (flow/global_route_pre.tcl reads it).
+  set adjustments {}
+  if {![catch {open flow/route_layers.tcl} channel]} {
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^\s*set_global_routing_layer_adjustment\s+(\S+)\s+([0-9.]+)\s*$} $line -> span adjustment]} {
+        set ends [lmap name [split $span -] {$tech findLayer $name}]
+        if {"NULL" in $ends} {
+          continue
+        }
+        set first [[lindex $ends 0] getRoutingLevel]
+        set last [[lindex $ends end] getRoutingLevel]
+        foreach layer [$tech getLayers] {
+          if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $first && [$layer getRoutingLevel] <= $last} {
+            dict set adjustments [$layer getName] $adjustment
+          }
+        }
+      }
+    }
+    close $channel
+  }
+
+  # Supply via stacks under the TopMetal1 stripes across the PB2/PB3 row. A
+  # track is closed where a minimum-width wire on it would come within the
+  # layer's spacing of a via's metal.
+  set crossing_low [dict get $row_bottom 1]
+  set crossing_high [dict get $row_top 1]
+  set ::stripes {}
+  set ::stacks {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box yMax] <= $crossing_low || [$box yMin] >= $crossing_high} {
+          continue
+        }
+        if {[$box isVia]} {
+          lappend ::stacks $box
+        } elseif {[[$box getTechLayer] getName] eq "TopMetal1" && [$box getWireShapeType] eq "STRIPE"} {
+          lappend ::stripes [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+
+  # Usable vertical tracks between two x: the router's share of each
+  # vertical layer less the tracks that the via stacks close
+  proc usable_tracks {range_low range_high adjustments} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set usable 0.0
+    set summary {}
+    set faults {}
+    set stacked_stripes {}
+    set stripes_in [lmap stripe $::stripes {expr {[lindex $stripe 1] > $range_low && [lindex $stripe 0] < $range_high ? $stripe : [continue]}}]
+    foreach name {Metal2 Metal4} {
+      set layer [$tech findLayer $name]
+      set grid [$block findTrackGrid $layer]
+      if {$grid eq "NULL" || [$layer getDirection] ne "VERTICAL" || ![dict exists $adjustments $name]} {
+        lappend faults "no vertical $name tracks or router adjustment"
+        continue
+      }
+      set tracks [lmap x [$grid getGridX] {expr {$x > $range_low && $x < $range_high ? $x : [continue]}}]
+      set reach [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
+      set closed {}
+      foreach box $::stacks {
+        if {[$box xMax] <= $range_low || [$box xMin] >= $range_high} {
+          continue
+        }
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        lassign [$box getViaXY] via_x via_y
+        set under_stripe ""
+        foreach stripe $stripes_in {
+          if {[$box xMin] >= [lindex $stripe 0] && [$box xMax] <= [lindex $stripe 1]} {
+            set under_stripe $stripe
+          }
+        }
+        if {$under_stripe eq ""} {
+          continue
+        }
+        foreach shape [$via getBoxes] {
+          if {[$shape getTechLayer] ne $layer} {
+            continue
+          }
+          set low [expr {$via_x + [$shape xMin] - $reach}]
+          set high [expr {$via_x + [$shape xMax] + $reach}]
+          foreach x $tracks {
+            if {$x > $low && $x < $high} {
+              dict set closed $x 1
+              dict set stacked_stripes $under_stripe 1
+            }
+          }
+        }
+      }
+      set share [expr {1.0 - [dict get $adjustments $name]}]
+      set usable [expr {$usable + $share * [llength $tracks] - [dict size $closed]}]
+      lappend summary [format "%s %d x %.0f%% less %d" $name [llength $tracks] [expr {100 * $share}] [dict size $closed]]
+    }
+    return [list [expr {int(floor($usable))}] [join $summary {, }] [llength $stripes_in] [dict size $stacked_stripes] $faults]
+  }
+  set west_low [tcl::mathfunc::min {*}[lmap box [dict get $column_boxes 0] {$box xMin}]]
+  set east_high [tcl::mathfunc::max {*}[lmap box [dict get $column_boxes 1] {$box xMax}]]
+  lassign [usable_tracks $spine_low $spine_high $adjustments] usable summary stripe_count stacked_count track_faults
+  lassign [usable_tracks [$core xMin] $west_low $adjustments] west_usable west_summary - - west_faults
+  lassign [usable_tracks $east_high [$core xMax] $adjustments] east_usable east_summary - - east_faults
+  set track_faults [concat $track_faults $west_faults $east_faults]
+
+  # Nets with pins in C1 or below and in the hub or above, and how many of
+  # them lie wholly west or east of the spine
+  set wires 0
+  set west_wires 0
+  set east_wires 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set below 0
+    set above 0
+    set west 1
+    set east 1
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set west [expr {$west && $x < $spine_low}]
+      set east [expr {$east && $x > $spine_high}]
+      set below [expr {$below || $y < $crossing_low}]
+      set above [expr {$above || $y > $crossing_high}]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set west [expr {$west && $x < $spine_low}]
+      set east [expr {$east && $x > $spine_high}]
+      set below [expr {$below || $y < $crossing_low}]
+      set above [expr {$above || $y > $crossing_high}]
+    }
+    if {$below && $above} {
+      incr wires
+      incr west_wires $west
+      incr east_wires $east
+    }
+  }
+  # A net wholly west or east of the spine may cross in its outer band. What
+  # the bands cannot take, and every net with pins on both sides of the
+  # spine or in it, crosses in the spine.
+  set spanning [expr {$wires - $west_wires - $east_wires}]
+  set overflow_west [expr {max(0, $west_wires - $west_usable)}]
+  set overflow_east [expr {max(0, $east_wires - $east_usable)}]
+  set demand [expr {$spanning + $overflow_west + $overflow_east}]
+  set margin [expr {$usable - $demand}]
+  check spine_tracks [expr {![llength $track_faults] && $demand <= $usable}] [format \
+    "%d wires across the PB2/PB3 row: %d spanning the spine, %d wholly west (west band %d usable tracks), %d wholly east (east band %d); %d for the spine against %d usable tracks in a %s um spine (%s, %d TopMetal1 stripes, %d with via stacks), margin %d (%.0f%%) %s" \
+    $wires $spanning $west_wires $west_usable $east_wires $east_usable $demand $usable [um [expr {$spine_high - $spine_low}]] \
+    $summary $stripe_count $stacked_count $margin [expr {$demand ? 100.0 * $margin / $demand : 0}] $track_faults]
+
+  # Spare banks: none in the south band or a channel, HUB_SPARES of them at
+  # the hub's west end, west of the spine, with their halo inside the hub
+  set hub_low [dict get $row_top 1]
+  set hub_high [dict get $row_bottom 2]
+  set spare_faults {}
+  set spare_places {}
+  set hub_count 0
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x32_c2_bm_bist"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set name [expr {[regexp {spare[][_.]*(\d+)} [string map {\\ {}} [$inst getName]] -> index] ? "spare $index" : [$inst getName]}]
+    set place ""
+    foreach {band low high} [list "south band" [$core yMin] [dict get $row_bottom 0] "channel C1" [dict get $row_top 0] \
+                               [dict get $row_bottom 1] "channel C2" [dict get $row_top 2] [dict get $row_bottom 3]] {
+      if {[$box yMin] < $high && [$box yMax] > $low} {
+        lappend spare_faults "$name in the $band"
+        set place $band
+      }
+    }
+    if {[$box yMin] < $hub_high && [$box yMax] > $hub_low} {
+      incr hub_count
+      set place "in the hub at x [um [$box xMin]] to [um [$box xMax]] um"
+      if {[$box yMin] - $halo_y < $hub_low || [$box yMax] + $halo_y > $hub_high
+          || [$box xMin] - $halo_x < [$core xMin] || [$box xMax] + $halo_x > $spine_low} {
+        lappend spare_faults "$name in the hub with its halo outside the hub's west end (x [um [$box xMin]] to [um [$box xMax]], y [um [$box yMin]] to [um [$box yMax]] um)"
+      }
+    }
+    if {[$box yMin] >= [dict get $row_top 3]} {
+      set place "in the north band"
+    }
+    lappend spare_places "$name [expr {$place eq {} ? {beside the stack} : $place}]"
+  }
+  if {$hub_count != $::env(HUB_SPARES)} {
+    lappend spare_faults "$hub_count in the hub for HUB_SPARES $::env(HUB_SPARES)"
+  }
+  check spare_banks [expr {![llength $spare_faults]}] \
+    [expr {[llength $spare_faults] ? [join $spare_faults {; }] : [join $spare_places {, }]}]
+}
 
 # Pads: 22 an edge, each port on its edge, three core supply pads an edge
 set edge_of_prefix {tgt_ west ch0_ south ch1_ east spi_ north scan_ north core_clk north nand_clk north rst_n north test_mode north}

@@ -3,13 +3,14 @@
 # one that wrote it: the GDS in KLayout, and for each mode the netlist, the
 # SPEF of every corner and the mode's SDC in OpenSTA.
 # Usage: [CHECK_LIBRARIES=kit|platform] [READBACK_KEEPOUT="X0 Y0 X1 Y1"] \
-#   scripts/handoff_readback.sh [HANDOFF_DIR]
+#   [READBACK_DIE="X0 Y0 X1 Y1" READBACK_CORE="X0 Y0 X1 Y1"] scripts/handoff_readback.sh [HANDOFF_DIR]
 # With READBACK_KEEPOUT the GDS must hold no fill in that box below TopMetal2.
+# The outline is the main level's (flow/config.mk) unless given.
 set -uo pipefail
 handoff=$(realpath -m "${1:-build/handoff}")
 project=$(pwd)
-die=$(awk '/^export DIE_AREA/ {print $4, $5, $6, $7}' flow/config.mk)
-core=$(awk '/^export CORE_AREA/ {print $4, $5, $6, $7}' flow/config.mk)
+die=${READBACK_DIE:-$(awk '/^export DIE_AREA/ {print $4, $5, $6, $7}' flow/config.mk)}
+core=${READBACK_CORE:-$(awk '/^export CORE_AREA/ {print $4, $5, $6, $7}' flow/config.mk)}
 modes="func shift bist"
 failed=0
 

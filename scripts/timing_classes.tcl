@@ -1,6 +1,8 @@
 # Worst setup (slow corner) and hold (fast corner) slack by class of path,
 # in one mode, on a routed database with a typical SPEF that is scaled per
-# corner as sign-off scales it:
+# corner as sign-off scales it, or on a placed one with the flow's estimates
+# (CLASSES_SPEF=placement, ideal clocks), or on a database after the clock
+# step with global routes made here (CLASSES_SPEF=global_route):
 #   CLASSES_DB=X.odb CLASSES_SPEF=X.spef CLASSES_MODE=func CHECK_LIBRARIES=kit|platform \
 #     openroad -no_init -no_splash -exit scripts/timing_classes.tcl
 
@@ -24,10 +26,23 @@ read_db $::env(CLASSES_DB)
 
 set ::env(SIGNOFF_MODE) $::env(CLASSES_MODE)
 read_sdc constraints/$::env(CLASSES_MODE).sdc
-set_propagated_clock [all_clocks]
+if {$::env(CLASSES_SPEF) ne "placement"} {
+  set_propagated_clock [all_clocks]
+}
 
 # Capacitance scale per corner in a copy of the SPEF
 set spef $::env(CLASSES_SPEF)
+if {$spef eq "placement"} {
+  source flow/layer_rc.tcl
+  estimate_parasitics -placement
+  set corners {}
+} elseif {$spef eq "global_route"} {
+  source flow/layer_rc.tcl
+  source flow/route_layers.tcl
+  global_route -congestion_iterations 20 -allow_congestion
+  estimate_parasitics -global_routing
+  set corners {}
+}
 dict for {corner names} $corners {
   set scale [lindex $names 3]
   set copy [file rootname $spef].$corner.[pid].spef

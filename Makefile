@@ -34,6 +34,7 @@ READBACK_KEEPOUT = $(KEEPOUT_BOX)
 else ifeq ($(FLOW_VARIANT),compact)
 FLOW_CONFIGS = flow/config.mk flow/kit_libs.mk flow/compact.mk
 SEALRING = $(WORK_HOME)/sealring-compact.gds
+LEVEL_BONDPAD = $(foreach view,lef gds cdl,$(WORK_HOME)/bondpad/fsa_bondpad_70x77.$(view))
 LEVEL_ROUTE = eco
 LEVEL_GDS = keepout-gds
 LEVEL_CONFIG = signoff/fsa_chip-compact.toml
@@ -73,7 +74,7 @@ FLOW_COMMON = $(FLOW_CONFIGS) flow/layer_rc.tcl
 SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/synth.tcl flow/abc_area.script flow/config.mk $(MACRO_LIBS)
 SDC_INPUTS = $(RESULTS)/synth.stamp flow/flow.sdc $(sort $(wildcard constraints/*.tcl constraints/*.sdc))
 FLOORPLAN_INPUTS = $(RESULTS)/sdc.stamp $(FLOW_COMMON) flow/pads.tcl flow/tracks.tcl flow/macros.tcl \
-	flow/rows.tcl flow/pdn.tcl flow/pad_straps.tcl flow/scan_swap.tcl flow/fastroute.tcl
+	flow/rows.tcl flow/pdn.tcl flow/pad_straps.tcl flow/scan_swap.tcl flow/fastroute.tcl $(LEVEL_BONDPAD)
 PLACE_INPUTS = $(RESULTS)/floorplan.stamp $(FLOW_COMMON) flow/global_place_post.tcl flow/tie_share.tcl \
 	flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl
 TREE_INPUTS = $(RESULTS)/place.stamp $(FLOW_COMMON)
@@ -100,7 +101,7 @@ synth: $(MACRO_LIBS)
 		sh -c "cp flow/flow.sdc $(RESULTS)/1_2_yosys.sdc && $(ORFS) synth"
 endif
 
-floorplan: synth
+floorplan: synth $(LEVEL_BONDPAD)
 	$(STAGE) floorplan "2_*" "$(FLOORPLAN_INPUTS)" $(ORFS) floorplan
 
 place: floorplan
@@ -153,6 +154,11 @@ DIE_SIZE = $(shell awk '/^export DIE_AREA/ {size = $$6} END {print size}' $(FLOW
 $(SEALRING): $(FLOW_CONFIGS)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 		-rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) -rd output=$@
+
+# Bond pad of the compact level, drawn by flow/bondpad.py
+$(WORK_HOME)/bondpad/fsa_bondpad_70x77.lef $(WORK_HOME)/bondpad/fsa_bondpad_70x77.gds \
+$(WORK_HOME)/bondpad/fsa_bondpad_70x77.cdl &: flow/bondpad.py
+	klayout -b -r flow/bondpad.py -rd output_dir=$(WORK_HOME)/bondpad
 
 gds: eco $(SEALRING)
 	stamp=$$(cat $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(SEALRING) | sha1sum | cut -c1-40); \
@@ -224,8 +230,8 @@ KEEPOUT_BOX = $(shell awk '/^export CORE_AREA/ {x = $$6; y = $$7} /^export KEEPO
 DIE_BOX = $(shell awk '/^export DIE_AREA/ {box = $$4 " " $$5 " " $$6 " " $$7} END {print box}' $(FLOW_CONFIGS))
 CORE_BOX = $(shell awk '/^export CORE_AREA/ {box = $$4 " " $$5 " " $$6 " " $$7} END {print box}' $(FLOW_CONFIGS))
 ECO_FILL_SCRIPTS = flow/fill_eco.drc flow/merge_gds.py
-keepout-gds: $(LEVEL_ROUTE) $(SEALRING)
-	stamp=$$(cat $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(SEALRING) | sha1sum | cut -c1-40); \
+keepout-gds: $(LEVEL_ROUTE) $(SEALRING) $(LEVEL_BONDPAD)
+	stamp=$$(cat $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(SEALRING) $(LEVEL_BONDPAD) | sha1sum | cut -c1-40); \
 	if [ "$$(cat $(RESULTS)/6_finish.done 2>/dev/null)" != "$$stamp" ] || [ ! -f $(RESULTS)/6_1_merged.gds ]; then \
 	  $(ORFS) do-finish && $(ORFS) do-gds && echo $$stamp > $(RESULTS)/6_finish.done; fi
 	stamp=$$(cat $(RESULTS)/6_1_merged.gds $(ECO_FILL_SCRIPTS) | sha1sum | cut -c1-40); \
@@ -458,7 +464,7 @@ signoff-level: $(LEVEL_GDS) $(LEVEL_NETLIST)
 	exit $$status
 
 clean-flow:
-	rm -f $(SEALRING)
+	rm -f $(SEALRING) $(LEVEL_BONDPAD)
 	rm -rf $(WORK_HOME)/results/ihp-sg13g2/fsa_chip/$(FLOW_VARIANT) \
 		$(WORK_HOME)/logs/ihp-sg13g2/fsa_chip/$(FLOW_VARIANT) \
 		$(WORK_HOME)/objects/ihp-sg13g2/fsa_chip/$(FLOW_VARIANT) \

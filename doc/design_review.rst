@@ -266,3 +266,88 @@ needed (the specification, Operation), and fault 6 gave no error.
 
 Any later change to the architecture gets the same review before it is
 adopted, and its cases are added to this table.
+
+Compact derivative
+------------------
+
+The plan for the compact outline (65% utilization in a 2,712 um die) was
+reviewed for budget failures before its floorplan was built. C1 to C4 are
+its findings. P1 and P2 came later, from the first compact floorplans and
+from the ECO passes on the kit's libraries. Each row names the check or run
+that shows the case; the runs are recorded under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A 150 um spine was counted at 710 tracks on a 0.42 um pitch. Metal2
+       and Metal4 run on the 0.48 um site pitch (314 tracks a layer), the
+       router keeps 60% of Metal2 and 95% of Metal4, and each TopMetal1
+       stripe's via stack closes about 13 tracks on both layers, which
+       leaves about 422 usable tracks for the 484 wires between the hub and
+       C1 (115%).
+     - serious
+     - The spine is sized in usable tracks. The floorplan check counts them
+       from the database's track grids, the router's adjustments and the
+       via stacks as placed, and holds them against the nets that cross the
+       PB2/PB3 row and cannot take an outer band.
+     - ``scripts/check_floorplan.tcl`` (``spine_tracks``), failing on
+       ``tests/cases/bad_stack.tcl``; runs compact1 and compact2
+   * - C2
+     - The macro script moved each page-buffer row by up to seven rows onto
+       a 7.2 um global-route tile. At the compact core that move alone takes
+       C2 from 160 um to about 122 um, or at other row phases ends the stack
+       at 1,515 to 1,519 um, past the keep-out's edge at about 1,511 um, and
+       a check of fit, spine and stack top passes the case.
+     - major
+     - The tile move is a setting of the level (``MACRO_TILE_SHIFT``, 7 rows
+       at the main level, 2 at the compact one). The macro script stops on
+       a stack above the keep-out as placed, and the floorplan check holds
+       the south band, both channels and the hub as placed against their
+       planned heights less the move.
+     - ``flow/macros.tcl`` (FLW 204); ``scripts/check_floorplan.tcl``
+       (``south_band``, ``channel_c1``, ``hub``, ``channel_c2``,
+       ``stack_height``), failing on ``tests/cases/bad_stack.tcl``
+   * - C3
+     - A spare bank in the south band needs 138.78 um with its halo and
+       would push the stack 33 um into the keep-out.
+     - minor
+     - The spare bank that leaves the north band goes to the west end of
+       the hub, under the backs of PB4 and PB5, pins down.
+     - ``scripts/check_floorplan.tcl`` (``spare_banks``), failing on
+       ``tests/cases/bad_stack.tcl``
+   * - C4
+     - Figures: the main level's pad pitch is 104.05 um, and the
+       standard-cell area outside macros, halos and keep-out is 2.60 mm2
+       there and about 1.72 mm2 in the compact core (about 52% locally).
+     - minor
+     - Corrected in the specification's floorplan section.
+     - the specification, Floorplan (Compact derivative)
+   * - P1
+     - The plan's first split (spine 195 um, outer bands 73 um) counted 629
+       nets across the PB2/PB3 row on its placement, and global routing
+       ended 20 rounds with 28 tracks over, in the spine at C2's mouth and
+       at the hub's west end below the spare bank. The spare bank's halo
+       also reached 2.7 um past the hub, because the tile move lifted it a
+       row after the row snap.
+     - major
+     - Spine 235 um and outer bands of 54 um, so that the spine carries the
+       crossing nets with margin, and the hub spare bank takes the row snap
+       without a tile move.
+     - runs compact1 (overflow) and compact2 (no overflow)
+   * - P2
+     - The ECO passes' diode step stopped when a pass ran on a database that
+       already held its own diode names (``odb::dbInst_create`` returns
+       NULL for a name that is taken), as in the kit16 repair trial.
+     - major
+     - The step finds each pin again by name after the repair and skips a
+       diode name that is taken (``flow/antenna_diodes.tcl``).
+     - ``tests/cases/eco_diode_case.tcl`` (``make check-eco-diode-fails``,
+       in the compact level's ``make checks``), which failed on the old
+       step

@@ -567,6 +567,87 @@ The segment needs 51% of its tracks, against 108% in the first plan with a
 100 um spine. The global-route congestion map of each placed trial is kept
 with its run record.
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact level (``FLOW_VARIANT=compact``, ``flow/compact.mk``) is the
+same netlist, pads, modes and keep-out in a smaller outline, at 65% in
+place of 52%. Route16's final database holds 2,270,767 um2 of cells and
+macros (900,121 um2 of cells), so
+
+.. math::
+
+   S = \sqrt{\frac{2.270767}{0.65} + 0.16} = 1.9114
+
+The core is 1911.36 um wide (3982 sites) and 1912.68 um high (506 rows),
+with its lower corner at (399.84, 400.68) as at the main level. The ring
+keeps its depth, so the die is 2712 um square, 7,354,944 um2 against the
+specification's ceiling of 7,360,369 um2 (a 2,713 um square). Each edge
+holds its 22 pads at (2712 - 640) / 22 = 94.18 um, with about 14 um between
+I/O cells.
+
+The page buffers allow no rotation, so the stack keeps two columns of four,
+and the budget is the space around them.
+
+==================================================  ===========  ===========
+Budget                                              Main level   Compact
+==================================================  ===========  ===========
+width beside the two columns (bands and spine)      559 um       342 um
+height below the keep-out for the south band,       943 um       727 um
+channels and hub, less the top halo
+north band west of the keep-out, for 1,430 um       1,728 um     1,511 um
+of queue and spare macros
+row area outside macros, halos and keep-out         2.57 mm2     1.71 mm2
+==================================================  ===========  ===========
+
+The row areas are those of the placed databases. With about 0.90 mm2 of
+cells once routed, the compact rows are about 53% full, against 35% at the
+main level.
+
+The split was built twice. The plan's first split, a 195 um spine between
+73 um outer bands, routed globally with 28 tracks over after 20 rounds, in
+the spine where it meets C2 and at the hub's west end (runs, compact1). The
+second widens the spine to 235 um and narrows the bands to 54 um, which
+routed without overflow (runs, compact2). The heights follow the plan; the
+two-row tile move and the row snap shift them as placed.
+
+==============================================  ===========  ==========
+Band, from the south                            As written   As placed
+                                                (um)         (um)
+==============================================  ===========  ==========
+south band                                      90           79.38
+PB0, PB1                                        191.34       191.34
+channel C1, two halos                           160          175.32
+PB2, PB3                                        191.34       191.34
+hub, two halos                                  300          284.94
+PB4, PB5                                        191.34       191.34
+channel C2, two halos                           160          175.32
+PB6, PB7                                        191.34       191.34
+halo above PB6, PB7                             20           20
+total                                           1,495.36     1,500.32
+budget below the keep-out                       1,512.68     1,512.68
+==============================================  ===========  ==========
+
+The west band is 54.24 um, the spine 235.52 um and the east band 52.64 um
+as placed. The spine's usable tracks are counted as for the main level,
+with the router's share and the via stacks under the TopMetal1 stripes:
+490 tracks a layer give 490 x 60% - 65 on Metal2 and 490 x 95% - 65 on
+Metal4, 629 in all, against the plan's 484 wires between the hub and C1
+(30% margin). On the placed database 659 nets cross the PB2/PB3 row; 195
+lie wholly west of the spine and 154 wholly east, and the outer bands have
+121 and 150 usable tracks, so 388 nets need the spine (62% margin). The
+floorplan check makes this count on every placed database.
+
+The command queue and spare bank 1 stay in the north band, 40 um below the
+core's north edge. Spare bank 0 sits at the west end of the hub under the
+backs of PB4 and PB5, pins down, because the north band leaves only 81 um
+for the halos of all three and the south band cannot take a 118.78 um bank
+with its halo. In compact2's placement the front end's registers lie along
+the west edge from C1 to the north band, channel engine 0 around the spine
+from C1 to the hub rather than in the 79 um south band, channel engine 1 in
+the hub's east half up to C2, and the scheduler, as at the main level,
+between the top row and the north band rather than in the hub.
+
 Power grid
 ----------
 

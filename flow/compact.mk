@@ -32,3 +32,12 @@ export HUB_SPARES = 1
 
 export PLACE_DENSITY = 0.66
 export SEAL_GDS = $(WORK_HOME)/sealring-compact.gds
+
+# Bond pads 7 um longer towards their I/O cells (flow/bondpad.py), so that
+# the pad metal leaves the opening by the kit's 7 um exit length and no via
+# lies under the opening. The I/O cells stay 140 um from the die edge.
+export IO_BONDPAD_NAME = fsa_bondpad_70x77
+export IO_BONDPAD_SIZE = 77
+export IO_SEALRING_OFFSET = 63
+export ADDITIONAL_LEFS += $(WORK_HOME)/bondpad/$(IO_BONDPAD_NAME).lef
+export ADDITIONAL_GDS += $(WORK_HOME)/bondpad/$(IO_BONDPAD_NAME).gds

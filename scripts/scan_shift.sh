@@ -24,7 +24,7 @@ mkdir -p "$out"
 awk '
   skip && /;/ { skip = 0; next }
   skip { next }
-  /^[ \t]*(bondpad_[^ ]*|sg13g2_Corner|sg13g2_Filler[0-9]*|sg13g2_fill_[0-9]*|sg13g2_decap_[0-9]*)[ \t]/ {
+  /^[ \t]*((fsa_)?bondpad_[^ ]*|sg13g2_Corner|sg13g2_Filler[0-9]*|sg13g2_fill_[0-9]*|sg13g2_decap_[0-9]*)[ \t]/ {
     if ($0 !~ /;/) skip = 1
     next
   }

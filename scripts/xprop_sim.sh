@@ -24,7 +24,7 @@ mkdir -p "$out"
 awk '
   skip && /;/ { skip = 0; next }
   skip { next }
-  /^[ \t]*bondpad_[^ ]*[ \t]/ {
+  /^[ \t]*(fsa_)?bondpad_[^ ]*[ \t]/ {
     if ($0 !~ /;/) skip = 1
     next
   }

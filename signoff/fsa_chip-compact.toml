@@ -52,6 +52,14 @@ lib = { slow = "$kit_lib/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 lib = { slow = "$kit_lib/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$kit_lib/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$kit_lib/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 
+# The compact level's own bond pad, drawn by flow/bondpad.py: metal and
+# passivation only, one terminal
+[[macro]]
+name = "fsa_bondpad_70x77"
+gds = "build/flow/bondpad/fsa_bondpad_70x77.gds"
+lef = "build/flow/bondpad/fsa_bondpad_70x77.lef"
+netlist = "build/flow/bondpad/fsa_bondpad_70x77.cdl"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -83,6 +83,45 @@ proc leaf_place {sinks} {
 
 source [file join [file dirname [info script]] clock_sinks.tcl]
 
+# Clock gates across the SRAM rows
+#
+# A clock gate is placed with its enable logic, and the tree builder puts
+# the root of its gated tree among the registers behind it. Where that root
+# lies across an SRAM row from the gate, the gate's own output, from a cell
+# of drive 1, runs round the row. In compact2 PB4's data gate sat in C2 with
+# its tree's root in the hub, 288 um away, and drove 0.35 pF at 2.2 ns of
+# slew: the gated registers' clock came 1.6 ns late and missed hold by
+# 0.29 ns after the first ECO pass. Such a gate moves beside the root. The
+# leaf that clocks the gate is then across the row instead, and gets a
+# buffer of its own below, like any other leaf, with a strong drive.
+set block [ord::get_db_block]
+set moved_gates 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm GCLK]
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || $output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+  }
+  set box [$inst getBBox]
+  set here [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  if {![llength $loads] || ![across_macro $here [set place [leaf_place $loads]]]} {
+    continue
+  }
+  $inst setLocation [expr {round([lindex $place 0] * $dbu)}] [expr {round([lindex $place 1] * $dbu)}]
+  incr moved_gates
+  utl::info FLW 817 [format "%s: moved beside its gated tree at (%.1f, %.1f)" [$inst getName] {*}$place]
+}
+if {$moved_gates > 0} {
+  detailed_placement
+}
+
 # Clock nets as the timer traces them from the clock sources, and the
 # buffers and inverters among the cells, by their Liberty function. A leaf
 # is a buffer that drives a clock net with registers and no macro on it.

@@ -392,13 +392,14 @@ POWER_WINDOW_CASE = tests/cases/power_window_case.sh $(CHECK_NETLIST) $(CHECK_SP
 
 # The project's own checks on the final results; every one runs, and the
 # target fails if any of them does
+UTILIZATION_TARGET = $(shell awk '/^export CORE_UTILIZATION_TARGET/ {target = $$4} END {print target}' $(FLOW_CONFIGS))
 checks:
 	mkdir -p $(CHECKS)
 	failed=""; \
 	scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECKS)/scan > $(CHECKS)/scan_shift.log 2>&1 || failed="$$failed scan_shift"; \
 	scripts/xprop_sim.sh $(CHECK_NETLIST) $(CHECKS)/xprop > $(CHECKS)/xprop_sim.log 2>&1 || failed="$$failed xprop_sim"; \
 	scripts/power_ratio.sh $(CHECK_NETLIST) $(CHECK_SPEF) $(CHECKS)/power > $(CHECKS)/power_ratio.log 2>&1 || failed="$$failed power_ratio"; \
-	scripts/utilization.tcl $(RESULTS)/6_final.odb > $(CHECKS)/utilization.log 2>&1 || failed="$$failed utilization"; \
+	scripts/utilization.tcl $(RESULTS)/6_final.odb $(UTILIZATION_TARGET) > $(CHECKS)/utilization.log 2>&1 || failed="$$failed utilization"; \
 	scripts/clock_skew.tcl $(RESULTS)/6_final.odb constraints/func.sdc $(RESULTS)/6_final.spef slow $(CHECKS)/clock > $(CHECKS)/clock_skew.log 2>&1 || failed="$$failed clock_skew"; \
 	scripts/ir_maps.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(CHECKS)/power/virus.saif $(CHECKS)/ir > $(CHECKS)/ir_maps.log 2>&1 || failed="$$failed ir_maps"; \
 	$(IR_LEF_CASE) > $(CHECKS)/ir_lef_case.log 2>&1 || failed="$$failed ir_lef_case"; \

@@ -35,8 +35,9 @@ with the flow's final results as defaults. Build output goes to
        power
      - ``scripts/power_ratio.sh $(RESULTS)/6_final.v $(RESULTS)/6_final.spef``
    * - ``utilization.tcl``
-     - Utilization is 52% within one point
-     - ``scripts/utilization.tcl $(RESULTS)/6_final.odb``
+     - Utilization is the level's target (52%, or 65% at the compact
+       level) within one point
+     - ``scripts/utilization.tcl $(RESULTS)/6_final.odb 52``
    * - ``clock_skew.tcl``
      - Insertion delay and skew per clock and per group (measurement)
      - ``scripts/clock_skew.tcl $(RESULTS)/6_final.odb constraints/func.sdc $(RESULTS)/6_final.spef``
@@ -205,6 +206,32 @@ the two agree: VDD 2.48 against 2.46 mV and VSS
 buffer 4, and pin by pin within 0.2 mV everywhere but at some pad cells and
 I/O fillers in the ring (at most 0.58 mV). The maps carry 0.3% more core
 power (84.91 against 84.67 mW).
+
+The compact level (``FLOW_VARIANT=compact``) runs them as the ECO level
+does, into ``build/checks-compact/`` on the views of
+``build/handoff-compact/``, with its 65% target for the utilization, and
+adds one case: ``tests/cases/eco_diode_case.tcl`` (``make
+check-eco-diode-fails``) runs the ECO passes' diode step twice on the
+level's routed database, the first time with one listed pin's cell resized,
+and fails unless every listed pin gets a diode of its own on its net. The
+old step, which kept pin handles and named diodes by count alone, stopped
+on the second run (a diode name already taken); the step as it stands
+passes.
+
+The floorplan check in CI (``scripts/check_floorplan.tcl``) reads the
+level's settings (``CHECK_CONFIG``, the level's flow configuration files in
+order) and holds, on each placed database, the macros, keep-out, grid,
+routing layers, pads and scan chains, and the placed utilization against
+the level's target less the 122,342 um2 that route7 added after placement.
+For the macro stack it holds, as placed, the south band, both channels
+and the hub against their planned heights less the tile move at each edge,
+the stack top below the keep-out, the spare banks' places, and the spine's
+usable vertical tracks against the nets that cross the PB2/PB3 row and
+cannot take an outer band. ``tests/cases/bad_floorplan.tcl`` breaks a copy
+six ways and ``tests/cases/bad_stack.tcl`` breaks the stack (rows moved into
+the bands and the keep-out, the spine narrowed to two fifths, a spare bank
+in the south band); ``make check-floorplan-fails`` runs both at each level
+and requires each check to fail by name.
 
 Runs and failing inputs
 -----------------------

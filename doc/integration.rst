@@ -96,10 +96,40 @@ gives none, and the kit's own 70 um bond-pad cell (from its PCell script)
 at the same offset still gives 473 (88 on each of Metal3 to TopMetal1 and
 121 on TopMetal2). The 596 Metal2 markers come from the platform bond pad's
 Metal2 layer, which the kit's PCell lacks. Sign-off reads the pad cells as
-black boxes and does not count these markers. A bond pad drawn 7 um longer
-towards the cell, with its window still over the outer 70 x 70 um and placed
-at (5, -77) um, gave no marker and no other rule on single cells and on two
-cut-outs of the pad ring; it is not part of this release.
+black boxes and does not count these markers.
+
+The compact level has a bond pad of its own, ``fsa_bondpad_70x77``, drawn
+by ``flow/bondpad.py`` at build time. It is 70 um wide and 77 um long:
+Metal2 to TopMetal2 over the whole cell, the pad (dfpad) and its
+passivation opening over the outer 70 x 70 um only, 2.5 um inside the
+TopMetal2, and the vias between the metals only in the 7 um strip towards
+the I/O cell. That strip is the exit metal that Pad.fR asks for, no via lies
+under the opening (Pad.kR), and the opening moves 7 um outwards, 15.5 um
+from the I/O cell's Activ (Pad.d1R asks 11.2 um). The pad is placed at
+(5, -77) um with ``IO_BONDPAD_SIZE`` 77 and ``IO_SEALRING_OFFSET`` 63, so
+the I/O cells stay 140 um from the die edge; the opening is 29.1 um from
+the seal ring (Pad.dR recommends 25 um, and a pad 5 um nearer the edge
+breaks it).
+
+=====================================  ==================  ==================
+Layout (kit decks, recommended rules)  Platform bond pad   fsa_bondpad_70x77
+                                       at (5, -70)         at (5, -77)
+=====================================  ==================  ==================
+each of the nine I/O cells, main       8 to 32 Pad.fR      0
+deck (back end and full)
+each of the nine I/O cells, maximal    Pad.kR 144,         0
+deck                                   Pad.d1R 1
+south-west corner cut-out, maximal     Pad.kR 864,         0
+deck                                   Pad.d1R 6
+whole compact pad ring with seal       Pad.fR 1,069        0
+ring, main deck back end
+=====================================  ==================  ==================
+
+These were run on test layouts built from the compact level's own pad
+placement (``flow/pads.tcl``); the maximal deck was not run on the whole
+ring (it was stopped after 27 minutes), and the main deck's front end not on
+the whole ring. The main and ECO levels keep the platform's bond pad, since
+their layout is released.
 
 Clocks
 ------

@@ -59,6 +59,8 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 `repair16`_       2026-12-25  a3bcc29  ECO pass, case    -0.26    --         +0.04     --        --             --  --
 `route17`_        2026-12-25  af58e31  sign-off          +0.15    0          +0.05     0         0         900,271  52.0%
 `route17`_ ECO    2026-12-25  af58e31  sign-off, kit     +0.01    0          +0.01     0         0         900,271  52.0%
+`compact1`_       2026-12-25  f890727  global route      +0.04    0          +0.05     28        --        764,621  61.0%
+`compact2`_       2026-12-25  f890727  global route      +0.04    0          +0.05     0         --        764,621  61.1%
 ================  ==========  =======  ================  =======  =========  ========  ========  =====  ==========  ===========
 
 .. _synth_w16: synth_w16.rst
@@ -100,3 +102,5 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 .. _eco16: route17.rst#the-eco-level-in-the-working-build-eco16
 .. _repair16: kit16.rst#the-main-level-s-eco-passes-as-the-repair-a-trial
 .. _route17: route17.rst
+.. _compact1: compact1.rst
+.. _compact2: compact1.rst#compact2-a-wider-spine

@@ -60,9 +60,12 @@ its repairs::
    Total          2182836        622148           28.50%             0 /  0 /  0
 
 Wire length fell from 5,751,360 to 5,540,306 um (route16: 5,686,012 um).
-After the stage's repairs the flow read setup -0.529 ns and hold +0.045 ns
-on its own constraints and global-route estimates, where route16 read
--0.474 and +0.034 ns at the same point and met sign-off once routed.
+The stage's first timing repair reached setup +0.040 ns (compact1:
++0.035 ns). After its second electrical repair and the timing repair
+that follows it, the flow read setup -0.529 ns and hold +0.045 ns on its
+own constraints and global-route estimates, where route16 read -0.474 and
++0.034 ns at the same point and met sign-off once routed. The table of runs
+gives the first repair's figures for both trials.
 
 The worst path of each class on the stage's database (func,
 ``scripts/timing_classes.tcl`` with global routes made in its session, the
@@ -101,6 +104,39 @@ check derives for 65% once routed.
 ``img/compact2_place.png`` shows the cells. As at the main level, the
 scheduler sits between the top row of page buffers and the north band, not
 in the hub, and the south band below PB0/PB1 stays nearly empty.
+
+Compact2 through detailed routing and the ECO passes
+----------------------------------------------------
+
+Compact2's build went on to detailed routing at 8 threads: 0 violations
+after 25 minutes, and again after two antenna rounds. The three ECO passes
+then did not converge (slow and fast corner, ECO's scaled extraction)::
+
+   [INFO FLW-1001] before ECO: slow setup -0.221 ns, hold -0.253 ns
+   [INFO FLW-1001] before ECO: fast setup 2.757 ns, hold -0.098 ns
+   [INFO FLW-1001] after ECO: slow setup -0.025 ns, hold -0.285 ns
+   [INFO FLW-1001] after ECO: fast setup 2.760 ns, hold -0.348 ns
+   [INFO FLW-1001] after ECO: slow setup -0.174 ns, hold -0.340 ns
+   [INFO FLW-1001] after ECO: fast setup 2.758 ns, hold -0.140 ns
+
+Every hold miss ended on a ``din`` register of PB4's bank port. The path
+of the worst (slow corner, after the first pass)::
+
+   1  0.348  2.184  1.619  4.296 ^ u_core.u_crossbar.g_pb[4].u_bank.u_data_gate.u_cell/GCLK (sg13g2_slgcp_1)
+   2  0.019  0.109  0.682  4.978 ^ clkbuf_0_u_core.u_crossbar.g_pb[4].u_bank.data_clk/X (sg13g2_buf_16)
+   ...
+                            -0.285   slack (VIOLATED)
+
+The placer had put PB4's data gate in C2, by its leaf of the core clock,
+and half of the ``din`` registers in the hub below PB4, so the tree builder
+put the gated tree's root in the hub, 288 um from the gate across the
+macro row. The gate, of drive 1, drove 0.35 pF round the row at 2.2 ns of
+slew, and its registers' clock came 1.6 ns late. The clock step's leaf
+buffers (``flow/clock_leaves.tcl``) serve only buffers, not gates. No other
+gate in compact2, and none at the main level, is across a macro from its
+tree. The clock step now moves such a gate beside its tree's root, and the
+leaf that clocks it gets a buffer on that side as any leaf does (87482da).
+The build was stopped in the third pass.
 
 What was not checked
 --------------------

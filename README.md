@@ -157,17 +157,19 @@ numpy for the wire parasitics fit (`scripts/rc_fit.py`, outside CI).
 make ci
 ```
 
-runs `signoff validate` on the ECO level's configuration, `signoff run signoff/fsa_chip.toml --only lock,design,bench,mutants`, every unit
-bench (`tests/unit/run.sh`), and the flow through placement with the
-floorplan check, the placement checks, their failing cases and
-`signoff run --early` on the placed database. `.ci/run` installs what these
-use and calls it.
+runs `signoff validate` on the ECO and compact levels' configurations,
+`signoff run signoff/fsa_chip.toml --only lock,design,bench,mutants`, every
+unit bench (`tests/unit/run.sh`), and at the main and the compact level the
+flow through placement with the floorplan check, its failing cases and
+`signoff run --early` on the placed database, then the placement checks'
+failing case. `.ci/run` installs what these use and calls it.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`,
-`make eco` (the three-pass ECO on the routed database, part of the `gds` chain), `make eco-gds FLOW_VARIANT=eco` (the ECO level to its GDS), `make check-eco-kit-fails` and `make check-eco-unchanged` (with `FLOW_VARIANT=eco`, both in that level's `make checks`), `make check-power-window-fails` (after `make checks`: the power ratio's window cut must stop on a broken SAIF), `make check-ir-lef-fails` (after `make checks`, which also runs both cases: the IR maps must stop on a technology LEF without a layer's resistance), `make handoff` (the hand-off views in `build/handoff/`, or `build/handoff-eco/` with `FLOW_VARIANT=eco`, which `make handoff-readback` reads back), `make model` (Murphi models, outside CI), `make cells` (cell count per unit)
-`make signoff` (rebuilds both levels from a clean checkout and runs the
-whole sign-off and the project's own checks at each) and `make signoff-build` (the same
-on the build as it stands, redoing only the stages whose inputs changed).
+`make grt` (through global route, to judge a floorplan), `make eco` (the three-pass ECO on the routed database, part of the `gds` chain), `make keepout-gds FLOW_VARIANT=eco` or `FLOW_VARIANT=compact` (that level to its GDS, with the keep-out free of fill), `make check-eco-diode-fails` (the ECO passes' diode step on a routed database, in the compact level's `make checks`), `make check-eco-kit-fails` and `make check-eco-unchanged` (with `FLOW_VARIANT=eco`, both in that level's `make checks`), `make check-power-window-fails` (after `make checks`: the power ratio's window cut must stop on a broken SAIF), `make check-ir-lef-fails` (after `make checks`, which also runs both cases: the IR maps must stop on a technology LEF without a layer's resistance), `make handoff` (the hand-off views in `build/handoff/`, or `build/handoff-eco/` with `FLOW_VARIANT=eco`, which `make handoff-readback` reads back), `make model` (Murphi models, outside CI), `make cells` (cell count per unit)
+`make signoff` (rebuilds the three levels from a clean checkout and runs the
+whole sign-off and the project's own checks at each), `make signoff-build` (the same
+on the build as it stands, redoing only the stages whose inputs changed) and
+`make signoff-compact` (the compact level alone, from its synthesis copy on).
 
 ## Layout of the repository
 
@@ -178,7 +180,7 @@ on the build as it stands, redoing only the stages whose inputs changed).
 | `tests/unit/` | unit benches; `tests/cases/` inputs for the project's own checks |
 | `model/` | Murphi models of the operation protocol and the scheduler pipeline |
 | `constraints/` | SDC by mode (`func`, `shift`, `bist`) |
-| `flow/` | ORFS configuration and the project's Tcl hooks |
+| `flow/` | ORFS configuration (`config.mk`, and `compact.mk` for the compact level) and the project's Tcl hooks |
 | `scripts/` | the project's own checks (scan shift, four-state reset, power ratio, utilization, clock skew, IR maps, floorplan) |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, models, integration notes, checks |

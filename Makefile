@@ -35,6 +35,7 @@ else ifeq ($(FLOW_VARIANT),compact)
 FLOW_CONFIGS = flow/config.mk flow/kit_libs.mk flow/compact.mk
 SEALRING = $(WORK_HOME)/sealring-compact.gds
 LEVEL_BONDPAD = $(foreach view,lef gds cdl,$(WORK_HOME)/bondpad/fsa_bondpad_70x77.$(view))
+ECO_PASSES = 1 2 3 4
 LEVEL_ROUTE = eco
 LEVEL_GDS = keepout-gds
 LEVEL_CONFIG = signoff/fsa_chip-compact.toml
@@ -127,19 +128,25 @@ grt: cts
 route: grt
 	$(STAGE) route "5_2_* 5_3_* 5_route.*" "$(RESULTS)/grt.stamp" $(ORFS) route
 
-# Timing ECO on the routed database in three passes (flow/eco.tcl), each
-# after an extraction in a session of its own (flow/eco_extract.tcl). The
-# first pass reads the routed original, 5_3_fillcell.odb, and the last one's
-# database takes the place of 5_route.odb before the finish step.
-ECO_INPUTS = $(RESULTS)/route.stamp $(FLOW_COMMON) flow/eco.tcl flow/antenna_diodes.tcl flow/eco_extract.tcl flow/eco_input.tcl \
-	flow/clock_sinks.tcl flow/route_layers.tcl flow/flow.sdc $(sort $(wildcard constraints/*.tcl))
+# Timing ECO on the routed database in passes (flow/eco.tcl), each after an
+# extraction in a session of its own (flow/eco_extract.tcl). The first pass
+# reads the routed original, 5_3_fillcell.odb, and the last one's database
+# takes the place of 5_route.odb before the finish step. Each pass mends
+# what the wires of the one before it left, so the last pass's own wires
+# are judged only by sign-off. The main level takes three passes. On the
+# compact level the third pass's new wires left one net over its slew and
+# capacitance limits (compact3), so it takes a fourth. The count goes into
+# a file that the stage's stamp reads, as the clock-leaf switch does.
+ECO_PASSES ?= 1 2 3
 eco: route
+	printf 'ECO_PASSES=%s\n' '$(ECO_PASSES)' > $(RESULTS)/eco.settings
 	$(STAGE) eco "5_4_* 5_route.*" "$(ECO_INPUTS)" sh -c \
-		'for pass in 1 2 3; do \
+		'for pass in $(ECO_PASSES); do \
 		  $(ORFS) run ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco$${pass}_extract && \
 		  $(ORFS) run ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco$$pass || exit 1; \
 		done; \
-		cp $(RESULTS)/5_4_eco3.odb $(RESULTS)/5_route.odb && cp $(RESULTS)/5_4_eco3.sdc $(RESULTS)/5_route.sdc'
+		last=$(lastword $(ECO_PASSES)); \
+		cp $(RESULTS)/5_4_eco$$last.odb $(RESULTS)/5_route.odb && cp $(RESULTS)/5_4_eco$$last.sdc $(RESULTS)/5_route.sdc'
 
 # GDS: the flow's stream with the kit's seal ring, then density fill in the
 # top cell. 6_1_merged.gds stays without fill; 6_final.gds is the chip. The

@@ -34,7 +34,7 @@ READBACK_KEEPOUT = $(KEEPOUT_BOX)
 else ifeq ($(FLOW_VARIANT),compact)
 FLOW_CONFIGS = flow/config.mk flow/kit_libs.mk flow/compact.mk
 SEALRING = $(WORK_HOME)/sealring-compact.gds
-LEVEL_BONDPAD = $(foreach view,lef gds cdl,$(WORK_HOME)/bondpad/fsa_bondpad_70x77.$(view))
+LEVEL_BONDPAD = $(foreach view,lef gds cdl lib v,$(WORK_HOME)/bondpad/fsa_bondpad_70x77.$(view))
 ECO_PASSES = 1 2 3 4
 LEVEL_ROUTE = eco
 LEVEL_GDS = keepout-gds
@@ -64,7 +64,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 MACRO_LIBS = $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist, \
 	$(foreach corner,typ_1p20V_25C slow_1p08V_125C fast_1p32V_m55C,$(WORK_HOME)/lib/$(macro)_$(corner).lib))
 
-.PHONY: ci ci-function unit synth floorplan place cts grt route eco gds eco-route keepout-gds signoff-compact check-eco-kit-fails check-eco-unchanged check-eco-diode-fails signoff-level handoff handoff-netlist handoff-ir handoff-readback check-handoff-readback-fails check-power-window-fails check-ir-lef-fails checks model ci-flow check-floorplan-fails check-place-fails maps cells signoff signoff-build clean-flow
+.PHONY: ci ci-function unit synth floorplan place cts grt route eco gds eco-route keepout-gds signoff-compact check-eco-kit-fails check-eco-unchanged check-eco-diode-fails check-pad-rules check-pad-rules-fails signoff-level handoff handoff-netlist handoff-ir handoff-readback check-handoff-readback-fails check-power-window-fails check-ir-lef-fails checks model ci-flow check-floorplan-fails check-place-fails maps cells signoff signoff-build clean-flow
 
 # Stages run through flow/stage.sh, which reruns one only when the content
 # of its inputs changes: the project files below, the flow configuration and
@@ -164,7 +164,8 @@ $(SEALRING): $(FLOW_CONFIGS)
 
 # Bond pad of the compact level, drawn by flow/bondpad.py
 $(WORK_HOME)/bondpad/fsa_bondpad_70x77.lef $(WORK_HOME)/bondpad/fsa_bondpad_70x77.gds \
-$(WORK_HOME)/bondpad/fsa_bondpad_70x77.cdl &: flow/bondpad.py
+$(WORK_HOME)/bondpad/fsa_bondpad_70x77.cdl $(WORK_HOME)/bondpad/fsa_bondpad_70x77.lib \
+$(WORK_HOME)/bondpad/fsa_bondpad_70x77.v &: flow/bondpad.py
 	klayout -b -r flow/bondpad.py -rd output_dir=$(WORK_HOME)/bondpad
 
 gds: eco $(SEALRING)
@@ -222,6 +223,17 @@ check-eco-kit-fails:
 	failing=$$(cat $(ECO_CASE)/5_4_kit.failing); [ "$$failing" -gt 0 ] || \
 		{ echo "the first step found no failing endpoint under the raised uncertainty"; exit 1; }
 	@echo "the ECO level's first step counted $$(cat $(ECO_CASE)/5_4_kit.failing) failing endpoints under the raised uncertainty"
+
+# The kit's pad rules (its maximal deck, recommended rules on, and the main
+# deck's pad and passivation tables) on the level's final GDS, on the ring
+# outside the core only, since the maximal deck derives every layer of the
+# whole chip before its first rule; 10 to 15 minutes and 6 GB, so outside
+# make checks. The rules must fail on one pad with the platform's bond pad.
+check-pad-rules:
+	scripts/pad_rules.sh $(RESULTS)/6_final.gds fsa_chip "$(CORE_BOX)" $(CHECKS)/pad_rules
+
+check-pad-rules-fails:
+	tests/cases/pad_rules_case.sh $(WORK_HOME)/bad_pad_rules
 
 # The ECO passes' diode step must give every listed pin a diode on its net,
 # with a listed cell resized and with the pass run again on its own output

@@ -99,3 +99,33 @@ with open(os.path.join(output_dir, name + ".lef"), "w") as stream:
 # Netlist for LVS: one terminal, no devices
 with open(os.path.join(output_dir, name + ".cdl"), "w") as stream:
     stream.write(f"* {name}\n.SUBCKT {name} pad\n.ENDS\n")
+
+# Timing view and behavioural model for sign-off: a pad terminal with no
+# arcs, and an empty module, since the cell is metal only. The terminal is
+# an input, as the LEF's pin without a direction reads.
+liberty = f"""library ({name}) {{
+  delay_model : table_lookup;
+  time_unit : "1ns";
+  voltage_unit : "1V";
+  current_unit : "1mA";
+  capacitive_load_unit (1, pf);
+  pulling_resistance_unit : "1kohm";
+  leakage_power_unit : "1nW";
+  nom_process : 1;
+  nom_temperature : 25;
+  nom_voltage : 1.2;
+  cell ({name}) {{
+    area : {width * length:g};
+    dont_touch : true;
+    dont_use : true;
+    pin (pad) {{
+      direction : input;
+      capacitance : 0;
+    }}
+  }}
+}}
+"""
+with open(os.path.join(output_dir, name + ".lib"), "w") as stream:
+    stream.write(liberty)
+with open(os.path.join(output_dir, name + ".v"), "w") as stream:
+    stream.write(f"module {name} (input pad);\nendmodule\n")

@@ -52,13 +52,15 @@ lib = { slow = "$kit_lib/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 lib = { slow = "$kit_lib/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$kit_lib/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$kit_lib/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 
-# The compact level's own bond pad, drawn by flow/bondpad.py: metal and
-# passivation only, one terminal
+# The compact level's own bond pad, drawn by flow/bondpad.py with its
+# views: metal and passivation only, one terminal, no timing arc
 [[macro]]
 name = "fsa_bondpad_70x77"
 gds = "build/flow/bondpad/fsa_bondpad_70x77.gds"
 lef = "build/flow/bondpad/fsa_bondpad_70x77.lef"
 netlist = "build/flow/bondpad/fsa_bondpad_70x77.cdl"
+lib = "build/flow/bondpad/fsa_bondpad_70x77.lib"
+model = ["build/flow/bondpad/fsa_bondpad_70x77.v"]
 
 [[mode]]
 name = "func"

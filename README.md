@@ -44,6 +44,20 @@ The ECO level's GDS differs in its fill: the keep-out carries none below
 TopMetal2, and the Activ fill squares are wider to keep the chip's Activ
 density at 35.6%.
 
+The compact level (`FLOW_VARIANT=compact`, `flow/compact.mk`,
+`signoff/fsa_chip-compact.toml` with the locked compact limits) is the work
+of release 1.2: the main level's synthesized netlist, copied and compared
+byte for byte, in a 2712 um square die with a 1911.36 x 1912.68 um core at
+65%, placed, routed and repaired on the kit's own Liberty at every step.
+Its floorplan keeps the two columns of page buffers with a 235 um spine and
+54 um outer bands, moves each row at most two rows onto a routing tile and
+puts one spare bank at the hub's west end (the specification, Floorplan,
+Compact derivative; `runs/compact1.rst`). Its bond pads are the project's
+own (`flow/bondpad.py`), with the exit metal that the kit's pad rules ask
+for. The scripts that it shares with the main level take its figures as
+settings, and the main level still rebuilds route16's final database byte
+for byte with them (`runs/main18.rst`).
+
 ## Targets
 
 Release 1.1's figures come from route17's ECO level (af58e31), release
@@ -96,9 +110,14 @@ libraries' differences) and `runs/route16.rst`; every run is listed in
   pass every bar, uncertainty and OCV included, and were not widened, so
   as not to change a clean, released layout for no failing check.
 - The 1,069 pad-exit markers of the kit's recommended rules inside the pad
-  cells come from the kit's I/O cells as the kit places their bond pads;
-  the integration notes give the rules, counts and cause and a bond pad
-  that would clear them, which is not in this release.
+  cells of the main and ECO levels come from the kit's I/O cells as the kit
+  places their bond pads; the integration notes give the rules, counts and
+  cause. The compact level's own bond pad clears them on test layouts of
+  its pad ring (integration notes, Bond pads and the pad-exit markers).
+- Release 1.2 is not made: the compact level's clean build and sign-off
+  from a clean checkout (`make signoff-compact`), its hand-off and read-back
+  and `signoff run --release` have not run. Its figures below are those of
+  compact3, the working build (`runs/compact3.rst`).
 
 ## Releases
 
@@ -165,7 +184,7 @@ flow through placement with the floorplan check, its failing cases and
 failing case. `.ci/run` installs what these use and calls it.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`,
-`make grt` (through global route, to judge a floorplan), `make eco` (the three-pass ECO on the routed database, part of the `gds` chain), `make keepout-gds FLOW_VARIANT=eco` or `FLOW_VARIANT=compact` (that level to its GDS, with the keep-out free of fill), `make check-eco-diode-fails` (the ECO passes' diode step on a routed database, in the compact level's `make checks`), `make check-eco-kit-fails` and `make check-eco-unchanged` (with `FLOW_VARIANT=eco`, both in that level's `make checks`), `make check-power-window-fails` (after `make checks`: the power ratio's window cut must stop on a broken SAIF), `make check-ir-lef-fails` (after `make checks`, which also runs both cases: the IR maps must stop on a technology LEF without a layer's resistance), `make handoff` (the hand-off views in `build/handoff/`, or `build/handoff-eco/` with `FLOW_VARIANT=eco`, which `make handoff-readback` reads back), `make model` (Murphi models, outside CI), `make cells` (cell count per unit)
+`make grt` (through global route, to judge a floorplan), `make eco` (the ECO passes on the routed database, three at the main level and four at the compact one, part of the `gds` chain), `make keepout-gds FLOW_VARIANT=eco` or `FLOW_VARIANT=compact` (that level to its GDS, with the keep-out free of fill), `make check-eco-diode-fails` (the ECO passes' diode step on a routed database, in the compact level's `make checks`), `make check-eco-kit-fails` and `make check-eco-unchanged` (with `FLOW_VARIANT=eco`, both in that level's `make checks`), `make check-power-window-fails` (after `make checks`: the power ratio's window cut must stop on a broken SAIF), `make check-ir-lef-fails` (after `make checks`, which also runs both cases: the IR maps must stop on a technology LEF without a layer's resistance), `make handoff` (the hand-off views in `build/handoff/`, or `build/handoff-eco/` with `FLOW_VARIANT=eco`, which `make handoff-readback` reads back), `make model` (Murphi models, outside CI), `make cells` (cell count per unit)
 `make signoff` (rebuilds the three levels from a clean checkout and runs the
 whole sign-off and the project's own checks at each), `make signoff-build` (the same
 on the build as it stands, redoing only the stages whose inputs changed) and

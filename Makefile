@@ -36,6 +36,7 @@ FLOW_CONFIGS = flow/config.mk flow/kit_libs.mk flow/compact.mk
 SEALRING = $(WORK_HOME)/sealring-compact.gds
 LEVEL_BONDPAD = $(foreach view,lef gds cdl lib v,$(WORK_HOME)/bondpad/fsa_bondpad_70x77.$(view))
 ECO_PASSES = 1 2 3 4
+FILL_OPTIONS = -rd poly_bar="1.1 3.1"
 LEVEL_ROUTE = eco
 LEVEL_GDS = keepout-gds
 LEVEL_CONFIG = signoff/fsa_chip-compact.toml
@@ -253,10 +254,10 @@ keepout-gds: $(LEVEL_ROUTE) $(SEALRING) $(LEVEL_BONDPAD)
 	stamp=$$(cat $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(SEALRING) $(LEVEL_BONDPAD) | sha1sum | cut -c1-40); \
 	if [ "$$(cat $(RESULTS)/6_finish.done 2>/dev/null)" != "$$stamp" ] || [ ! -f $(RESULTS)/6_1_merged.gds ]; then \
 	  $(ORFS) do-finish && $(ORFS) do-gds && echo $$stamp > $(RESULTS)/6_finish.done; fi
-	stamp=$$(cat $(RESULTS)/6_1_merged.gds $(ECO_FILL_SCRIPTS) | sha1sum | cut -c1-40); \
+	stamp=$$({ cat $(RESULTS)/6_1_merged.gds $(ECO_FILL_SCRIPTS); echo '$(FILL_OPTIONS)'; } | sha1sum | cut -c1-40); \
 	if [ "$$(cat $(RESULTS)/6_2_fill.done 2>/dev/null)" != "$$stamp" ]; then \
 	  klayout -b -r flow/fill_eco.drc -rd input=$(RESULTS)/6_1_merged.gds -rd output=$(RESULTS)/6_2_fill.gds \
-	    -rd keepout="$(KEEPOUT_BOX)" -rd threads=$(NUM_CORES) > $(LOGS)/6_2_fill.log 2>&1 && \
+	    -rd keepout="$(KEEPOUT_BOX)" $(FILL_OPTIONS) -rd threads=$(NUM_CORES) > $(LOGS)/6_2_fill.log 2>&1 && \
 	  klayout -b -r flow/merge_gds.py -rd chip=$(RESULTS)/6_1_merged.gds -rd fill=$(RESULTS)/6_2_fill.gds \
 	    -rd output=$(RESULTS)/6_final.gds >> $(LOGS)/6_2_fill.log 2>&1 && \
 	  echo $$stamp > $(RESULTS)/6_2_fill.done; fi

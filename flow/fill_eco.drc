@@ -1,7 +1,8 @@
 # Density fill of the ECO level: the main level's fill (flow/fill.drc) with
 # the keep-out left empty below TopMetal2 and wider Activ squares
 #
-# klayout -b -r flow/fill_eco.drc -rd input=CHIP.gds -rd output=FILL.gds -rd keepout="X1 Y1 X2 Y2" [-rd threads=N]
+# klayout -b -r flow/fill_eco.drc -rd input=CHIP.gds -rd output=FILL.gds -rd keepout="X1 Y1 X2 Y2"
+#   [-rd poly_bar="Y1 Y2"] [-rd threads=N]
 #
 # The analog blocks bring their own fill into the keep-out, so no fill shape
 # of ours lies there on any layer below TopMetal2, whose mesh crosses it.
@@ -88,9 +89,15 @@ front_keepout = activ_keepout + poly_keepout
 # former 3.4 um squares, with bars only where no square fit, left route7 at
 # 33.8% Activ and 9.8% GatPoly (AFil.g and GFil.g ask for 35% and 15%).
 # Where no cell fits, plain bars go 1.1 um clear of the placed cells.
+# The compact level's die gives the keep-out and the pad ring a larger
+# share, which left its GatPoly at 14.26% (compact3), so it asks for a wider
+# bar over the square (poly_bar, 1.1 to 3.1 um: 0.9 um of Activ either side,
+# 1.1 um to the next bar, where GFil.c asks for 0.8).
+poly_bar = ($poly_bar || "1.4 2.8").split.map(&:to_f)
+raise "poly_bar needs two coordinates" if poly_bar.size != 2
 front_cell = fill_pattern("front_fill").
   shape(1, 22, box(0.3, 0.2, 4.7, 4.0)).
-  shape(5, 22, box(0.0, 1.4, 5.0, 2.8)).
+  shape(5, 22, box(0.0, poly_bar[0], 5.0, poly_bar[1])).
   shape(5, 22, box(0.0, 4.2, 5.0, 5.0)).
   origin(0.0, 0.0).dim(5.0, 5.0)
 poly_cell = fill_pattern("poly_fill").shape(5, 22, box(0.0, 0.0, 5.0, 1.4)).origin(0.0, -1.0).dim(5.0, 3.4)

@@ -32,8 +32,8 @@ global route and repairs    14       to 11:24
 detailed route              37       to 12:01, beside main18 and CI
 ECO, three passes           24       to 12:26
 finish step                 3
-fill                        --       from 12:29
-sign-off and checks         --
+fill                        30       to 12:58
+sign-off and checks         31       to 13:29 (sign-off); the checks after
 ==========================  =======  =======================================
 
 Global route and the clock gate
@@ -88,3 +88,69 @@ NAND clock pad's core pin and the clock pins over 0.17 ns; after it no
 clock pin was over 0.18 ns at the slow corner (worst 0.159 ns, 14 before).
 
 ``img/compact3_routed.png`` shows the routed chip without fill.
+
+Sign-off
+--------
+
+``make signoff-level FLOW_VARIANT=compact``, 8 threads::
+
+   SIGNOFF FAIL fsa_chip-compact (not signed off): 25 passed; failed: macros, drc,
+   electrical; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+=============================  =============================================
+Item                           Compact3
+=============================  =============================================
+setup, func and bist           +0.038 ns slow, +2.150 typical, +2.716 fast
+setup, shift                   +3.898 ns slow, +5.863 typical, +6.933 fast
+hold, every mode               +0.177 ns slow, +0.085 typical, +0.050 fast
+port skew, clock-pin slew      0.276 ns, 103.3 ps
+IR drop at the virus power     VDD 2.16 mV (0.180%), VSS 2.69 mV (0.225%)
+power on the virus window      91.32 mW (pads 6.92 mW)
+die area                       7,354,944 um2 (ceiling 7,360,369)
+signal wire on TopMetal1/2     0 um
+LVS, antennas, routing         pass (27 of 27 LVS items)
+DRC                            one rule: GFil.g, GatPoly 14.26% against 15%
+electrical                     one net over its limits (below)
+macros                         the bond pad had no Liberty or model
+busy goal                      32.8 (pending row)
+=============================  =============================================
+
+Three failures, each with a cause and a fix:
+
+- **electrical.** One net, ``net22597`` (driver ``fanout22598``, an
+  ``sg13g2_buf_1``), carried 436 fF at the slow corner against 300 fF, and 9
+  of its pins saw up to 2.821 ns of slew against 2.507 ns. Its loads lie
+  1 mm apart, and it was routed again in the third ECO pass. The passes
+  repair what the pass before left, so the third pass's own new wires are
+  judged by nobody but sign-off; the pass's own closing report lists the
+  net. The compact level now takes four ECO passes (``ECO_PASSES``, 8b26a16).
+- **drc.** GFil.g: global GatPoly density 14.26% against 15%. Activ read
+  35.68% and every metal passed. The compact die gives the empty keep-out
+  and the pad ring a larger share than the main level's. The compact
+  level's fill now draws a 2.0 um GatPoly bar over each Activ square in
+  place of 1.4 um (``poly_bar``, f9db76c); the ECO level keeps its fill.
+- **macros.** The bond pad's ``[[macro]]`` entry gave a GDS, LEF and
+  netlist but no Liberty and no model. The generator now writes both, and
+  ``signoff run --only macros`` on compact3 then passed 19 of 19
+  (0e5dac7).
+
+The project's checks on the same database (``make checks``, kit Liberty,
+hand-off netlist): scan shift PASS (2290, 2290, 2290 and 1129 flops),
+four-state PASS, power ratio PASS at 3.820 (virus 84.65 mW, workload
+22.16 mW), utilization PASS at 64.98% (target 65%), clock lead 1.104 ns,
+IR maps VDD 2.73 mV and VSS 3.43 mV at 1.25 times the virus power
+(limit 24 mV).
+
+The kit's pad rules (``scripts/pad_rules.sh``, the maximal deck and the main
+deck's pad tables on the ring outside the core) ran once on compact3's
+GDS: 0 Pad.kR, 0 Pad.d1R, 0 Pad.fR on every metal, PASS (588 s, 4 threads,
+5.7 GB). On route16's GDS the same script reported Pad.kR 1,152, Pad.d1R 8
+and Pad.fR 1,069 (596 on Metal2), FAIL. In deep mode the maximal deck counts
+a marker once per cell context, so its Pad.kR and Pad.d1R counts are not per
+pad. Sign-off's own DRC, which notes the 1,069 Pad.fR markers inside the
+pad cells at the main and ECO levels (``not counted: 1069 markers inside
+black boxes, where a bond pad meets its I/O cell``), noted none in compact3.
+
+Compact4 (four ECO passes, the wider GatPoly bar and the bond pad's views)
+was started from compact3's routed database in a clone of 8b26a16, with
+0e5dac7 and f9db76c taken in before its fill.

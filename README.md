@@ -62,36 +62,38 @@ for byte with them (`runs/main18.rst`).
 
 Release 1.1's figures come from route17's ECO level (af58e31), release
 1.0.2's from route16 (594252c), whose final database route17's main level
-rebuilt byte for byte (`runs/route17.rst`, `runs/route16.rst`). A row names
-another run where it uses one.
+rebuilt byte for byte (`runs/route17.rst`, `runs/route16.rst`). The compact
+level's come from compact3, its working build (`runs/compact3.rst`), whose
+sign-off failed on three items with the fixes named; its State column is
+the released levels'. A row names another run where it uses one.
 
-| Target | Specification | Release 1.1: ECO level, route17, af58e31 | Release 1.0.2: route16, 594252c | State |
-|---|---|---|---|---|
-| Setup, every mode and corner | WNS >= 0 at 8.695 ns (core), 20 ns (NAND), 50 ns (SPI), slow corner with 5% OCV | func and bist +0.009 ns slow, +2.329 typical, +2.822 fast; shift +2.478 slow; TNS 0 | func and bist +0.151 ns slow, +2.348 typical, +2.838 fast; shift +2.518 slow; TNS 0 | closed |
-| Hold, every mode and corner | >= 0 | +0.038 ns slow, +0.057 ns typical, +0.013 ns fast in every mode | +0.083 / +0.093 / +0.050 ns | closed |
-| Slew, capacitance, fanout | Liberty, 300 fF, 8 | no miss (28 of 28 items) | no miss | closed |
-| Clock-pin slew | 150 ps at typical | worst 84.2 ps | 83.5 ps | closed |
-| Port skew | 0.5 ns core, 0.6 ns NAND | 0.255 ns core, 0.246 ns NAND (slow) | 0.254 / 0.246 ns | closed |
-| SRAM clock lead over the registers | about 1 ns | 1.098 ns | 1.084 ns | closed |
-| Logic cells at the first synthesis | about 31,000, `WINDOW` 8 to 32 | 30,134 logic cells at `WINDOW` = 17 (sign-off's count; 30,871 in run window, aabb156) | same netlist | closed |
-| Utilization (cells and macros over the core less the keep-out) | 52% | 51.97% (`scripts/utilization.tcl`) | 51.97% | closed |
-| Die area | at most 8,579,041 um2 (2929 um square) | 8,579,041 um2 | same | closed |
-| Signal and clock wire on TopMetal1 and TopMetal2 | 0 um | 0 um on both | 0 um | closed |
-| Global-route overflow, router violations | 0 | 0 (the release's wires) | 0 tiles; 0 after detailed routing and after each ECO pass | closed |
-| DRC, LVS, antennas | clean | DRC 0 markers with density fill and seal ring (Activ 35.60%, GatPoly 15.53%, no 800 um window under its minimum), LVS 27 of 27, antennas pass | DRC 0 (Activ 35.53%), LVS 27 of 27, antennas pass | closed |
-| Keep-out | no cells, macros or wires below TopMetal2 | none, and no fill below TopMetal2 | no cells, macros or wires; fill on every layer | closed |
-| Static IR drop per rail at the virus power | <= 1.6% (24 mV at 1.25 times) | sign-off VDD 0.206% (2.47 mV), VSS 0.248% (2.97 mV), fed at the pads; project maps at 1.25 times 3.11 / 3.76 mV | 0.205% (2.46 mV), 0.247% (2.96 mV); maps 3.09 / 3.75 mV | closed |
-| Virus power against the workload | >= 1.3 | 3.764: virus 85.17 mW, workload 22.63 mW of core power (kit Liberty, hand-off netlist); sign-off 91.81 mW on the virus window, pads included | 3.782: virus 84.91 mW, workload 22.45 mW of core power; sign-off 91.55 mW | closed |
-| Die-plane busy share on the sustained workload | >= 90% | 32.8% (derived 32.8) | 32.8% | open: pending row, the specification's derivation |
-| ECO changes | none needed on the kit's libraries | 0 failing endpoints before the ECO; final database equal to the release's byte for byte (`make check-eco-unchanged`) | not applicable | closed; sign-off's frozen check stops on it (tool rows) |
-| Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL in 41.2 s (45.9 s in route17's main level, beside the ECO level's build); 24 of 24 gate-level runs, `+test=bist` on the final netlist among them | 12 pass on RTL in 59.3 s beside the other checks; 24 of 24 gate-level runs | open: time (project row) |
-| Scan shift on the final netlist | every chain flushes | on the hand-off netlist with its antenna diodes: 4 chains of 2290, 2290, 2290 and 1129 flops | same chains on the flow's netlist | closed |
-| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 (3 equivalent), control 19 of 20; the survivors and why each stands are in `doc/checks.rst` | same | closed |
-| Equivalence, RTL to final netlist | equal | 6 of 6 items, scan held off | same | closed |
-| Coverage | 90% of lines and branches | lines 98.8%, branches 97.5% | same | closed |
-| Scheduler select, issue and mark | one core cycle | RTL assertion and unit bench pass (tests/unit, in the CI run of c777a58) | same | closed |
-| Page-buffer read to channel FIFO | <= 5 core cycles | 5, RTL assertion and unit bench (tests/unit, in the CI run of c777a58) | same | closed |
-| Protocol models | no error, each under 5 min | not run again (RTL and models unchanged); operation model 3 runs, scheduler model 1 run, no error, planted faults caught at 8ab0ec8 and 01cf0d2 | same records | closed |
+| Target | Specification | Release 1.1: ECO level, route17, af58e31 | Release 1.0.2: route16, 594252c | Compact level (release 1.2 work): compact3, 87482da | State |
+|---|---|---|---|---|---|
+| Setup, every mode and corner | WNS >= 0 at 8.695 ns (core), 20 ns (NAND), 50 ns (SPI), slow corner with 5% OCV | func and bist +0.009 ns slow, +2.329 typical, +2.822 fast; shift +2.478 slow; TNS 0 | func and bist +0.151 ns slow, +2.348 typical, +2.838 fast; shift +2.518 slow; TNS 0 | func and bist +0.038 ns slow, +2.150 typical, +2.716 fast; shift +3.898 slow; TNS 0 | closed |
+| Hold, every mode and corner | >= 0 | +0.038 ns slow, +0.057 ns typical, +0.013 ns fast in every mode | +0.083 / +0.093 / +0.050 ns | +0.177 / +0.085 / +0.050 ns | closed |
+| Slew, capacitance, fanout | Liberty, 300 fF, 8 | no miss (28 of 28 items) | no miss | one net over: 436 fF against 300, 2.821 ns slew against 2.507 (fourth ECO pass added, compact4) | closed |
+| Clock-pin slew | 150 ps at typical | worst 84.2 ps | 83.5 ps | 103.3 ps | closed |
+| Port skew | 0.5 ns core, 0.6 ns NAND | 0.255 ns core, 0.246 ns NAND (slow) | 0.254 / 0.246 ns | 0.276 ns (worst of both) | closed |
+| SRAM clock lead over the registers | about 1 ns | 1.098 ns | 1.084 ns | 1.104 ns | closed |
+| Logic cells at the first synthesis | about 31,000, `WINDOW` 8 to 32 | 30,134 logic cells at `WINDOW` = 17 (sign-off's count; 30,871 in run window, aabb156) | same netlist | same netlist (copied, compared) | closed |
+| Utilization (cells and macros over the core less the keep-out) | 52% | 51.97% (`scripts/utilization.tcl`) | 51.97% | 64.98% against 65% | closed |
+| Die area | at most 8,579,041 um2 (2929 um square) | 8,579,041 um2 | same | 7,354,944 um2 (2712 um square) against at most 7,360,369 | closed |
+| Signal and clock wire on TopMetal1 and TopMetal2 | 0 um | 0 um on both | 0 um | 0 um on both | closed |
+| Global-route overflow, router violations | 0 | 0 (the release's wires) | 0 tiles; 0 after detailed routing and after each ECO pass | 0 tiles; 0 after detailed routing and after each ECO pass | closed |
+| DRC, LVS, antennas | clean | DRC 0 markers with density fill and seal ring (Activ 35.60%, GatPoly 15.53%, no 800 um window under its minimum), LVS 27 of 27, antennas pass | DRC 0 (Activ 35.53%), LVS 27 of 27, antennas pass | DRC: GFil.g, GatPoly 14.26% against 15% (wider fill bar, compact4); no pad marker counted; kit's maximal deck on the pad ring 0 Pad.kR, Pad.d1R, Pad.fR; LVS 27 of 27; antennas pass | closed |
+| Keep-out | no cells, macros or wires below TopMetal2 | none, and no fill below TopMetal2 | no cells, macros or wires; fill on every layer | none, and no fill below TopMetal2 | closed |
+| Static IR drop per rail at the virus power | <= 1.6% (24 mV at 1.25 times) | sign-off VDD 0.206% (2.47 mV), VSS 0.248% (2.97 mV), fed at the pads; project maps at 1.25 times 3.11 / 3.76 mV | 0.205% (2.46 mV), 0.247% (2.96 mV); maps 3.09 / 3.75 mV | VDD 0.180% (2.16 mV), VSS 0.225% (2.69 mV); maps at 1.25 times 2.73 / 3.43 mV | closed |
+| Virus power against the workload | >= 1.3 | 3.764: virus 85.17 mW, workload 22.63 mW of core power (kit Liberty, hand-off netlist); sign-off 91.81 mW on the virus window, pads included | 3.782: virus 84.91 mW, workload 22.45 mW of core power; sign-off 91.55 mW | 3.820: 84.65 / 22.16 mW; sign-off 91.32 mW | closed |
+| Die-plane busy share on the sustained workload | >= 90% | 32.8% (derived 32.8) | 32.8% | 32.8% (pending row) | open: pending row, the specification's derivation |
+| ECO changes | none needed on the kit's libraries | 0 failing endpoints before the ECO; final database equal to the release's byte for byte (`make check-eco-unchanged`) | not applicable | three passes: 371, 84 and 23 cells | closed; sign-off's frozen check stops on it (tool rows) |
+| Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL in 41.2 s (45.9 s in route17's main level, beside the ECO level's build); 24 of 24 gate-level runs, `+test=bist` on the final netlist among them | 12 pass on RTL in 59.3 s beside the other checks; 24 of 24 gate-level runs | 12 pass on RTL; 24 of 24 gate-level runs | open: time (project row) |
+| Scan shift on the final netlist | every chain flushes | on the hand-off netlist with its antenna diodes: 4 chains of 2290, 2290, 2290 and 1129 flops | same chains on the flow's netlist | hand-off netlist: 2290, 2290, 2290, 1129 | closed |
+| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 (3 equivalent), control 19 of 20; the survivors and why each stands are in `doc/checks.rst` | same | same RTL and bench; mutants check passes | closed |
+| Equivalence, RTL to final netlist | equal | 6 of 6 items, scan held off | same | 6 of 6 items | closed |
+| Coverage | 90% of lines and branches | lines 98.8%, branches 97.5% | same | passes | closed |
+| Scheduler select, issue and mark | one core cycle | RTL assertion and unit bench pass (tests/unit, in the CI run of c777a58) | same | same | closed |
+| Page-buffer read to channel FIFO | <= 5 core cycles | 5, RTL assertion and unit bench (tests/unit, in the CI run of c777a58) | same | same | closed |
+| Protocol models | no error, each under 5 min | not run again (RTL and models unchanged); operation model 3 runs, scheduler model 1 run, no error, planted faults caught at 8ab0ec8 and 01cf0d2 | same records | same | closed |
 
 The runs and their figures are in `runs/route17.rst`, `runs/kit16.rst`
 (release 1.0.2's database on the kit's libraries, path classes and the

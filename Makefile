@@ -34,7 +34,8 @@ READBACK_KEEPOUT = $(KEEPOUT_BOX)
 else ifeq ($(FLOW_VARIANT),compact)
 FLOW_CONFIGS = flow/config.mk flow/kit_libs.mk flow/compact.mk
 SEALRING = $(WORK_HOME)/sealring-compact.gds
-LEVEL_BONDPAD = $(foreach view,lef gds cdl lib v,$(WORK_HOME)/bondpad/fsa_bondpad_70x77.$(view))
+BONDPAD_LAYOUT = $(foreach view,lef gds cdl,$(WORK_HOME)/bondpad/fsa_bondpad_70x77.$(view))
+LEVEL_BONDPAD = $(BONDPAD_LAYOUT) $(foreach view,lib v,$(WORK_HOME)/bondpad/fsa_bondpad_70x77.$(view))
 ECO_PASSES = 1 2 3 4
 FILL_OPTIONS = -rd poly_bar="1.1 3.1"
 LEVEL_ROUTE = eco
@@ -76,7 +77,7 @@ FLOW_COMMON = $(FLOW_CONFIGS) flow/layer_rc.tcl
 SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/synth.tcl flow/abc_area.script flow/config.mk $(MACRO_LIBS)
 SDC_INPUTS = $(RESULTS)/synth.stamp flow/flow.sdc $(sort $(wildcard constraints/*.tcl constraints/*.sdc))
 FLOORPLAN_INPUTS = $(RESULTS)/sdc.stamp $(FLOW_COMMON) flow/pads.tcl flow/tracks.tcl flow/macros.tcl \
-	flow/rows.tcl flow/pdn.tcl flow/pad_straps.tcl flow/scan_swap.tcl flow/fastroute.tcl $(LEVEL_BONDPAD)
+	flow/rows.tcl flow/pdn.tcl flow/pad_straps.tcl flow/scan_swap.tcl flow/fastroute.tcl $(BONDPAD_LAYOUT)
 PLACE_INPUTS = $(RESULTS)/floorplan.stamp $(FLOW_COMMON) flow/global_place_post.tcl flow/tie_share.tcl \
 	flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl
 TREE_INPUTS = $(RESULTS)/place.stamp $(FLOW_COMMON)
@@ -251,7 +252,7 @@ DIE_BOX = $(shell awk '/^export DIE_AREA/ {box = $$4 " " $$5 " " $$6 " " $$7} EN
 CORE_BOX = $(shell awk '/^export CORE_AREA/ {box = $$4 " " $$5 " " $$6 " " $$7} END {print box}' $(FLOW_CONFIGS))
 ECO_FILL_SCRIPTS = flow/fill_eco.drc flow/merge_gds.py
 keepout-gds: $(LEVEL_ROUTE) $(SEALRING) $(LEVEL_BONDPAD)
-	stamp=$$(cat $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(SEALRING) $(LEVEL_BONDPAD) | sha1sum | cut -c1-40); \
+	stamp=$$(cat $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(SEALRING) $(BONDPAD_LAYOUT) | sha1sum | cut -c1-40); \
 	if [ "$$(cat $(RESULTS)/6_finish.done 2>/dev/null)" != "$$stamp" ] || [ ! -f $(RESULTS)/6_1_merged.gds ]; then \
 	  $(ORFS) do-finish && $(ORFS) do-gds && echo $$stamp > $(RESULTS)/6_finish.done; fi
 	stamp=$$({ cat $(RESULTS)/6_1_merged.gds $(ECO_FILL_SCRIPTS); echo '$(FILL_OPTIONS)'; } | sha1sum | cut -c1-40); \

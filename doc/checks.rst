@@ -218,6 +218,19 @@ old step, which kept pin handles and named diodes by count alone, stopped
 on the second run (a diode name already taken); the step as it stands
 passes.
 
+``scripts/pad_rules.sh`` (``make check-pad-rules``, outside ``make checks``
+since it takes 10 to 15 minutes and 6 GB) runs the kit's maximal deck, with
+its recommended rules, and the main deck's pad and passivation tables on
+the pad ring of a final GDS, cut outside the core box, because the maximal
+deck derives every layer of the whole chip before its first rule and did
+not reach it in over an hour. It counts markers by rule and fails on any
+Pad.kR, Pad.d1R or Pad.fR marker, on a deck that does not run and on a
+report that is missing or unreadable. ``tests/cases/pad_rules_case.sh``
+(``make check-pad-rules-fails``) builds one input pad with the flow
+platform's bond pad at the main level's offset and requires the script to
+fail with Pad.kR 144, Pad.d1R 1 and Pad.fR_M2 3. In deep mode the maximal
+deck counts a marker once per cell context, so its counts are not per pad.
+
 The floorplan check in CI (``scripts/check_floorplan.tcl``) reads the
 level's settings (``CHECK_CONFIG``, the level's flow configuration files in
 order) and holds, on each placed database, the macros, keep-out, grid,

@@ -475,6 +475,20 @@ copies failed on the GDS (no fill on any of the 9 layers), on the slow SPEF
 view. The LEF and the IR maps are checked only for being present and not
 empty.
 
+The compact derivative
+----------------------
+
+The compact level (release 1.2 work) is the same netlist, pads, pin order,
+modes and constraints in a 2712 um square die, with the keep-out at the
+northeast core corner as before, now at (1911.20, 1913.36) to (2311.20,
+2313.36) um. The pads keep their order at a pitch of 94.18 um, the I/O cells
+stay 140 um from the die edge, and the bond pads are the level's own
+(Bond pads and the pad-exit markers). Its timing, IR drop and power on the
+kit's views, from its working build compact3, are in the README's targets
+table. Its hand-off views have not been written or read back yet, and the
+level is not released: take the main or ECO level's views until release
+1.2 is recorded here.
+
 Known limits
 ------------
 

@@ -28,6 +28,14 @@ Timing, clocks, electrical rules, DRC with the density rules, LVS,
 antennas, IR drop, power, coverage, mutants, equivalence and the
 gate-level runs all pass at both levels.
 
+Release 1.2, the same chip in a 2712 um die at 65% (the compact level), is
+in work and not released. Its working build, compact3, meets timing on
+the kit's views in every mode and corner, with IR drop, power, LVS and the
+kit's pad rules passing, and failed sign-off on one net's slew and
+capacitance, the global GatPoly density and the views of its own bond pad;
+the fix for each is committed and a rebuild with them (compact4) was
+running when this was written (`runs/compact3.rst`).
+
 ## Levels
 
 The main level (`FLOW_VARIANT=base`) is release 1.0.2's chain, unchanged,

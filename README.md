@@ -110,7 +110,7 @@ libraries' differences) and `runs/route16.rst`; every run is listed in
 
 ## Open
 
-- The die-plane busy goal (32.8% against 90%), as above, at both levels.
+- The die-plane busy goal (32.8% against 90%), as above, at every level.
 - The bench's run time over 40 s (project row).
 - Sign-off's frozen check at the ECO level, and the five goals on its
   figures: the check stops on a start equal to the final layout, which an
@@ -122,11 +122,16 @@ libraries' differences) and `runs/route16.rst`; every run is listed in
 - The 1,069 pad-exit markers of the kit's recommended rules inside the pad
   cells of the main and ECO levels come from the kit's I/O cells as the kit
   places their bond pads; the integration notes give the rules, counts and
-  cause. The compact level's own bond pad clears them on test layouts of
-  its pad ring (integration notes, Bond pads and the pad-exit markers).
-- Release 1.2 is not made: the compact level's clean build and sign-off
-  from a clean checkout (`make signoff-compact`), its hand-off and read-back
-  and `signoff run --release` have not run. Its figures below are those of
+  cause. The compact level's own bond pad leaves none: sign-off noted no
+  marker in compact3, and the kit's maximal deck on its pad ring reported
+  no Pad.kR, Pad.d1R or Pad.fR (`make check-pad-rules`).
+- Release 1.2 is not made. Compact3's sign-off failed on one net's slew and
+  capacitance, the global GatPoly density (14.26% against 15%) and the bond
+  pad's missing Liberty and model; the fixes (a fourth ECO pass, a wider
+  GatPoly fill bar, the bond pad's views) are committed but not yet judged
+  by sign-off. The compact level's clean build and sign-off from a clean
+  checkout (`make signoff-compact`), its hand-off and read-back and
+  `signoff run --release` have not run. Its figures above are those of
   compact3, the working build (`runs/compact3.rst`).
 
 ## Releases

@@ -154,3 +154,13 @@ black boxes, where a bond pad meets its I/O cell``), noted none in compact3.
 Compact4 (four ECO passes, the wider GatPoly bar and the bond pad's views)
 was started from compact3's routed database in a clone of 8b26a16, with
 0e5dac7 and f9db76c taken in before its fill.
+
+CI
+--
+
+``.ci/run`` on a clean clone of bbf8dda, HOME unset, ``NUM_CORES=4``, beside
+compact4's fill: passed in 30 minutes (13:44 to 14:14). It validated the
+ECO and compact configurations, ran sign-off's lock, design, bench and
+mutant groups, the unit benches, and at the main and compact levels the
+placement, the floorplan check (every item passed), its two failing cases
+and the early sign-off, then the placement checks' failing case.

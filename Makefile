@@ -140,6 +140,9 @@ route: grt
 # capacitance limits (compact3), so it takes a fourth. The count goes into
 # a file that the stage's stamp reads, as the clock-leaf switch does.
 ECO_PASSES ?= 1 2 3
+ECO_INPUTS = $(RESULTS)/route.stamp $(RESULTS)/eco.settings $(FLOW_COMMON) flow/eco.tcl flow/antenna_diodes.tcl \
+	flow/eco_extract.tcl flow/eco_input.tcl flow/clock_sinks.tcl flow/route_layers.tcl flow/flow.sdc \
+	$(sort $(wildcard constraints/*.tcl))
 eco: route
 	printf 'ECO_PASSES=%s\n' '$(ECO_PASSES)' > $(RESULTS)/eco.settings
 	$(STAGE) eco "5_4_* 5_route.*" "$(ECO_INPUTS)" sh -c \

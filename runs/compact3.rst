@@ -153,7 +153,13 @@ black boxes, where a bond pad meets its I/O cell``), noted none in compact3.
 
 Compact4 (four ECO passes, the wider GatPoly bar and the bond pad's views)
 was started from compact3's routed database in a clone of 8b26a16, with
-0e5dac7 and f9db76c taken in before its fill.
+0e5dac7, f9db76c and bbf8dda taken in before its fill. Its fourth pass
+changed 2 cells and routed 2 nets again (setup +0.024 ns slow, hold
++0.050 ns fast on the ECO's extraction). Its fill ran; its sign-off was
+still running at the landing, which stops it, so it is not judged. Its ECO
+stage ran under 8b26a16's Makefile, which had lost the stage's input list
+(restored in a commit of its own); the stage reran because its stamp
+changed, on the right inputs.
 
 CI
 --

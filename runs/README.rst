@@ -63,7 +63,7 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 `compact2`_       2026-12-25  f890727  global route      +0.04    0          +0.05     0         --        764,621  61.1%
 `main18`_         2026-12-25  87482da  final database    +0.15    0          +0.05     0         --        900,271  52.0%
 `compact3`_       2026-12-25  87482da  sign-off, kit     +0.04    0          +0.05     0         1         900,997  65.0%
-`compact4`_       2026-12-25  bbf8dda  sign-off started  +0.02    --         +0.05     0         --        --       --
+`compact4`_       2026-12-25  bbf8dda  sign-off, kit     +0.02    0          +0.05     0         0         900,998  65.0%
 ================  ==========  =======  ================  =======  =========  ========  ========  =====  ==========  ===========
 
 .. _synth_w16: synth_w16.rst
@@ -109,4 +109,4 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 .. _compact2: compact1.rst#compact2-a-wider-spine
 .. _main18: main18.rst
 .. _compact3: compact3.rst
-.. _compact4: compact3.rst#sign-off
+.. _compact4: compact3.rst#compact4-the-fixes-judged

@@ -151,15 +151,49 @@ pad. Sign-off's own DRC, which notes the 1,069 Pad.fR markers inside the
 pad cells at the main and ECO levels (``not counted: 1069 markers inside
 black boxes, where a bond pad meets its I/O cell``), noted none in compact3.
 
-Compact4 (four ECO passes, the wider GatPoly bar and the bond pad's views)
-was started from compact3's routed database in a clone of 8b26a16, with
-0e5dac7, f9db76c and bbf8dda taken in before its fill. Its fourth pass
+Compact4: the fixes judged
+--------------------------
+
+Compact4 is compact3's routed database taken through the fourth ECO pass,
+the finish step, the wider GatPoly fill and the bond pad's views, in a
+clone of 8b26a16 with 0e5dac7, f9db76c and bbf8dda taken in before its
+fill (the clone's head was bbf8dda). Its ECO stage ran under 8b26a16's
+Makefile, which had lost the stage's input list (restored in 59e55df); the
+stage reran because its stamp changed, on the right inputs. The fourth pass
 changed 2 cells and routed 2 nets again (setup +0.024 ns slow, hold
-+0.050 ns fast on the ECO's extraction). Its fill ran; its sign-off was
-still running at the landing, which stops it, so it is not judged. Its ECO
-stage ran under 8b26a16's Makefile, which had lost the stage's input list
-(restored in a commit of its own); the stage reran because its stamp
-changed, on the right inputs.
++0.050 ns fast on the ECO's extraction). Its first sign-off ended with the
+session that started it; it ran again in full in the next
+session (``signoff run signoff/fsa_chip-compact.toml -j 6`` in the clone,
+14:34 to 15:10, beside ``make checks`` at 4 threads):
+``SIGNOFF FAIL fsa_chip-compact (not signed off): 27 passed; failed:
+record; open: goals``. The record item failed because that run was made
+without ``--record`` in a clone whose signoff.csv held no compact row; the
+goals group is the busy goal's pending row. The three items that failed in
+compact3 passed:
+
+- electrical 28 of 28, no pin over its slew, capacitance or fanout limit
+  in any mode and corner;
+- drc 3 of 3 with 0 markers: GatPoly 15.75% (GFil.g asks 15%), Activ
+  35.68%, Metal1 to Metal5 41.09% to 48.77%, TopMetal1 53.55%, TopMetal2
+  52.34%; no window rule of the density deck reported a marker, and sign-off
+  noted no marker inside the pad cells;
+- macros 19 of 19.
+
+Setup +0.024 ns slow, +2.150 typical, +2.716 fast in func and bist,
++3.898 / +5.863 / +6.933 ns in shift; hold +0.177 / +0.085 / +0.050 ns in
+every mode; port skew 0.276 ns (core clock, slow), clock-pin slew
+103.3 ps; IR VDD 2.16 mV (0.180%), VSS 2.69 mV (0.225%); power 91.32 mW;
+LVS 27 of 27; routing, antennas, equivalence, bench, gate-level runs,
+mutants and coverage passed. The fourth pass took 14 ps from compact3's
+worst setup path (+0.038 to +0.024 ns, a scheduler abort flag into a
+held-command clock gate). ``make checks`` in the same clone: scan shift,
+four-state, power ratio (3.820), utilization (64.98%), clock
+measurement and IR maps (VDD 2.73 mV, VSS 3.43 mV at 1.25 times) passed,
+as did their failing cases. An earlier try of the checks there failed on
+the power ratio's simulator build: it was started as ``make -n checks``,
+which runs the recipe because the recipe names ``$(MAKE)``, and the
+simulator's own make inherited the dry-run flag and built nothing. That
+was the command's fault, not the check's; the run above is the one counted.
 
 CI
 --

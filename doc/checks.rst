@@ -331,6 +331,13 @@ DRT-0302 (several pins on one port).
        keep-out box (in the ECO level's ``make check-handoff-readback-fails``)
      - FAIL: fill in the keep-out on Activ (6,721 shapes), GatPoly (13,360),
        Metal1 to Metal5 (4,761 to 10,509) and TopMetal1 (1,686)
+   * - hand-off GDS, keep-out, compact level
+     - a copy of the compact level's hand-off GDS with one 2 um Metal1 fill
+       square (8/22) drawn at the keep-out's centre
+       (``tests/cases/handoff_keepout_fill.py``, in the compact level's
+       ``make check-handoff-readback-fails``)
+     - FAIL: ``fill in the keep-out: Metal1 1`` on compact4's views, whose
+       own GDS passed (no fill in the keep-out below TopMetal2)
 
 Clock insertion delay of route16 (the clean ``make signoff`` of 594252c, the
 same as route15's of 2e5bf13 and route14c's of b68aa40) at the slow corner, from the flow's SPEF of the final database:

@@ -64,6 +64,7 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 `main18`_         2026-12-25  87482da  final database    +0.15    0          +0.05     0         --        900,271  52.0%
 `compact3`_       2026-12-25  87482da  sign-off, kit     +0.04    0          +0.05     0         1         900,997  65.0%
 `compact4`_       2026-12-25  bbf8dda  sign-off, kit     +0.02    0          +0.05     0         0         900,998  65.0%
+`main19`_         2026-12-25  9ae27f5  final GDS         +0.15    0          +0.05     0         --        900,271  52.0%
 ================  ==========  =======  ================  =======  =========  ========  ========  =====  ==========  ===========
 
 .. _synth_w16: synth_w16.rst
@@ -110,3 +111,4 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 .. _main18: main18.rst
 .. _compact3: compact3.rst
 .. _compact4: compact3.rst#compact4-the-fixes-judged
+.. _main19: main18.rst#after-the-eco-passes-and-the-fill-became-settings-main19

@@ -40,3 +40,39 @@ route 32, ECO passes 23, finish 4.
 Not run: the fill, the GDS and sign-off on this build. Sign-off's verdict
 of the main level rests on route17 (af58e31), whose final database is the
 same file.
+
+After the ECO passes and the fill became settings: main19
+---------------------------------------------------------
+
+Three later commits touch stages that the main and ECO levels run:
+8b26a16 reads the ECO pass count from a settings file in the ECO stage's
+stamp (still 1 2 3 at the main level), 59e55df restores that stage's input
+list, and f9db76c makes the fill deck's GatPoly bar a parameter whose
+default is the ECO level's old value, with the fill options in the ECO
+level's fill stamp. Each stamp changed, so the next build reruns those
+stages. Main19 reran them: a clone of 9ae27f5 whose build folder was a copy
+of main18's (every stage up to the detailed route kept by content), then
+``NUM_CORES=8 make FLOW_VARIANT=base gds`` (14:41 to 15:27: ECO passes 13
+minutes, finish 3, fill 24; the main level's fill had not run in main18)
+and ``NUM_CORES=8 make FLOW_VARIANT=eco keepout-gds`` (15:33 to 16:04: the
+ECO level's timing step, finish and fill), beside the compact level's
+builds.
+
+==================================  =====================================================
+Result                              Against route16 (main level) and route17 (ECO level)
+==================================  =====================================================
+main level ``5_route.odb`` (after   equal: SHA-1 5f630753337 for both, as route16's
+the ECO passes), ``6_final.odb``
+main level ``6_final.v``,           equal byte for byte
+``6_final.def``
+main level ``6_final.spef``         equal but for its date line
+main level ``6_final.gds``          no difference in ``strmcmp`` (KLayout's layout
+                                    comparison: cells, instances and shapes); the files
+                                    differ in the order of their records
+ECO level ``6_final.odb``           equal (the release database, SHA-1 5f630753337)
+ECO level ``6_2_fill.gds``,         no difference in ``strmcmp`` against route17's ECO
+``6_final.gds``                     level; the files differ in the order of their records
+==================================  =====================================================
+
+``strmcmp`` was seen to report differences on this pair of inputs: against
+compact4's GDS it listed cells missing on each side.

@@ -126,10 +126,15 @@ ring, main deck back end
 =====================================  ==================  ==================
 
 These were run on test layouts built from the compact level's own pad
-placement (``flow/pads.tcl``); the maximal deck was not run on the whole
-ring (it was stopped after 27 minutes), and the main deck's front end not on
-the whole ring. The main and ECO levels keep the platform's bond pad, since
-their layout is released.
+placement (``flow/pads.tcl``). On the compact level's final GDS,
+``scripts/pad_rules.sh`` (``make check-pad-rules``) runs the maximal deck
+with its recommended rules and the main deck's pad and passivation tables
+on the pad ring, cut outside the core box (the maximal deck on the whole
+chip had not reached its first rule after an hour): every Pad and Pas rule
+gave 0 markers on compact3's and compact4's GDS, among them Pad.kR, Pad.d1R
+and Pad.fR on Metal1 to TopMetal2. Sign-off's own DRC noted no marker inside
+the pad cells there. The main and ECO levels keep the platform's bond pad,
+since their layout is released.
 
 Clocks
 ------

@@ -195,6 +195,21 @@ which runs the recipe because the recipe names ``$(MAKE)``, and the
 simulator's own make inherited the dry-run flag and built nothing. That
 was the command's fault, not the check's; the run above is the one counted.
 
+``make check-pad-rules FLOW_VARIANT=compact`` on compact4's GDS (4 threads,
+maximal deck 622 s): PAD RULES PASS, every Pad and Pas rule at 0 markers
+(Pad.kR, Pad.d1R, Pad.dR, Pad.fR on Metal1 to TopMetal2 among them); the
+script lists 4,825 markers of 14 other rules of the maximal deck on the
+cut ring without judging them: 4,765 lie within 2 um of the core box along
+which the ring is cut (Metal2 to Metal5 enclosure, pSD and NWell width and
+area), and the other 60 (pSD.a, pSD.k, M2.c1 to M5.c1) inside clipped copies
+of standard cells and vias, which deep mode names with a ``$`` suffix; none
+is in a pad cell or a bond pad. ``make handoff FLOW_VARIANT=compact`` and
+``make handoff-readback`` in the same clone wrote and read back every view
+(timing on the kit's Liberty equal to sign-off's: setup +0.024 ns slow,
+hold +0.050 ns fast); the read-back's keep-out case then tried release
+1.0.2's GDS, which that clone does not build, and stopped, which led to the
+compact level's own keep-out case (1d9deae).
+
 CI
 --
 

@@ -336,7 +336,7 @@ DRT-0302 (several pins on one port).
        square (8/22) drawn at the keep-out's centre
        (``tests/cases/handoff_keepout_fill.py``, in the compact level's
        ``make check-handoff-readback-fails``)
-     - FAIL: ``fill in the keep-out: Metal1 1`` on compact4's views, whose
+     - FAIL: ``fill in the keep-out: Metal1 1`` on compact4's and rel12's views, whose
        own GDS passed (no fill in the keep-out below TopMetal2)
 
 Clock insertion delay of route16 (the clean ``make signoff`` of 594252c, the

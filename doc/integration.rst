@@ -5,6 +5,8 @@ Dabola-FSA is delivered as one flat level, ``fsa_chip``: the 88-pad ring and
 the core in one layout, 2929 um square, with the core 2128.32 um wide and
 2128.14 um high at (399.84, 400.68). This outline is the one fixed at RTL
 freeze (specification, Floorplan), and sign-off holds the die area to it.
+Release 1.2 is the same chip in a 2712 um square die (Release 1.2: the
+compact level); the sections below describe both where they differ.
 Whether the design is signed off, and what it still misses, is stated in the
 README.
 
@@ -480,19 +482,69 @@ copies failed on the GDS (no fill on any of the 9 layers), on the slow SPEF
 view. The LEF and the IR maps are checked only for being present and not
 empty.
 
-The compact derivative
-----------------------
+Release 1.2: the compact level
+------------------------------
 
-The compact level (release 1.2 work) is the same netlist, pads, pin order,
-modes and constraints in a 2712 um square die, with the keep-out at the
-northeast core corner as before, now at (1911.20, 1913.36) to (2311.20,
-2313.36) um. The pads keep their order at a pitch of 94.18 um, the I/O cells
-stay 140 um from the die edge, and the bond pads are the level's own
-(Bond pads and the pad-exit markers). Its timing, IR drop and power on the
-kit's views, from its working build compact3, are in the README's targets
-table. Its hand-off views have not been written or read back yet, and the
-level is not released: take the main or ECO level's views until release
-1.2 is recorded here.
+Release 1.2 is the same netlist, pads, pin order, modes and constraints in
+a 2712 um square die (7,354,944 um2), with the core 1911.36 um wide and
+1912.68 um high at (399.84, 400.68) and the keep-out at the northeast core
+corner as before, now at (1911.20, 1913.36) to (2311.20, 2313.36) um. The
+pads keep their order at a pitch of 94.18 um, the I/O cells stay 140 um
+from the die edge, and the bond pads are the level's own (Bond pads and the
+pad-exit markers). It was laid out and is timed on the kit's own Liberty
+(``libs.ref``: cells 0.1.4, pads and SRAMs), and its fill, like release
+1.1's, leaves the keep-out empty below TopMetal2 (Keep-out), with a wider
+GatPoly bar over each Activ fill square (2.0 um in place of 1.4 um), since
+the smaller die gives the empty keep-out and the ring a larger share of the
+chip: GatPoly reads 15.75% (the global minimum is 15%) and Activ 35.68%.
+
+``make handoff FLOW_VARIANT=compact`` writes its views to
+``build/handoff-compact/``, the same files as in the table above, and
+``make handoff-readback FLOW_VARIANT=compact`` reads them back on the kit's
+Liberty. On rel12, the clean build of 1d9deae, every view read back:
+
+=============  =================================================================
+View           Result
+=============  =================================================================
+GDS            one top cell ``fsa_chip``, 2712 x 2712 um, 114 masters placed;
+               seal ring on 19 of 19 layers; fill on all 9 layers (from
+               26,755 shapes on TopMetal1 to 401,637 on Metal2), none in the
+               keep-out below TopMetal2
+netlist        44,131 cells (7,999 scan flops, 11 SRAMs, 380 antenna
+               diodes), 43,934 nets, 66 ports, no warning
+SPEF           43,868 nets at each corner, no warning; 544 drivers without
+               parasitics, all of them exempt (454 dummy loads, 90 on the
+               port to pad nets); wire capacitance 931.3, 831.5 and 731.8 pF
+               at slow, typical and fast
+SDC            func, shift and bist with 3 clocks each, no warning
+Liberty        slow at 1.08 V and 125 C, fast at 1.32 V and -40 C, one cell
+               with 167 tables each; the fast model faster on all 54 delay
+               arcs (at most 0.54 of the slow mean)
+timing         setup +0.024 ns slow in func and bist, +3.898 ns in shift;
+               hold +0.177 ns slow, +0.085 ns typical and +0.050 ns fast in
+               every mode, equal to sign-off's figures on that database
+=============  =================================================================
+
+The broken copies failed as at the other levels, and the keep-out case is a
+copy of the level's own GDS with one Metal1 fill square in the keep-out.
+
+IR drop and power of release 1.2 (rel12; the IR maps and the power ratio
+on the hand-off netlist and the kit's Liberty):
+
+=================================  ============  ============
+Figure                             VDD           VSS
+=================================  ============  ============
+sign-off, virus power              2.16 mV       2.69 mV
+maps, 1.25 times the virus power   2.73 mV       3.43 mV
+limit, 1.25 times                  24 mV         24 mV
+=================================  ============  ============
+
+The worst drop lies at a spare bank's gated clock root in the hub (VDD) and
+at the SRAM clock root (VSS). Core power is 84.65 mW in the virus window
+and 22.16 mW on the sustained workload (ratio 3.820); sign-off reads
+91.32 mW on the virus window with the pads. Scan chains, test modes, clocks,
+reset and port timing are those of the other levels; the chain lengths on
+the hand-off netlist are 2290, 2290, 2290 and 1129 flops.
 
 Known limits
 ------------
@@ -503,7 +555,8 @@ Known limits
   the share far below 90%. An emulator at a few MHz strobes far slower than
   the bench's fastest legal strobes, so the share in use will be lower still.
 * The twelve bench runs took 41.2 s together in route17's ECO level, 45.9 s
-  in its main level and 59.3 s in route16 on the same RTL and bench,
+  in its main level, 44 s in rel12's compact level and 59.3 s in route16
+  on the same RTL and bench,
   depending on what else ran beside them, against the plan's 40 s, which
   only slows the gate simulation and mutant checks.
 * The slow and fast SPEF files, and so the Liberty models, are the typical
@@ -522,5 +575,10 @@ Known limits
   removed before the analog blocks are merged; release 1.1's holds none
   below TopMetal2 (Keep-out).
 * The pad-exit markers of the kit's recommended rules (1,069, inside the pad
-  cells) come with the kit's I/O cells and bond pad placement (Bond pads
-  and the pad-exit markers).
+  cells) come with the kit's I/O cells and bond pad placement in releases
+  1.0.2 and 1.1; release 1.2's own bond pads leave none (Bond pads and the
+  pad-exit markers).
+* Release 1.2 passes with 24 ps of setup at the slow corner and 50 ps of
+  hold at the fast corner on the kit's views, uncertainty and OCV included;
+  its fourth ECO pass gave 13 ps of the worst setup path to mend one net's
+  capacitance and slew.

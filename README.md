@@ -12,29 +12,26 @@ for the analog team's process monitor and temperature sensor.
 
 ![Routed chip, runs route15 to route17 (the same picture; fill is not drawn)](runs/img/route15_routed.png)
 
-**The design is not signed off.** The current release, 1.1, is the ECO
-level: release 1.0.2's layout, judged by sign-off on the kit's current
-cell, pad and SRAM libraries. Route17, one `make signoff` from a clean checkout of
-af58e31, builds both levels and ends `SIGNOFF OPEN` at each. What stays
-open is the die-plane busy goal, 32.8% against 90%, which the architecture
-sets, not the layout: the specification's Throughput section derives it
-from the target port's rate of 4 core cycles a byte and the mix of
-commands that a flash translation layer sends. At the ECO level sign-off's
-frozen check, and the goals that take its figures, stop on an ECO that
-changes nothing; a byte comparison with the release database stands in
-(rows starting with `tool:` in `signoff/pending`). The project's own row,
-the bench's run time against the plan's 40 s, limits no function.
+![Release 1.2, the compact level: routed chip of run rel12 (fill is not drawn)](runs/img/rel12_routed.png)
+
+**The design is not signed off.** Two releases stand side by side. Release
+1.1 is the ECO level: release 1.0.2's layout in the 2929 um die, judged by
+sign-off on the kit's current cell, pad and SRAM libraries (route17, one
+`make signoff` from a clean checkout of af58e31). Release 1.2 is the compact
+level: the same netlist, pads and constraints in a 2712 um die at 65%
+utilization, laid out and judged on the kit's libraries (rel12, one `make
+signoff-compact` from a clean checkout of 1d9deae). Each ends `SIGNOFF
+OPEN`. What stays open is the die-plane busy goal, 32.8% against 90%, which
+the architecture sets, not the layout: the specification's Throughput
+section derives it from the target port's rate of 4 core cycles a byte and
+the mix of commands that a flash translation layer sends. At the ECO level
+sign-off's frozen check, and the goals that take its figures, stop on an
+ECO that changes nothing; a byte comparison with the release database
+stands in (rows starting with `tool:` in `signoff/pending`). The project's
+own row, the bench's run time against the plan's 40 s, limits no function.
 Timing, clocks, electrical rules, DRC with the density rules, LVS,
 antennas, IR drop, power, coverage, mutants, equivalence and the
-gate-level runs all pass at both levels.
-
-Release 1.2, the same chip in a 2712 um die at 65% (the compact level), is
-in work and not released. Its working build, compact3, meets timing on
-the kit's views in every mode and corner, with IR drop, power, LVS and the
-kit's pad rules passing, and failed sign-off on one net's slew and
-capacitance, the global GatPoly density and the views of its own bond pad;
-the fix for each is committed and a rebuild with them (compact4) was
-running when this was written (`runs/compact3.rst`).
+gate-level runs all pass at every level.
 
 ## Levels
 
@@ -53,8 +50,8 @@ TopMetal2, and the Activ fill squares are wider to keep the chip's Activ
 density at 35.6%.
 
 The compact level (`FLOW_VARIANT=compact`, `flow/compact.mk`,
-`signoff/fsa_chip-compact.toml` with the locked compact limits) is the work
-of release 1.2: the main level's synthesized netlist, copied and compared
+`signoff/fsa_chip-compact.toml` with the locked compact limits) is release
+1.2: the main level's synthesized netlist, copied and compared
 byte for byte, in a 2712 um square die with a 1911.36 x 1912.68 um core at
 65%, placed, routed and repaired on the kit's own Liberty at every step.
 Its floorplan keeps the two columns of page buffers with a 235 um spine and
@@ -64,37 +61,38 @@ Compact derivative; `runs/compact1.rst`). Its bond pads are the project's
 own (`flow/bondpad.py`), with the exit metal that the kit's pad rules ask
 for. The scripts that it shares with the main level take its figures as
 settings, and the main level still rebuilds route16's final database byte
-for byte with them (`runs/main18.rst`).
+for byte with them (`runs/main18.rst`: main18, and main19 after the ECO
+pass count and the fill's GatPoly bar became settings).
 
 ## Targets
 
 Release 1.1's figures come from route17's ECO level (af58e31), release
 1.0.2's from route16 (594252c), whose final database route17's main level
-rebuilt byte for byte (`runs/route17.rst`, `runs/route16.rst`). The compact
-level's come from compact3, its working build (`runs/compact3.rst`), whose
-sign-off failed on three items with the fixes named; its State column is
-the released levels'. A row names another run where it uses one.
+rebuilt byte for byte (`runs/route17.rst`, `runs/route16.rst`). Release
+1.2's come from rel12, the clean build and sign-off of the compact level
+from a clean checkout of 1d9deae (`runs/rel12.rst`). A row names another
+run where it uses one.
 
-| Target | Specification | Release 1.1: ECO level, route17, af58e31 | Release 1.0.2: route16, 594252c | Compact level (release 1.2 work): compact3, 87482da | State |
+| Target | Specification | Release 1.1: ECO level, route17, af58e31 | Release 1.0.2: route16, 594252c | Release 1.2: compact level, rel12, 1d9deae | State |
 |---|---|---|---|---|---|
-| Setup, every mode and corner | WNS >= 0 at 8.695 ns (core), 20 ns (NAND), 50 ns (SPI), slow corner with 5% OCV | func and bist +0.009 ns slow, +2.329 typical, +2.822 fast; shift +2.478 slow; TNS 0 | func and bist +0.151 ns slow, +2.348 typical, +2.838 fast; shift +2.518 slow; TNS 0 | func and bist +0.038 ns slow, +2.150 typical, +2.716 fast; shift +3.898 slow; TNS 0 | closed |
+| Setup, every mode and corner | WNS >= 0 at 8.695 ns (core), 20 ns (NAND), 50 ns (SPI), slow corner with 5% OCV | func and bist +0.009 ns slow, +2.329 typical, +2.822 fast; shift +2.478 slow; TNS 0 | func and bist +0.151 ns slow, +2.348 typical, +2.838 fast; shift +2.518 slow; TNS 0 | func and bist +0.024 ns slow, +2.150 typical, +2.716 fast; shift +3.898 slow; TNS 0 | closed |
 | Hold, every mode and corner | >= 0 | +0.038 ns slow, +0.057 ns typical, +0.013 ns fast in every mode | +0.083 / +0.093 / +0.050 ns | +0.177 / +0.085 / +0.050 ns | closed |
-| Slew, capacitance, fanout | Liberty, 300 fF, 8 | no miss (28 of 28 items) | no miss | one net over: 436 fF against 300, 2.821 ns slew against 2.507 (fourth ECO pass added, compact4) | closed |
+| Slew, capacitance, fanout | Liberty, 300 fF, 8 | no miss (28 of 28 items) | no miss | no miss (28 of 28 items) | closed |
 | Clock-pin slew | 150 ps at typical | worst 84.2 ps | 83.5 ps | 103.3 ps | closed |
-| Port skew | 0.5 ns core, 0.6 ns NAND | 0.255 ns core, 0.246 ns NAND (slow) | 0.254 / 0.246 ns | 0.276 ns (worst of both) | closed |
+| Port skew | 0.5 ns core, 0.6 ns NAND | 0.255 ns core, 0.246 ns NAND (slow) | 0.254 / 0.246 ns | 0.276 ns core, 0.148 ns NAND (slow) | closed |
 | SRAM clock lead over the registers | about 1 ns | 1.098 ns | 1.084 ns | 1.104 ns | closed |
 | Logic cells at the first synthesis | about 31,000, `WINDOW` 8 to 32 | 30,134 logic cells at `WINDOW` = 17 (sign-off's count; 30,871 in run window, aabb156) | same netlist | same netlist (copied, compared) | closed |
-| Utilization (cells and macros over the core less the keep-out) | 52% | 51.97% (`scripts/utilization.tcl`) | 51.97% | 64.98% against 65% | closed |
+| Utilization (cells and macros over the core less the keep-out) | 52% | 51.97% (`scripts/utilization.tcl`) | 51.97% | 64.98% against the level's 65% | closed |
 | Die area | at most 8,579,041 um2 (2929 um square) | 8,579,041 um2 | same | 7,354,944 um2 (2712 um square) against at most 7,360,369 | closed |
 | Signal and clock wire on TopMetal1 and TopMetal2 | 0 um | 0 um on both | 0 um | 0 um on both | closed |
 | Global-route overflow, router violations | 0 | 0 (the release's wires) | 0 tiles; 0 after detailed routing and after each ECO pass | 0 tiles; 0 after detailed routing and after each ECO pass | closed |
-| DRC, LVS, antennas | clean | DRC 0 markers with density fill and seal ring (Activ 35.60%, GatPoly 15.53%, no 800 um window under its minimum), LVS 27 of 27, antennas pass | DRC 0 (Activ 35.53%), LVS 27 of 27, antennas pass | DRC: GFil.g, GatPoly 14.26% against 15% (wider fill bar, compact4); no pad marker counted; kit's maximal deck on the pad ring 0 Pad.kR, Pad.d1R, Pad.fR; LVS 27 of 27; antennas pass | closed |
+| DRC, LVS, antennas | clean | DRC 0 markers with density fill and seal ring (Activ 35.60%, GatPoly 15.53%, no 800 um window under its minimum), LVS 27 of 27, antennas pass | DRC 0 (Activ 35.53%), LVS 27 of 27, antennas pass | DRC 0 markers with fill and seal ring (Activ 35.68%, GatPoly 15.75%, no density window rule marker), no pad marker inside the pad cells; kit's maximal deck on the pad ring 0 Pad.kR, Pad.d1R, Pad.fR (compact4's GDS, which shows no difference from rel12's in KLayout's comparison); LVS 27 of 27; antennas pass | closed |
 | Keep-out | no cells, macros or wires below TopMetal2 | none, and no fill below TopMetal2 | no cells, macros or wires; fill on every layer | none, and no fill below TopMetal2 | closed |
 | Static IR drop per rail at the virus power | <= 1.6% (24 mV at 1.25 times) | sign-off VDD 0.206% (2.47 mV), VSS 0.248% (2.97 mV), fed at the pads; project maps at 1.25 times 3.11 / 3.76 mV | 0.205% (2.46 mV), 0.247% (2.96 mV); maps 3.09 / 3.75 mV | VDD 0.180% (2.16 mV), VSS 0.225% (2.69 mV); maps at 1.25 times 2.73 / 3.43 mV | closed |
-| Virus power against the workload | >= 1.3 | 3.764: virus 85.17 mW, workload 22.63 mW of core power (kit Liberty, hand-off netlist); sign-off 91.81 mW on the virus window, pads included | 3.782: virus 84.91 mW, workload 22.45 mW of core power; sign-off 91.55 mW | 3.820: 84.65 / 22.16 mW; sign-off 91.32 mW | closed |
-| Die-plane busy share on the sustained workload | >= 90% | 32.8% (derived 32.8) | 32.8% | 32.8% (pending row) | open: pending row, the specification's derivation |
-| ECO changes | none needed on the kit's libraries | 0 failing endpoints before the ECO; final database equal to the release's byte for byte (`make check-eco-unchanged`) | not applicable | three passes: 371, 84 and 23 cells | closed; sign-off's frozen check stops on it (tool rows) |
-| Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL in 41.2 s (45.9 s in route17's main level, beside the ECO level's build); 24 of 24 gate-level runs, `+test=bist` on the final netlist among them | 12 pass on RTL in 59.3 s beside the other checks; 24 of 24 gate-level runs | 12 pass on RTL; 24 of 24 gate-level runs | open: time (project row) |
+| Virus power against the workload | >= 1.3 | 3.764: virus 85.17 mW, workload 22.63 mW of core power (kit Liberty, hand-off netlist); sign-off 91.81 mW on the virus window, pads included | 3.782: virus 84.91 mW, workload 22.45 mW of core power; sign-off 91.55 mW | 3.820: virus 84.65 mW, workload 22.16 mW of core power; sign-off 91.32 mW | closed |
+| Die-plane busy share on the sustained workload | >= 90% | 32.8% (derived 32.8) | 32.8% | 32.8% (derived 32.8) | open: pending row, the specification's derivation |
+| ECO changes | none needed on the kit's libraries | 0 failing endpoints before the ECO; final database equal to the release's byte for byte (`make check-eco-unchanged`) | not applicable | four passes on the level's own routed database: 371, 84, 23 and 2 cells | closed; sign-off's frozen check stops on it (tool rows) |
+| Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL in 41.2 s (45.9 s in route17's main level, beside the ECO level's build); 24 of 24 gate-level runs, `+test=bist` on the final netlist among them | 12 pass on RTL in 59.3 s beside the other checks; 24 of 24 gate-level runs | 12 pass on RTL in 44 s beside the other checks; 24 of 24 gate-level runs | open: time (project row) |
 | Scan shift on the final netlist | every chain flushes | on the hand-off netlist with its antenna diodes: 4 chains of 2290, 2290, 2290 and 1129 flops | same chains on the flow's netlist | hand-off netlist: 2290, 2290, 2290, 1129 | closed |
 | Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 (3 equivalent), control 19 of 20; the survivors and why each stands are in `doc/checks.rst` | same | same RTL and bench; mutants check passes | closed |
 | Equivalence, RTL to final netlist | equal | 6 of 6 items, scan held off | same | 6 of 6 items | closed |
@@ -103,7 +101,7 @@ the released levels'. A row names another run where it uses one.
 | Page-buffer read to channel FIFO | <= 5 core cycles | 5, RTL assertion and unit bench (tests/unit, in the CI run of c777a58) | same | same | closed |
 | Protocol models | no error, each under 5 min | not run again (RTL and models unchanged); operation model 3 runs, scheduler model 1 run, no error, planted faults caught at 8ab0ec8 and 01cf0d2 | same records | same | closed |
 
-The runs and their figures are in `runs/route17.rst`, `runs/kit16.rst`
+The runs and their figures are in `runs/rel12.rst` (release 1.2), `runs/route17.rst`, `runs/kit16.rst`
 (release 1.0.2's database on the kit's libraries, path classes and the
 libraries' differences) and `runs/route16.rst`; every run is listed in
 `runs/README.rst`.
@@ -116,23 +114,22 @@ libraries' differences) and `runs/route16.rst`; every run is listed in
   figures: the check stops on a start equal to the final layout, which an
   ECO without a change gives, and on the release's DEF, whose bond pads have
   no LEF in sign-off's cell set (`tool:` rows).
-- Margins on the kit's libraries are 9 ps of setup and 13 ps of hold. They
+- Release 1.1's margins on the kit's libraries are 9 ps of setup and 13 ps of hold. They
   pass every bar, uncertainty and OCV included, and were not widened, so
   as not to change a clean, released layout for no failing check.
 - The 1,069 pad-exit markers of the kit's recommended rules inside the pad
   cells of the main and ECO levels come from the kit's I/O cells as the kit
   places their bond pads; the integration notes give the rules, counts and
   cause. The compact level's own bond pad leaves none: sign-off noted no
-  marker in compact3, and the kit's maximal deck on its pad ring reported
-  no Pad.kR, Pad.d1R or Pad.fR (`make check-pad-rules`).
-- Release 1.2 is not made. Compact3's sign-off failed on one net's slew and
-  capacitance, the global GatPoly density (14.26% against 15%) and the bond
-  pad's missing Liberty and model; the fixes (a fourth ECO pass, a wider
-  GatPoly fill bar, the bond pad's views) are committed but not yet judged
-  by sign-off. The compact level's clean build and sign-off from a clean
-  checkout (`make signoff-compact`), its hand-off and read-back and
-  `signoff run --release` have not run. Its figures above are those of
-  compact3, the working build (`runs/compact3.rst`).
+  marker in rel12, and the kit's maximal deck on its pad ring reported
+  no Pad.kR, Pad.d1R or Pad.fR on compact3's and compact4's GDS (`make
+  check-pad-rules`; compact4's GDS and rel12's hold the same layout).
+- Release 1.2 passes with 24 ps of setup at the slow corner on the kit's
+  views (hold 50 ps at the fast corner); its fourth ECO pass gave 13 ps of
+  the worst path to mend one net's capacitance and slew (`runs/rel12.rst`).
+- The compact level's density windows near the keep-out were not read one
+  by one: sign-off's density deck reported no marker on any window rule,
+  and writes figures only for failing windows.
 
 ## Releases
 
@@ -144,10 +141,26 @@ here, in its run record under `runs/` and in the integration notes
 
 | Release | Commit | Layout and run | Libraries timed on | Verdict of `signoff run --release` |
 |---|---|---|---|---|
+| 1.2 | 1d9deae | compact level of rel12 | kit `libs.ref` (cells 0.1.4) | FAIL on the busy goal alone |
 | 1.1 | af58e31 | ECO level of route17 | kit `libs.ref` (cells 0.1.4) | FAIL on the busy goal and on the frozen check and its five goals (open rows) |
 | 1.0.2 | 594252c | route16 | flow platform (cells 0.1.3) | FAIL on the busy goal alone |
 | 1.0.1 | 4c3d479 | route15 (2e5bf13), the same layout | flow platform | FAIL on the busy goal alone |
 | 1.0 | b68aa40 | route14c, the same layout | flow platform | FAIL on the busy goal alone |
+
+### Release 1.2
+
+Release 1.2 is 1d9deae and rel12, the compact level: the main level's
+netlist in a 2712 um die at 65% utilization, placed, routed, repaired and
+judged on the kit's Liberty. Rel12 built it from a clean checkout in one
+`make signoff-compact` (2 hours 19 minutes, `SIGNOFF OPEN` with the busy goal as the
+only open item), and its final database equals compact4's, the working
+build whose sign-off first passed every other item. In rel12's clone `make
+handoff FLOW_VARIANT=compact` wrote the views to `build/handoff-compact/`
+and `make handoff-readback FLOW_VARIANT=compact` read every one back on the
+kit's Liberty and rejected the broken copies, among them a copy of its GDS
+with fill in the keep-out. `signoff run signoff/fsa_chip-compact.toml
+--release` on the same build: `SIGNOFF FAIL fsa_chip-compact (not signed off): 28 passed; failed: goals` (the busy goal alone). The release is not signed off: a
+release run takes no pending row, and the busy goal stays open.
 
 ### Release 1.1
 
@@ -199,7 +212,7 @@ flow through placement with the floorplan check, its failing cases and
 failing case. `.ci/run` installs what these use and calls it.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`,
-`make grt` (through global route, to judge a floorplan), `make eco` (the ECO passes on the routed database, three at the main level and four at the compact one, part of the `gds` chain), `make keepout-gds FLOW_VARIANT=eco` or `FLOW_VARIANT=compact` (that level to its GDS, with the keep-out free of fill), `make check-eco-diode-fails` (the ECO passes' diode step on a routed database, in the compact level's `make checks`), `make check-eco-kit-fails` and `make check-eco-unchanged` (with `FLOW_VARIANT=eco`, both in that level's `make checks`), `make check-power-window-fails` (after `make checks`: the power ratio's window cut must stop on a broken SAIF), `make check-ir-lef-fails` (after `make checks`, which also runs both cases: the IR maps must stop on a technology LEF without a layer's resistance), `make handoff` (the hand-off views in `build/handoff/`, or `build/handoff-eco/` with `FLOW_VARIANT=eco`, which `make handoff-readback` reads back), `make model` (Murphi models, outside CI), `make cells` (cell count per unit)
+`make grt` (through global route, to judge a floorplan), `make eco` (the ECO passes on the routed database, three at the main level and four at the compact one, part of the `gds` chain), `make keepout-gds FLOW_VARIANT=eco` or `FLOW_VARIANT=compact` (that level to its GDS, with the keep-out free of fill), `make check-eco-diode-fails` (the ECO passes' diode step on a routed database, in the compact level's `make checks`), `make check-eco-kit-fails` and `make check-eco-unchanged` (with `FLOW_VARIANT=eco`, both in that level's `make checks`), `make check-power-window-fails` (after `make checks`: the power ratio's window cut must stop on a broken SAIF), `make check-ir-lef-fails` (after `make checks`, which also runs both cases: the IR maps must stop on a technology LEF without a layer's resistance), `make handoff` (the hand-off views in `build/handoff/`, or `build/handoff-eco/` with `FLOW_VARIANT=eco` and `build/handoff-compact/` with `FLOW_VARIANT=compact`, which `make handoff-readback` reads back), `make check-pad-rules FLOW_VARIANT=compact` and `make check-pad-rules-fails` (the kit's pad rules on the pad ring of the final GDS, and their failing case; outside `make checks`, 10 to 15 minutes), `make model` (Murphi models, outside CI), `make cells` (cell count per unit)
 `make signoff` (rebuilds the three levels from a clean checkout and runs the
 whole sign-off and the project's own checks at each), `make signoff-build` (the same
 on the build as it stands, redoing only the stages whose inputs changed) and

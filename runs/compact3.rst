@@ -5,9 +5,10 @@ Compact3 is compact2's floorplan with the project's bond pad
 (``flow/bondpad.py``) and the clock step's fix for a clock gate across a
 macro row from its gated tree (87482da), taken through detailed routing,
 the three ECO passes, the finish step, the fill and sign-off, in the
-working build at 8 threads on the kit's Liberty. It is the layout that the
-compact level's clean release run (``make signoff-compact``) must rebuild;
-that run has not been made yet.
+working build at 8 threads on the kit's Liberty. The compact level's clean
+release run (``make signoff-compact``, rel12) rebuilt its databases byte for
+byte up to the third ECO pass, and compact4's final database after the
+fourth (``rel12.rst``).
 
 How it was built
 ----------------

@@ -45,11 +45,11 @@ sign-off, checks       33       side by side; from 17:27 to 18:00
 The same layout as compact4
 ---------------------------
 
-Every database of the chain is byte for byte compact3's up to the third ECO
-pass (``2_floorplan.odb``, ``3_place.odb``, ``4_1_cts.odb``, ``4_cts.odb``,
-``5_3_fillcell.odb``, ``5_4_eco1.odb``, ``5_4_eco2.odb`` compared by
-SHA-1), and the final database ``6_final.odb`` is compact4's (SHA-1
-e2e727f3e0a7). The final GDS shows no difference from compact4's in
+The databases compared, by SHA-1, are byte for byte compact3's up to the
+third ECO pass (``2_floorplan.odb``, ``3_place.odb``, ``4_1_cts.odb``,
+``4_cts.odb``, ``5_3_fillcell.odb``, ``5_4_eco1.odb``, ``5_4_eco2.odb``,
+``5_4_eco3.odb``), and the final database ``6_final.odb`` is compact4's
+(SHA-1 e2e727f3e0a7). The final GDS shows no difference from compact4's in
 KLayout's ``strmcmp`` (cells, instances and shapes); the files differ in
 the order of their records. The routed picture ``img/rel12_routed.png``
 is drawn from this run's GDS before fill.

@@ -543,7 +543,7 @@ The worst drop lies at a spare bank's gated clock root in the hub (VDD) and
 at the SRAM clock root (VSS). Core power is 84.65 mW in the virus window
 and 22.16 mW on the sustained workload (ratio 3.820); sign-off reads
 91.32 mW on the virus window with the pads. Scan chains, test modes, clocks,
-reset and port timing are those of the other levels; the chain lengths on
+reset and the port timing constraints are those of the other levels; the chain lengths on
 the hand-off netlist are 2290, 2290, 2290 and 1129 flops.
 
 Known limits

@@ -313,7 +313,8 @@ handoff-ir: $(LEVEL_GDS)
 	    -rd die=$(DIE_SIZE) -rd output=$(HANDOFF)/ir/fsa_chip_$$rail.png || exit 1; done
 
 # Read-back of the hand-off views in other sessions and tools than the ones
-# that wrote them, on the views and on copies broken three ways
+# that wrote them, on the views, on four broken copies and on a GDS with fill
+# in the keep-out
 READBACK = READBACK_KEEPOUT="$(READBACK_KEEPOUT)" READBACK_DIE="$(DIE_BOX)" READBACK_CORE="$(CORE_BOX)" \
 	scripts/handoff_readback.sh
 handoff-readback:

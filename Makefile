@@ -31,6 +31,8 @@ CHECK_SPEF = $(HANDOFF)/fsa_chip_typ.spef
 LEVEL_NETLIST = handoff-netlist
 export CHECK_LIBRARIES = kit
 READBACK_KEEPOUT = $(KEEPOUT_BOX)
+# the read-back must reject release 1.0.2's GDS, which has fill in the keep-out
+READBACK_KEEPOUT_CASE = $(BASE_RESULTS)/6_final.gds
 else ifeq ($(FLOW_VARIANT),compact)
 FLOW_CONFIGS = flow/config.mk flow/kit_libs.mk flow/compact.mk
 SEALRING = $(WORK_HOME)/sealring-compact.gds
@@ -49,6 +51,9 @@ CHECK_SPEF = $(HANDOFF)/fsa_chip_typ.spef
 LEVEL_NETLIST = handoff-netlist
 export CHECK_LIBRARIES = kit
 READBACK_KEEPOUT = $(KEEPOUT_BOX)
+# no release of this outline has fill in the keep-out: a copy of its own GDS
+# with one fill square there (rule below)
+READBACK_KEEPOUT_CASE = $(WORK_HOME)/bad_handoff_keepout.gds
 else
 LEVEL_GDS = gds
 LEVEL_CONFIG = signoff/fsa_chip.toml
@@ -321,18 +326,12 @@ handoff-readback:
 	$(READBACK) $(HANDOFF)
 	$(MAKE) --no-print-directory check-handoff-readback-fails
 
-# The keep-out case: at the ECO level release 1.0.2's GDS, which has fill in
-# the keep-out on every layer; the compact level has no such release, so a
-# copy of its own hand-off GDS with one fill square drawn in the keep-out
-ifeq ($(FLOW_VARIANT),compact)
-KEEPOUT_CASE_GDS = $(WORK_HOME)/bad_handoff_keepout.gds
-KEEPOUT_CASE_GDS_MAKE = klayout -b -r tests/cases/handoff_keepout_fill.py -rd input=$(HANDOFF)/fsa_chip.gds \
-	    -rd keepout="$(READBACK_KEEPOUT)" -rd output=$(KEEPOUT_CASE_GDS) &&
-else
-KEEPOUT_CASE_GDS = $(BASE_RESULTS)/6_final.gds
-KEEPOUT_CASE_GDS_MAKE =
-endif
-check-handoff-readback-fails:
+# The compact level's keep-out case: its own hand-off GDS with one fill
+# square drawn in the keep-out
+$(WORK_HOME)/bad_handoff_keepout.gds: $(HANDOFF)/fsa_chip.gds tests/cases/handoff_keepout_fill.py
+	klayout -b -r tests/cases/handoff_keepout_fill.py -rd input=$< -rd keepout="$(READBACK_KEEPOUT)" -rd output=$@
+
+check-handoff-readback-fails: $(READBACK_KEEPOUT_CASE)
 	tests/cases/handoff_cases.sh $(HANDOFF) $(WORK_HOME)/bad_handoff
 	! $(READBACK) $(WORK_HOME)/bad_handoff > $(WORK_HOME)/bad_handoff.log 2>&1
 	for view in gds spef_slow sdc_func liberty_corners; do \
@@ -340,11 +339,10 @@ check-handoff-readback-fails:
 	for view in netlist spef_typ spef_fast sdc_shift sdc_bist liberty_slow liberty_fast; do \
 		grep -q "^PASS $$view" $(WORK_HOME)/bad_handoff.log || { echo "$$view failed on a good view"; exit 1; }; done
 	if [ -n "$(READBACK_KEEPOUT)" ]; then \
-	  $(KEEPOUT_CASE_GDS_MAKE) \
-	  ! klayout -b -r scripts/handoff_gds.py -rd gds=$(KEEPOUT_CASE_GDS) -rd die="$(DIE_BOX)" \
+	  ! klayout -b -r scripts/handoff_gds.py -rd gds=$(READBACK_KEEPOUT_CASE) -rd die="$(DIE_BOX)" \
 	    -rd core="$(CORE_BOX)" -rd keepout="$(READBACK_KEEPOUT)" > $(WORK_HOME)/bad_handoff_keepout.log 2>&1 && \
 	  grep -q "^FAIL gds: .*fill in the keep-out" $(WORK_HOME)/bad_handoff_keepout.log || \
-	  { echo "missed the fill in the keep-out of $(KEEPOUT_CASE_GDS)"; exit 1; }; fi
+	  { echo "missed the fill in the keep-out of $(READBACK_KEEPOUT_CASE)"; exit 1; }; fi
 	@echo "hand-off read-back rejected the broken views"
 
 # Run-time copies of the platform's SRAM views with A_DOUT's max capacitance in pF

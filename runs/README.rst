@@ -65,6 +65,7 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 `compact3`_       2026-12-25  87482da  sign-off, kit     +0.04    0          +0.05     0         1         900,997  65.0%
 `compact4`_       2026-12-25  bbf8dda  sign-off, kit     +0.02    0          +0.05     0         0         900,998  65.0%
 `main19`_         2026-12-25  9ae27f5  final GDS         +0.15    0          +0.05     0         --        900,271  52.0%
+`rel12`_ start    2026-12-25  d990556  detailed route    --       --         --        --        --             --  --
 `rel12`_          2026-12-25  1d9deae  sign-off, kit     +0.02    0          +0.05     0         0         900,998  65.0%
 ================  ==========  =======  ================  =======  =========  ========  ========  =====  ==========  ===========
 

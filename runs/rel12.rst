@@ -15,7 +15,9 @@ A first start from d990556 at 15:11 was stopped at 15:40 in detailed
 routing, to take in 1d9deae: the hand-off read-back's keep-out case, which
 at the compact level tried to read release 1.0.2's GDS, a file that a
 compact-only build does not make (found on compact4's views). 1d9deae
-changes no input of any stage before the read-back. Rel12 did not have the
+changes no input of any stage before the read-back. The second start wrote
+over the first one's log and build, so no figure of the first is kept; its
+row in the runs table says only where it stopped. Rel12 did not have the
 machine to itself: main19's ECO-level fill (8 threads) until 16:04, the pad
 rules on compact4's GDS (4 threads, 16:16 to 16:25) and a CI run of d21a6f6
 (4 threads, 16:25 to 16:51) ran beside it.

@@ -12,8 +12,6 @@ for the analog team's process monitor and temperature sensor.
 
 ![Routed chip, runs route15 to route17 (the same picture; fill is not drawn)](runs/img/route15_routed.png)
 
-![Release 1.2, the compact level: routed chip of run rel12 (fill is not drawn)](runs/img/rel12_routed.png)
-
 **The design is not signed off.** Two releases stand side by side. Release
 1.1 is the ECO level: release 1.0.2's layout in the 2929 um die, judged by
 sign-off on the kit's current cell, pad and SRAM libraries (route17, one
@@ -86,7 +84,7 @@ run where it uses one.
 | Die area | at most 8,579,041 um2 (2929 um square) | 8,579,041 um2 | same | 7,354,944 um2 (2712 um square) against at most 7,360,369 | closed |
 | Signal and clock wire on TopMetal1 and TopMetal2 | 0 um | 0 um on both | 0 um | 0 um on both | closed |
 | Global-route overflow, router violations | 0 | 0 (the release's wires) | 0 tiles; 0 after detailed routing and after each ECO pass | 0 tiles; 0 after detailed routing and after each ECO pass | closed |
-| DRC, LVS, antennas | clean | DRC 0 markers with density fill and seal ring (Activ 35.60%, GatPoly 15.53%, no 800 um window under its minimum), LVS 27 of 27, antennas pass | DRC 0 (Activ 35.53%), LVS 27 of 27, antennas pass | DRC 0 markers with fill and seal ring (Activ 35.68%, GatPoly 15.75%, no density window rule marker), no pad marker inside the pad cells; kit's maximal deck on the pad ring 0 Pad.kR, Pad.d1R, Pad.fR (compact4's GDS, which shows no difference from rel12's in KLayout's comparison); LVS 27 of 27; antennas pass | closed |
+| DRC, LVS, antennas | clean | DRC 0 markers with density fill and seal ring (Activ 35.60%, GatPoly 15.53%, no 800 um window under its minimum), LVS 27 of 27, antennas pass | DRC 0 (Activ 35.53%), LVS 27 of 27, antennas pass | DRC 0 markers with fill and seal ring (Activ 35.68%, GatPoly 15.75%, no density window rule marker), no pad marker inside the pad cells; kit's maximal deck on the pad ring 0 Pad.kR, Pad.d1R, Pad.fR (run on compact4's GDS, clone of bbf8dda, which shows no difference from rel12's in KLayout's comparison); LVS 27 of 27; antennas pass | closed |
 | Keep-out | no cells, macros or wires below TopMetal2 | none, and no fill below TopMetal2 | no cells, macros or wires; fill on every layer | none, and no fill below TopMetal2 | closed |
 | Static IR drop per rail at the virus power | <= 1.6% (24 mV at 1.25 times) | sign-off VDD 0.206% (2.47 mV), VSS 0.248% (2.97 mV), fed at the pads; project maps at 1.25 times 3.11 / 3.76 mV | 0.205% (2.46 mV), 0.247% (2.96 mV); maps 3.09 / 3.75 mV | VDD 0.180% (2.16 mV), VSS 0.225% (2.69 mV); maps at 1.25 times 2.73 / 3.43 mV | closed |
 | Virus power against the workload | >= 1.3 | 3.764: virus 85.17 mW, workload 22.63 mW of core power (kit Liberty, hand-off netlist); sign-off 91.81 mW on the virus window, pads included | 3.782: virus 84.91 mW, workload 22.45 mW of core power; sign-off 91.55 mW | 3.820: virus 84.65 mW, workload 22.16 mW of core power; sign-off 91.32 mW | closed |
@@ -148,6 +146,8 @@ here, in its run record under `runs/` and in the integration notes
 | 1.0 | b68aa40 | route14c, the same layout | flow platform | FAIL on the busy goal alone |
 
 ### Release 1.2
+
+![Release 1.2, the compact level: routed chip of run rel12 at 1d9deae (fill is not drawn)](runs/img/rel12_routed.png)
 
 Release 1.2 is 1d9deae and rel12, the compact level: the main level's
 netlist in a 2712 um die at 65% utilization, placed, routed, repaired and

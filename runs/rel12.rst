@@ -192,6 +192,11 @@ that is the slow one (54 of 54 delay tables not faster), and the copy of
 the GDS with one Metal1 fill square in the keep-out (``fill in the
 keep-out: Metal1 1``).
 
+After the release, daa871a moved the choice of the keep-out case into the
+level's read-back settings with a file rule for the compact copy (no case
+changed); ``make check-handoff-readback-fails FLOW_VARIANT=compact`` on
+rel12's views with that Makefile rejected the same five copies.
+
 ``signoff run signoff/fsa_chip-compact.toml --release -j 8 --out
 build/signoff/compact-release`` on the same build, beside the hand-off and
 read-back (18:03 to 18:29)::

@@ -392,7 +392,7 @@ ci: ci-function unit
 ci-function:
 	signoff validate signoff/fsa_chip-eco.toml
 	signoff validate signoff/fsa_chip-compact.toml
-	signoff run signoff/fsa_chip.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci-function
+	signoff run signoff/fsa_chip.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci-function
 
 unit:
 	tests/unit/run.sh

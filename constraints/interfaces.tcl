@@ -9,10 +9,23 @@ set_output_delay -clock core_clk -max 3.5 $target_outputs
 set_output_delay -clock core_clk -min 0.0 $target_outputs
 
 # The emulator samples the target outputs at a few MHz. The front end drives
-# them at least four core cycles before the earliest strobe edge that samples
-# them, which the testbench asserts, so they are four-cycle paths.
-set_multicycle_path 4 -setup -to $target_outputs
-set_multicycle_path 3 -hold -to $target_outputs
+# them, and turns the tgt_dq pads on, at least four core cycles before the
+# earliest strobe edge that samples them, which the testbench asserts, so
+# these are four-cycle paths.
+set target_data_pins [get_pins {u_pad_tgt_dq_*/c2p u_pad_tgt_rb_n/c2p}]
+set target_enable_pins [get_pins u_pad_tgt_dq_*/c2p_en]
+set_multicycle_path 4 -setup -through $target_data_pins -to $target_outputs
+set_multicycle_path 3 -hold -through $target_data_pins -to $target_outputs
+set_multicycle_path 4 -setup -rise_through $target_enable_pins -to $target_outputs
+set_multicycle_path 3 -hold -rise_through $target_enable_pins -to $target_outputs
+
+# The release of tgt_dq is a turnaround. The emulator may drive the bus 4 core
+# cycles after RE# or CE# rises, and dq_oe falls at most 3 cycles after it,
+# through the pin synchronizer, so the pads must let go within one period of
+# dq_oe's clock edge. The bound adds back the output budget, which a maximum
+# delay to a port counts.
+set target_release_ns [expr {[get_property [get_clocks core_clk] period] + 3.5}]
+set_max_delay $target_release_ns -fall_through $target_enable_pins -to [get_ports {tgt_dq[*]}]
 
 # NAND channels
 foreach channel {ch0 ch1} {

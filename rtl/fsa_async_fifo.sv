@@ -1,8 +1,11 @@
-// Asynchronous FIFO with Gray-coded pointers and storage in flops. A reset
-// of either side holds both sides, because each side also takes the other
-// side's reset through its own reset synchronizer. Full and empty are
-// registered and come out of reset set, so neither side accepts or presents
-// an entry while either side is in reset, and both pointers restart at zero.
+// Asynchronous FIFO with Gray-coded pointers and storage in flops. Each
+// side is reset by its own domain's reset and is held as well while the
+// other side is in reset. It sees the other side's reset through its own
+// reset synchronizer, which catches a pulse of any width, and then only as
+// a level through a two-flop fsa_sync, so a side is cleared and released at
+// edges of its own clock and its flags never change between them. Full and
+// empty are registered and come out of reset set, and both pointers restart
+// at zero. In test mode both resets act directly.
 module fsa_async_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH_BITS = 2
@@ -32,6 +35,8 @@ module fsa_async_fifo #(
   // Reset crossing
   logic rd_reset_seen_n;
   logic wr_reset_seen_n;
+  logic rd_running_in_wr;
+  logic wr_running_in_rd;
   logic wr_side_rst_n;
   logic rd_side_rst_n;
 
@@ -43,6 +48,13 @@ module fsa_async_fifo #(
     .rst_n(rd_reset_seen_n)
   );
 
+  fsa_sync u_rd_reset_level (
+    .clk(wr_clk),
+    .rst_n(wr_rst_n),
+    .d(rd_reset_seen_n),
+    .q(rd_running_in_wr)
+  );
+
   fsa_reset_sync u_wr_reset_to_rd (
     .clk(rd_clk),
     .arst_n(wr_rst_n),
@@ -51,8 +63,15 @@ module fsa_async_fifo #(
     .rst_n(wr_reset_seen_n)
   );
 
-  assign wr_side_rst_n = wr_rst_n & rd_reset_seen_n;
-  assign rd_side_rst_n = rd_rst_n & wr_reset_seen_n;
+  fsa_sync u_wr_reset_level (
+    .clk(rd_clk),
+    .rst_n(rd_rst_n),
+    .d(wr_reset_seen_n),
+    .q(wr_running_in_rd)
+  );
+
+  assign wr_side_rst_n = wr_rst_n & (test_mode ? rd_reset_seen_n : rd_running_in_wr);
+  assign rd_side_rst_n = rd_rst_n & (test_mode ? wr_reset_seen_n : wr_running_in_rd);
 
   // Storage and pointers
   logic [DEPTH-1:0][WIDTH-1:0] storage;

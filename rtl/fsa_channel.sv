@@ -1,8 +1,8 @@
 // Channel engine: the core-side mover and the NAND-side sequencer joined by
 // four asynchronous FIFOs (commands, program data, read data, events). Each
-// side also sees the other side's reset: the core side is held while the
-// NAND domain is in reset, and the sequencer restarts with FFh on both dies
-// when the core domain is reset.
+// side also sees the other side's reset, as a level synchronized to its own
+// clock: the core side is held while the NAND domain is in reset, and the
+// sequencer restarts with FFh on both dies when the core domain is reset.
 module fsa_channel
   import fsa_pkg::*;
 (
@@ -53,8 +53,13 @@ module fsa_channel
     logic [63:0]          data;
   } read_entry_t;
 
-  // Reset crossing
+  // Reset crossing. The core side (the mover and the scheduler's view of
+  // the channel) takes the NAND domain's reset through its reset
+  // synchronizer and then only as a level through a two-flop fsa_sync, so it
+  // is cleared and released at core_clk edges and the channel's outputs to
+  // the core change only on them. The FIFOs hold their sides the same way.
   logic nand_reset_seen_n;
+  logic nand_running;
   logic core_reset_seen_n;
   logic core_side_rst_n;
   logic core_in_reset;
@@ -67,8 +72,15 @@ module fsa_channel
     .rst_n(nand_reset_seen_n)
   );
 
-  assign core_side_rst_n = core_rst_n & nand_reset_seen_n;
-  assign in_reset = ~nand_reset_seen_n;
+  fsa_sync u_nand_reset_level (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .d(nand_reset_seen_n),
+    .q(nand_running)
+  );
+
+  assign core_side_rst_n = core_rst_n & (test_mode ? nand_reset_seen_n : nand_running);
+  assign in_reset = ~nand_running;
 
   fsa_reset_sync u_core_reset_to_nand (
     .clk(nand_clk),
@@ -103,7 +115,7 @@ module fsa_channel
     .DEPTH_BITS(1)
   ) u_cmd_fifo (
     .wr_clk(core_clk),
-    .wr_rst_n(core_side_rst_n),
+    .wr_rst_n(core_rst_n),
     .wr_valid(cmd_valid & cmd_room),
     .wr_data(cmd),
     .wr_ready(cmd_fifo_ready),
@@ -131,7 +143,7 @@ module fsa_channel
     .DEPTH_BITS(2)
   ) u_write_fifo (
     .wr_clk(core_clk),
-    .wr_rst_n(core_side_rst_n),
+    .wr_rst_n(core_rst_n),
     .wr_valid(core_write_valid),
     .wr_data(core_write_data),
     .wr_ready(core_write_ready),
@@ -163,7 +175,7 @@ module fsa_channel
     .wr_data(nand_read_entry),
     .wr_ready(nand_read_ready),
     .rd_clk(core_clk),
-    .rd_rst_n(core_side_rst_n),
+    .rd_rst_n(core_rst_n),
     .rd_valid(core_read_valid),
     .rd_data(core_read_entry),
     .rd_ready(core_read_pop),
@@ -189,7 +201,7 @@ module fsa_channel
     .wr_data(nand_event),
     .wr_ready(nand_event_ready),
     .rd_clk(core_clk),
-    .rd_rst_n(core_side_rst_n),
+    .rd_rst_n(core_rst_n),
     .rd_valid(core_event_valid),
     .rd_data(core_event),
     .rd_ready(core_event_pop),

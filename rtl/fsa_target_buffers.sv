@@ -211,6 +211,19 @@ module fsa_target_buffers
     end
   end
 
+  // A reservation granted from the free pool while the LUN's read was in
+  // flight moves onto the LUN's own read buffer once that buffer's page has
+  // arrived, and the free buffer returns to the pool, so that a LUN whose
+  // read pages have arrived holds no buffer beside them
+  logic [1:0] move_own;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      move_own[l] = buffer_reserved[l] & ~reserved_own[l] & (state[reserved_buffer[l]] == BUFFER_RESERVED)
+                  & (|own_mask[l]) & ~take[l] & ~fill[l] & ~discard[l];
+    end
+  end
+
   // Reservation registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -226,6 +239,9 @@ module fsa_target_buffers
         end else if (take[l]) begin
           buffer_reserved[l] <= 1'b0;
           reserved_own[l] <= 1'b0;
+        end else if (move_own[l]) begin
+          reserved_own[l] <= 1'b1;
+          reserved_buffer[l] <= own_pick[l];
         end else if (discard[l] || fill[l]) begin
           reserved_own[l] <= 1'b0;
         end
@@ -271,6 +287,8 @@ module fsa_target_buffers
               location[b] <= take_plane[owner[b]];
             end else if (fill[owner[b]] && mine[b]) begin
               state[b] <= BUFFER_FILLING;
+            end else if (move_own[owner[b]] && mine[b]) begin
+              state[b] <= BUFFER_FREE;
             end
           end
           BUFFER_FILLING: begin

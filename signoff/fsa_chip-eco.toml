@@ -151,13 +151,15 @@ reason = "The SPI side changes the request's write flag, address and data only t
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["rst_n", "u_core.u_core_reset.stage2", "u_core.u_nand*_reset.stage2", "u_core.u_spi_reset.stage2", "u_core.u_channel*.u_*reset_to_*.stage2", "u_core.u_spi_regs.reset_bits"]
-reason = "rst_n asserts every domain at once and each domain releases through its own fsa_reset_sync. A domain's synchronized reset, and the RESET register bits in the SPI domain, reach another domain only at the asynchronous reset of that domain's fsa_reset_sync, so each side of a FIFO or of the handshake releases on its own clock."
+from = ["rst_n", "u_core.u_core_reset.stage2", "u_core.u_nand*_reset.stage2", "u_core.u_spi_reset.stage2", "u_core.u_spi_regs.reset_bits"]
+to = ["u_core.u_core_reset.stage*", "u_core.u_nand*_reset.stage*", "u_core.u_spi_reset.stage*", "u_core.u_channel*.u_*reset_to_*.stage*", "u_core.u_spi_regs.u_handshake_*_reset.stage*"]
+reason = "rst_n asserts every domain at once and each domain releases through its own fsa_reset_sync. A domain's synchronized reset, and the RESET register bits in the SPI domain, reach another domain only at the asynchronous reset of an fsa_reset_sync there: the domain's own, the one of each channel or FIFO side that takes the other side's reset, and the handshake's. Logic outside those takes the other side's reset only from such a synchronizer, through a two-flop fsa_sync."
 
 [[crossing]]
 scheme = "reset"
 modes = ["bist"]
-from = ["rst_n", "u_core.u_core_reset.stage2", "u_core.u_nand*_reset.stage2", "u_core.u_spi_reset.stage2", "u_core.u_channel*.u_*reset_to_*.stage2", "u_core.u_spi_regs.reset_bits"]
+from = ["rst_n", "u_core.u_core_reset.stage2", "u_core.u_nand*_reset.stage2", "u_core.u_spi_reset.stage2", "u_core.u_spi_regs.reset_bits"]
+to = ["u_core.u_core_reset.stage*", "u_core.u_nand*_reset.stage*", "u_core.u_spi_reset.stage*", "u_core.u_channel*.u_*reset_to_*.stage*", "u_core.u_spi_regs.u_handshake_*_reset.stage*"]
 reason = "BIST runs with test_mode at 0, so the resets pass through the same fsa_reset_sync chains as in func."
 
 # The scan stitch's lockup latch between the NAND and SPI parts of chain 3

@@ -175,8 +175,9 @@ every port             shift        own clock   0, 10.0 ns        0, 10.0 ns
 The target outputs are four-cycle paths, which rests on the emulator holding
 RE# low for at least 8 core cycles (interface document, Emulated target).
 ``rst_n`` is asynchronous, with at most 8 ns from the pad to every reset
-synchronizer in func and bist (20 ns in shift). ``test_mode`` and ``scan_en``
-are static in each mode. The SDC files of the hand-off give these budgets as
+synchronizer in func and bist. In shift it is held at 1 by case analysis, as
+the tester keeps it high while the chains shift, so it has no bound there.
+``test_mode`` and ``scan_en`` are static in each mode. The SDC files of the hand-off give these budgets as
 the tools read them.
 
 Reset and bring-up

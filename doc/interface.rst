@@ -164,7 +164,9 @@ whose row address names a busy LUN is ignored from its last address cycle on:
 its data bytes are dropped and its confirm does nothing. 05h-E0h is ignored
 while the selected LUN is busy and 06h-E0h while the LUN it names is busy.
 While ``tgt_wp_n`` is low the first command of a program or erase (80h, 81h,
-60h) is ignored, so the whole sequence is.
+60h) is ignored, so the whole sequence is. WP# is looked at only in the cycle
+of that first command, so a later change of WP# does not stop a sequence that
+was accepted.
 
 The selected LUN is the LUN of the last accepted row address (read, program,
 erase, 78h, 06h). It is LUN 0 after a core reset and after FFh. 70h and data
@@ -323,7 +325,8 @@ member has arrived
 program or erase: the real status      pass; a later real FAIL is latched for the LUN
 has not arrived, or was a pass
 a latched FAIL is present              FAIL at the end of the LUN's next busy time other
-                                       than an intermediate one; the latch then clears
+                                       than an intermediate one or FFh's; the latch then
+                                       clears
 intermediate busy (32h, 11h, D1h)      FAIL 0
 =====================================  ====================================================
 
@@ -433,11 +436,24 @@ requests the access after bit 40 and must have the answer by the 16th rising
 edge. While the core domain is in reset a read returns 0, a write is dropped,
 and ``RESET.CORE_IN_RESET`` reads 1.
 
+The request toggles at the 8th rising SCK edge. The core answers at the third
+``core_clk`` edge after it (two edges through the request's synchronizer, one
+to load the data and toggle the acknowledge), and the SPI side takes the
+acknowledge through two SCK flops, so the answer must arrive within six SCK
+periods of the request, 300 ns at 20 MHz. The core clock period must
+therefore stay below two SCK periods, about 100 ns at 20 MHz once the flops'
+setup and clock-to-output times are taken off. Below that core clock SCK must
+slow in proportion, to a period of more than half the core clock's. A read
+that is not answered in time returns 0, as if the core were in reset.
+
 Register map
 ~~~~~~~~~~~~
 
 Unlisted addresses read 0 and ignore writes, as do writes to read-only
-registers. Counters are 32 bits, wrap, and clear on a core reset.
+registers. Bits that a register does not list, such as ``CONTROL[31:1]`` and
+``BIST_MASK[31:11]``, also read 0 and ignore writes. ``T_READ``, ``T_PROG``
+and ``T_BERS`` are 32 bits. Counters are 32 bits, wrap, and clear on a core
+reset.
 
 =======  ====================  ======  ===========  ======  ==============================================
 Address  Name                  Access  Reset        Domain  Fields
@@ -504,7 +520,9 @@ These waits are inserted, counted in NAND cycles:
 Wait                           Cycles  Part requirement
 =============================  ======  ===================================
 last address to first data     2       tADL 70 ns (80 ns given)
-WE# rise (70h, E0h) to RE#     4       tWHR 80 ns (100 ns given)
+WE# rise (70h, E0h) to RE#     4       tWHR 80 ns (100 ns given); after
+                                       E0h also the part's tCCS, which
+                                       must be at most 100 ns
 last RE# rise to next WE#      5       tRHW 100 ns (120 ns given)
 fall, bus quiet
 confirm to first R/B# look     6       tWB 100 ns (120 ns given)
@@ -534,7 +552,9 @@ output run of n     06h, 5 address, E0h, wait 4, n read bytes, quiet 5    24 + 3
 bytes
 ==================  ====================================================  =========
 
-A program plane segment lasts 174.4 us. A read page is nine output runs (eight
+In a status or output-run segment CE# rises after the first quiet cycle, so
+it is low for 11 and 20 + 3n cycles, and the next segment's CE# lead may fall
+in the last quiet cycle. A program plane segment lasts 174.4 us. A read page is nine output runs (eight
 of 512 bytes and one of 256) and takes 265.4 us on the bus, of which 261.1 us
 are data bytes.
 
@@ -696,9 +716,10 @@ NAND c        ``chc_ce_n`` high, WE# and RE#      The reset may cut the current 
               ``chc_wp_n`` low                    (a program or erase FAIL is latched for LUN c and
                                                   counted), frees their buffers and marks both dies
                                                   idle. Operations still queued stay and issue
-                                                  after the reset sequence. A read of LUN c whose
-                                                  page had not arrived gets FAIL when its busy
-                                                  time ends. The engine starts the reset sequence
+                                                  after the reset sequence. An issued read of
+                                                  LUN c whose page had not arrived gets FAIL when
+                                                  its busy time ends; a queued read is decided as
+                                                  any other. The engine starts the reset sequence
                                                   8 cycles after release.
 SPI           ``spi_miso`` 0                      Only ``rst_n`` resets it. ``RESET`` returns to 0,
                                                   so every domain leaves reset with it.

@@ -247,8 +247,8 @@ them in its own words, and the RTL assertions follow them.
    planes have been handled. A sector-ready event alone gives FAIL and the
    fixed pattern.
 #. The completion of a program or erase carries the die's FAIL bit. The core
-   latches FAIL for the LUN, and the first status read that shows RDY
-   reports it and clears it.
+   latches FAIL for the LUN, and reports it with RDY and clears it at the end
+   of the LUN's next busy time other than an intermediate one or FFh's.
 #. The scheduler keeps a die busy from issue until the completion of a
    program or erase, and for a read until its last page-ready, because the
    die's page register is read out until then.

@@ -303,8 +303,9 @@ There are three kinds of crossing, and no others:
 The FIFOs work at any ratio of ``core_clk`` to ``nand_clk``, for example at
 bring-up with a slow core clock. When a channel's write FIFO runs empty in the
 middle of a page, the sequencer holds WE# high before the next byte and goes
-on when the next word arrives. ``+test=busydie`` sends part of channel 0's
-program page at a 100 ns core clock, where the core delivers a word in about
+on when the next word arrives. While its read FIFO is full, the sequencer
+holds RE# high at the next word boundary and goes on when the core has taken
+an entry. ``+test=busydie`` sends part of channel 0's program page at a 100 ns core clock, where the core delivers a word in about
 600 ns against the NAND side's 320 ns, so the FIFO runs empty before every
 word. The bench checks on ``ch0_we_n`` that the transfer paused at all eight
 write pointer values, and its audit compares the page in the die with the
@@ -401,8 +402,9 @@ master samples MISO only in the data bits, from the 17th rising SCK edge, so
 the path from ``spi_cs_n`` to ``spi_miso`` is a 16-cycle path. The rule it
 rests on is stated with the SPI frame in the interface document (Frame).
 
-``rst_n`` is asynchronous and bounded by ``set_max_delay`` (8 ns in func and
-bist, 20 ns in shift). ``test_mode`` and ``scan_en`` are held by case
+``rst_n`` is asynchronous and bounded by ``set_max_delay`` of 8 ns in func
+and bist. In shift it is held at 1 by case analysis, as the tester keeps it
+high while the chains shift, so nothing bounds it there. ``test_mode`` and ``scan_en`` are held by case
 analysis in every mode. In func and bist the scan ports get the shift budget
 of 10 ns in and out on the clocks of their chains (core_clk for chains 0 to
 2, nand_clk for ``scan_in[3]`` and spi_sck for ``scan_out[3]``), so that no
@@ -907,9 +909,16 @@ document.
 
 ``model/fsa_operation.m`` models the operation and page-buffer ownership
 protocol between front end, queue, scheduler and channel engines, with domain
-resets, discarded reads and the reservation rule. It is not yet committed, so
-the operation rules above still rest on the plan and the design review, and
-its results are still to come.
+resets, discarded reads and the reservation rule. It checks one owner per
+buffer, that a passing read returns current data, that no array command goes
+to a busy die, that nothing is replayed after a reset, that every message
+matches its receiver's state, and deadlock freedom with RDY reachable. Its
+three runs (one-plane with a core or NAND reset, two planes on one die, one
+plane on each die, each with three page buffers) end without error, and each
+check fails on at least one of the planted faults, whose counterexamples
+became bench cases. The operation rules above are the rules it decided; its
+runs, faults and what it leaves out (LUN 1 only reads or holds its
+reservation, one block of one page per plane) are in the models document.
 
 Verification
 ------------

@@ -298,7 +298,10 @@ There are three kinds of crossing, and no others:
   through ``fsa_sync``);
 * SPI register accesses through a toggle request and acknowledge handshake,
   with the address and data held stable while the request is open;
-* resets through ``fsa_reset_sync``.
+* resets through ``fsa_reset_sync``. Logic outside a domain's reset that
+  must follow it, such as the core side of a channel after a NAND reset, takes
+  the synchronizer's output only as a level through a two-flop ``fsa_sync``,
+  so it is cleared and released at its own clock's edges.
 
 The FIFOs work at any ratio of ``core_clk`` to ``nand_clk``, for example at
 bring-up with a slow core clock. When a channel's write FIFO runs empty in the
@@ -330,7 +333,10 @@ frame, because its synchronizer only moves with SCK.
 
 A reset of either side of a FIFO or of the handshake resets both sides, each
 side through its own synchronizer, so no stale entry is replayed and no
-completion is lost. After any reset of its own NAND domain, and after a core
+completion is lost. A FIFO side sees the other side's reset only as a level
+on its own clock, a few of its edges late, and after its own reset it waits
+until the other side has seen that reset before it restarts, so a reset
+pulse of any width clears both sides before either moves again. After any reset of its own NAND domain, and after a core
 reset, a channel engine ends its bus cycle legally, sends FFh to both dies and
 waits for both R/B# before it takes a command. On a NAND reset of channel c
 the core fails that channel's issued operations, frees their buffers and

@@ -1,11 +1,14 @@
 // Asynchronous FIFO with Gray-coded pointers and storage in flops. Each
 // side is reset by its own domain's reset and is held as well while the
-// other side is in reset. It sees the other side's reset through its own
-// reset synchronizer, which catches a pulse of any width, and then only as
-// a level through a two-flop fsa_sync, so a side is cleared and released at
-// edges of its own clock and its flags never change between them. Full and
-// empty are registered and come out of reset set, and both pointers restart
-// at zero. In test mode both resets act directly.
+// other side is in reset, which it sees through its own reset synchronizer
+// (it catches a pulse of any width) and then only as a level through a
+// two-flop fsa_sync, so a side is cleared and released at edges of its own
+// clock and its flags never change between them. After its own reset a side
+// waits until the other side has seen that reset, and shows itself as in
+// reset until then, so neither side restarts while the other still holds
+// entries of before it. Full and empty are registered and come out of reset
+// set, and both pointers restart at zero. In test mode both resets act
+// directly.
 module fsa_async_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH_BITS = 2
@@ -32,17 +35,32 @@ module fsa_async_fifo #(
   // Full when the two top Gray bits differ and the rest agree
   localparam logic [POINTER_BITS-1:0] FULL_PATTERN = POINTER_BITS'(3 << (DEPTH_BITS - 1));
 
-  // Reset crossing
+  // Reset crossing. A side's reset request stays low from its own reset
+  // until the other side's level has shown it, so the other side never
+  // misses it, and the side is released only after that.
+  logic wr_live;
+  logic rd_live;
+  logic wr_reset_request_n;
+  logic rd_reset_request_n;
   logic rd_reset_seen_n;
   logic wr_reset_seen_n;
   logic rd_running_in_wr;
   logic wr_running_in_rd;
+  logic wr_seen_by_rd;
+  logic rd_seen_by_wr;
+  logic [1:0] wr_settle;
+  logic [1:0] rd_settle;
+  logic wr_waiting;
+  logic rd_waiting;
   logic wr_side_rst_n;
   logic rd_side_rst_n;
 
+  assign wr_reset_request_n = test_mode ? wr_rst_n : wr_live;
+  assign rd_reset_request_n = test_mode ? rd_rst_n : rd_live;
+
   fsa_reset_sync u_rd_reset_to_wr (
     .clk(wr_clk),
-    .arst_n(rd_rst_n),
+    .arst_n(rd_reset_request_n),
     .hold(1'b0),
     .test_mode(test_mode),
     .rst_n(rd_reset_seen_n)
@@ -57,7 +75,7 @@ module fsa_async_fifo #(
 
   fsa_reset_sync u_wr_reset_to_rd (
     .clk(rd_clk),
-    .arst_n(wr_rst_n),
+    .arst_n(wr_reset_request_n),
     .hold(1'b0),
     .test_mode(test_mode),
     .rst_n(wr_reset_seen_n)
@@ -70,8 +88,54 @@ module fsa_async_fifo #(
     .q(wr_running_in_rd)
   );
 
-  assign wr_side_rst_n = wr_rst_n & (test_mode ? rd_reset_seen_n : rd_running_in_wr);
-  assign rd_side_rst_n = rd_rst_n & (test_mode ? wr_reset_seen_n : wr_running_in_rd);
+  // The other side's level of this side's reset, back on this side's clock
+  fsa_sync u_wr_acknowledge_sync (
+    .clk(wr_clk),
+    .rst_n(wr_rst_n),
+    .d(wr_running_in_rd),
+    .q(wr_seen_by_rd)
+  );
+
+  fsa_sync u_rd_acknowledge_sync (
+    .clk(rd_clk),
+    .rst_n(rd_rst_n),
+    .d(rd_running_in_wr),
+    .q(rd_seen_by_wr)
+  );
+
+  // The acknowledge is looked at only once its synchronizer has refilled
+  // after the own reset, so that it shows the other side's level of now and
+  // not of before the reset
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_settle <= 2'b11;
+      wr_waiting <= 1'b1;
+      wr_live <= 1'b0;
+    end else begin
+      wr_settle <= {wr_settle[0], 1'b0};
+      if (!wr_settle[1] && !wr_seen_by_rd) begin
+        wr_waiting <= 1'b0;
+      end
+      wr_live <= ~wr_waiting;
+    end
+  end
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_settle <= 2'b11;
+      rd_waiting <= 1'b1;
+      rd_live <= 1'b0;
+    end else begin
+      rd_settle <= {rd_settle[0], 1'b0};
+      if (!rd_settle[1] && !rd_seen_by_wr) begin
+        rd_waiting <= 1'b0;
+      end
+      rd_live <= ~rd_waiting;
+    end
+  end
+
+  assign wr_side_rst_n = wr_rst_n & (test_mode ? rd_reset_seen_n : (rd_running_in_wr & ~wr_waiting));
+  assign rd_side_rst_n = rd_rst_n & (test_mode ? wr_reset_seen_n : (wr_running_in_rd & ~rd_waiting));
 
   // Storage and pointers
   logic [DEPTH-1:0][WIDTH-1:0] storage;

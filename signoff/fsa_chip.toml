@@ -100,6 +100,12 @@ to = ["u_core.u_channel*.u_sequencer.u_ready_sync.stage1"]
 reason = "R/B# changes when the die's array operation ends, with no relation to nand_clk. Each channel engine takes it through a two-flop fsa_sync and looks at it only after tWB."
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_channel*.u_*_fifo.u_*_reset_level.q"]
+to = ["u_core.u_channel*.u_*_fifo.u_*_acknowledge_sync.stage1"]
+reason = "A FIFO side's level of the other side's reset request, returned to the other side through a two-flop fsa_sync as the acknowledge that ends that side's wait after its own reset. The level changes only at its own clock's edges and stays low until the requesting side has seen it."
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_core.u_channel*.u_*_fifo.g_entry[*].entry_data"]
 reason = "FIFO storage words are read on the other clock only once the synchronized write pointer shows them, through a select from the read pointer, and are not written again until the synchronized read pointer has passed them."
@@ -112,14 +118,14 @@ reason = "The SPI side changes the request's write flag, address and data only t
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["rst_n", "u_core.u_core_reset.stage2", "u_core.u_nand*_reset.stage2", "u_core.u_spi_reset.stage2", "u_core.u_spi_regs.reset_bits"]
+from = ["rst_n", "u_core.u_core_reset.stage2", "u_core.u_nand*_reset.stage2", "u_core.u_spi_reset.stage2", "u_core.u_spi_regs.reset_bits", "u_core.u_channel*.u_*_fifo.wr_live", "u_core.u_channel*.u_*_fifo.rd_live"]
 to = ["u_core.u_core_reset.stage*", "u_core.u_nand*_reset.stage*", "u_core.u_spi_reset.stage*", "u_core.u_channel*.u_*reset_to_*.stage*", "u_core.u_spi_regs.u_handshake_*_reset.stage*"]
-reason = "rst_n asserts every domain at once and each domain releases through its own fsa_reset_sync. A domain's synchronized reset, and the RESET register bits in the SPI domain, reach another domain only at the asynchronous reset of an fsa_reset_sync there: the domain's own, the one of each channel or FIFO side that takes the other side's reset, and the handshake's. Logic outside those takes the other side's reset only from such a synchronizer, through a two-flop fsa_sync."
+reason = "rst_n asserts every domain at once and each domain releases through its own fsa_reset_sync. A domain's synchronized reset, and the RESET register bits in the SPI domain, reach another domain only at the asynchronous reset of an fsa_reset_sync there: the domain's own, the channel's and the handshake's. A FIFO side's reset request (its live flop, low from its own reset until the other side has seen it) reaches only the other side's fsa_reset_sync. Logic outside those takes the other side's reset only from such a synchronizer, through a two-flop fsa_sync."
 
 [[crossing]]
 scheme = "reset"
 modes = ["bist"]
-from = ["rst_n", "u_core.u_core_reset.stage2", "u_core.u_nand*_reset.stage2", "u_core.u_spi_reset.stage2", "u_core.u_spi_regs.reset_bits"]
+from = ["rst_n", "u_core.u_core_reset.stage2", "u_core.u_nand*_reset.stage2", "u_core.u_spi_reset.stage2", "u_core.u_spi_regs.reset_bits", "u_core.u_channel*.u_*_fifo.wr_live", "u_core.u_channel*.u_*_fifo.rd_live"]
 to = ["u_core.u_core_reset.stage*", "u_core.u_nand*_reset.stage*", "u_core.u_spi_reset.stage*", "u_core.u_channel*.u_*reset_to_*.stage*", "u_core.u_spi_regs.u_handshake_*_reset.stage*"]
 reason = "BIST runs with test_mode at 0, so the resets pass through the same fsa_reset_sync chains as in func."
 

@@ -79,7 +79,8 @@
       "+test=buffers",
       "+test=lateread",
       "+test=diefail",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=reservation"
     ],
     "timescale": "1ns/1ps"
   },

@@ -3,8 +3,8 @@ Design review
 
 The plan was checked against concrete failing cases before design work began,
 and each fault below was fixed in it. R1 to R14 came from the first review of
-the plan, S1 to S6 from a second one. L1 to L8 were found later, by the
-scheduler model, the unit testbenches and the flow, and are listed because
+the plan, S1 to S6 from a second one. L1 to L12 were found later, by the
+scheduler model, the unit testbenches, the flow and probes of a release, and are listed because
 each changed the design. Every row names the run, model or check that shows
 the case. Run names (``+test=``) are those of the top-level testbench, the
 unit testbenches are named by their module (``fsa_scheduler_tb``) and case,
@@ -251,6 +251,38 @@ and the models are the Murphi models run by ``make model``.
      - The data source reads as invalid in the cycle of a column change
        (02e4d65).
      - ``+test=basic`` (eight column changes at 16 and 17 cycles)
+   * - L10
+     - After a read whose pages had all arrived, a LUN kept the free buffer
+       that it had reserved while the read was in flight beside its k read
+       buffers. After a four-plane read on LUN 0, LUN 1's four-plane program
+       found no buffer for its third member's reservation and never showed
+       RDY again.
+     - serious
+     - The reservation moves onto the LUN's own arrived read buffer and the
+       free buffer returns to the pool (5a91711).
+     - ``+test=reservation`` (the hang, and the buffers held after a read of
+       one to four planes)
+   * - L11
+     - The core side of a channel took the NAND domain's reset at once: the
+       scheduler registered it in one plain flop that fed its issue decision,
+       and the mover's outputs and the FIFOs' core-side flags changed between
+       ``core_clk`` edges. A short reset of one FIFO side could then also
+       restart it before the other side had been cleared.
+     - major
+     - Each side takes the other side's reset only as a level through
+       ``fsa_sync``, and a FIFO side that was reset waits until the other
+       side has seen it (5a91711, cd3245e).
+     - sign-off's crossing check, whose reset entries name only reset
+       synchronizers as targets; ``fsa_async_fifo_tb`` (random resets of
+       either side, 0.3 to 120 ns)
+   * - L12
+     - The four-cycle exception on the target outputs also covered the
+       release of ``tgt_dq``, which the interface promises within 4 core
+       cycles after RE# rises; timing accepted a release some 57 ns later.
+     - minor
+     - The exception covers the data and the enable's turn-on; the release
+       is held to one core period from ``dq_oe``'s clock edge (5a91711).
+     - sign-off timing in func and bist (the release path)
 
 At commit 3eab6d9 all twelve bench runs pass. Two of the three failures seen
 at a58f085 were the bench's (its power-on dropped ``rst_n`` before any clock

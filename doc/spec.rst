@@ -934,35 +934,39 @@ master and four NAND die models that check the timing mode 5 figures and
 reject an array command while their die is busy. A reference model in
 SystemVerilog is its scoreboard. The runs are:
 
-====================  ==================================================================
-Run                   Shows
-====================  ==================================================================
-``+test=basic``       ID, parameter page, status, single-plane program, read and erase
-                      through to the dies and back, change read and write column;
-                      05h-E0h and 06h-E0h across LUNs and planes at the 16-cycle
-                      minimum turnaround and at 17
-``+test=workload``    the sustained mixed workload above; prints the figure and gives
-                      the activity for the workload's power
-``+test=virus``       the power test; BIST verdict and an issue every cycle
-``+test=bist``        March C- on every macro, a refused start during traffic, the
-                      enable-change rule
-``+test=resets``      each domain reset alone in mid-traffic, an access in the first
-                      cycle after each, the first SPI frame after the two SCK pulses
-``+test=spi``         every register read and written, MISO timing
-``+test=multiplane``  four-plane commands as two two-plane commands; unpaired members
-                      of two- and three-plane commands issued alone
-``+test=busydie``     single-plane operations on both planes of one die never meet a
-                      busy die; part of a channel 0 program at a 100 ns core clock,
-                      its write FIFO empty at every pointer value
-``+test=buffers``     buffer exhaustion, the reservation rule, reuse after a discard
-``+test=lateread``    FAIL with the pattern when ``T_READ`` is short; no stale data
-                      after a change of read column to the spare area
-``+test=diefail``     a real FAIL in time and latched, and its count; a full scheduler
-                      window refilled while an older entry waits
-``+test=collisions``  two masters on a spare bank, a read behind a queued program to
-                      its page, a command to a busy LUN
-====================  ==================================================================
+=====================  ==================================================================
+Run                    Shows
+=====================  ==================================================================
+``+test=basic``        ID, parameter page, status, single-plane program, read and erase
+                       through to the dies and back, change read and write column;
+                       05h-E0h and 06h-E0h across LUNs and planes at the 16-cycle
+                       minimum turnaround and at 17
+``+test=workload``     the sustained mixed workload above; prints the figure and gives
+                       the activity for the workload's power
+``+test=virus``        the power test; BIST verdict and an issue every cycle
+``+test=bist``         March C- on every macro, a refused start during traffic, the
+                       enable-change rule
+``+test=resets``       each domain reset alone in mid-traffic, an access in the first
+                       cycle after each, the first SPI frame after the two SCK pulses
+``+test=spi``          every register read and written, MISO timing
+``+test=multiplane``   four-plane commands as two two-plane commands; unpaired members
+                       of two- and three-plane commands issued alone
+``+test=busydie``      single-plane operations on both planes of one die never meet a
+                       busy die; part of a channel 0 program at a 100 ns core clock,
+                       its write FIFO empty at every pointer value
+``+test=buffers``      buffer exhaustion, the reservation rule, reuse after a discard
+``+test=lateread``     FAIL with the pattern when ``T_READ`` is short; no stale data
+                       after a change of read column to the spare area
+``+test=diefail``      a real FAIL in time and latched, and its count; a full scheduler
+                       window refilled while an older entry waits
+``+test=collisions``   two masters on a spare bank, a read behind a queued program to
+                       its page, a command to a busy LUN
+``+test=reservation``  after a read of one to four planes whose pages have arrived,
+                       the other LUN's multi-plane program is served up to exactly
+                       8 - k buffers and waits at the next; the four-plane case of
+                       design review L10
+=====================  ==================================================================
 
-All twelve runs together must take under 40 s on RTL. The design review
+All thirteen runs together must take under 40 s on RTL. The design review
 document maps every fault found in the plan, and every later one that changed
 the design, to the run, model or check that covers it.

@@ -2015,6 +2015,265 @@ module fsa_tb;
     expect_operations(1, 0, DIE_ERASE, 2'b01, -1, 0, "erase to a busy LUN", 120);
   endtask
 
+  // Buffer reservation rule. LUN 0 reads k planes and keeps them. Each
+  // program member of LUN 1 then leaves LUN 1 needing one buffer more (its
+  // data and a new reservation). The member that brings the total to 8 is
+  // served within its busy time only if LUN 0 holds no more than its k read
+  // buffers, and the next one must wait for the real side. LUN 0's pages
+  // still read out afterwards, so it holds exactly k. LUN 1 can need at most
+  // 5 buffers with one group, which reaches 8 only for k of 3 and 4, so for
+  // smaller k it first programs 5 - k planes, whose buffers stay held while
+  // channel 1 sends the first page (174 us), and then leaves a second group
+  // open after three members.
+  localparam int RESERVATION_BYTES = 16;
+  localparam int RESERVATION_LOOK = 100;
+  localparam int RESERVATION_T_READ = 150_000;
+
+  // The freed buffer's event crosses from the NAND clock before RDY rises
+  localparam int RESERVATION_FREED_CYCLES = 20;
+
+  // Program confirms at the channel 1 pins
+  real ch1_confirms[$];
+
+  always @(posedge ch1_we_n) begin
+    if (ch1_ce_n != 2'b11 && ch1_cle && !ch1_ale && (ch1_dq === 8'h10 || ch1_dq === 8'h11)) ch1_confirms.push_back($realtime);
+  end
+
+  // Emulated tR for a read of a group on channel 0: the die's tR, then
+  // 265.4 us of output runs a page, with some 2% to spare
+  function automatic int reservation_t_read(int reads);
+    return cycles_of(30e3 + reads * 270e3);
+  endfunction
+
+  task automatic program_member(int lun, int plane, int block, int page, logic [7:0] confirm_code);
+    int unsigned seed;
+    seed = page_seed(lun, plane, block, page, 0);
+    emu.acquire();
+    emu.program_setup(8'h80, lun, plane, block, page, 0);
+    emu.data_pattern(seed, 0, RESERVATION_BYTES);
+    emu.confirm(confirm_code);
+    emu.deselect();
+    emu.release_port();
+    ref_model.program_begin(lun, plane, block, page);
+    ref_model.program_data(lun, plane, block, page, 0, seed, RESERVATION_BYTES);
+  endtask
+
+  // Busy time after the last confirm, seen on tgt_rb_n while the other LUN
+  // is ready: core cycles from the busy start to RDY, or -1 while RDY is
+  // still low look_cycles after the busy start
+  task automatic busy_after_confirm(int look_cycles, string what, output real busy_cycles);
+    real confirm_at;
+    confirm_at = emu.confirm_at;
+    busy_cycles = -1.0;
+    while (rb_fall_at < confirm_at && $realtime - confirm_at < (TGT_BUSY_START + 2) * period_ns) #(period_ns);
+    if (rb_fall_at < confirm_at) begin
+      flag($sformatf("%s: tgt_rb_n did not fall after the confirm", what));
+      return;
+    end
+    if (rb_fall_at - confirm_at > TGT_BUSY_START * period_ns + 0.01)
+      flag($sformatf("%s: busy %0.1f core cycles after the confirm, allowed %0d", what, (rb_fall_at - confirm_at) / period_ns, TGT_BUSY_START));
+    while (rb_rise_at < rb_fall_at && $realtime - rb_fall_at < look_cycles * period_ns) #(period_ns);
+    if (rb_rise_at > rb_fall_at) busy_cycles = (rb_rise_at - rb_fall_at) / period_ns;
+  endtask
+
+  // One step of LUN 1 after which it needs `need` buffers beside LUN 0's
+  // `reads`. Up to 8 in all it must be ready after the short busy time, above
+  // 8 it must wait. Gives 1 when LUN 1 waits.
+  task automatic reservation_step(int reads, int need, string step, output bit waited);
+    real busy_cycles;
+    logic [7:0] status;
+    logic [31:0] waits;
+    string what;
+    what = $sformatf("reservation after a %0d-plane read, %s (LUN 1 needs %0d buffers, %0d of 8 with LUN 0's read buffers)", reads, step, need, reads + need);
+    busy_after_confirm(RESERVATION_LOOK, what, busy_cycles);
+    waited = (busy_cycles < 0.0);
+    if (reads + need <= 8) begin
+      if (waited) begin
+        emu.acquire();
+        emu.status_enhanced(1, status);
+        emu.deselect();
+        emu.release_port();
+        spi.read(REG_BUFFER_WAIT_COUNT, waits);
+        flag($sformatf("%s: LUN 1 still busy %0d core cycles after its busy start (status %02h, BUFFER_WAIT_COUNT %0d), expected ready after %0d to %0d; LUN 0 holds more than its %0d read buffers",
+                       what, RESERVATION_LOOK, status, waits, TGT_SHORT_BUSY, TGT_SHORT_BUSY + TGT_BUSY_SPREAD, reads));
+        return;
+      end
+      if (busy_cycles < TGT_SHORT_BUSY - 0.01 || busy_cycles > TGT_SHORT_BUSY + TGT_BUSY_SPREAD + 0.01)
+        flag($sformatf("%s: busy for %0.1f core cycles, expected %0d to %0d", what, busy_cycles, TGT_SHORT_BUSY, TGT_SHORT_BUSY + TGT_BUSY_SPREAD));
+      emu.wait_ready(1, status);
+      if (status !== 8'he0) flag($sformatf("%s: LUN 1 status %02h, expected E0h", what, status));
+      return;
+    end
+    if (!waited) begin
+      flag($sformatf("%s: LUN 1 ready %0.1f core cycles after its busy start, expected a wait for the real side to free a buffer", what, busy_cycles));
+      return;
+    end
+    ref_model.buffer_waits_expected++;
+    expect_lun_status(1, 8'h80, what);
+    check_counter(REG_BUFFER_WAIT_COUNT, ref_model.buffer_waits_expected, $sformatf("%s: BUFFER_WAIT_COUNT", what));
+  endtask
+
+  // LUN 0 reads page 1 of one block a plane on emulated planes 0 up, and
+  // every page arrives within the emulated tR
+  task automatic reservation_read(int reads, int block, int t_read);
+    logic [7:0] status;
+    real confirmed_at;
+    for (int plane = 0; plane < reads; plane++) begin
+      bit last;
+      last = (plane == reads - 1);
+      read_member(0, plane, block + plane, 1, last ? 8'h30 : 8'h32, last ? t_read : -1);
+    end
+    confirmed_at = emu.confirm_at;
+    emu.wait_ready(0, status, 1'b0, 3.0e6, t_read * period_ns - 10e3);
+    if (status !== 8'he0) flag($sformatf("reservation: LUN 0 status %02h after its %0d-plane read, expected E0h with every page in", status, reads));
+    note($sformatf("reservation: %0d-plane read ready %0.1f us after its confirm", reads, ($realtime - confirmed_at) / 1000.0));
+  endtask
+
+  // Each plane of LUN 0's read still returns its page across the end of the
+  // main area
+  task automatic reservation_check_reads(int reads, int block);
+    for (int plane = 0; plane < reads; plane++) read_plane(0, plane, block + plane, 1, MAIN_BYTES - 8, 24, 1'b0);
+  endtask
+
+  // Until both channels have been quiet for 3 us
+  task automatic wait_channels_quiet();
+    int quiet;
+    quiet = 0;
+    while (quiet < 3) begin
+      #(1000.0);
+      if (ch0_ce_n == 2'b11 && ch1_ce_n == 2'b11 && ch0_rb_n == 2'b11 && ch1_rb_n == 2'b11) quiet++;
+      else quiet = 0;
+    end
+  endtask
+
+  // Until every page that LUN 1 has programmed is in its die, so that no
+  // program buffer is held any more
+  task automatic wait_programs_sent();
+    bit missing;
+    do begin
+      missing = 1'b0;
+      foreach (ref_model.pages[page_key]) begin
+        int plane;
+        plane = ref_model.plane_of(page_key);
+        if (ref_model.lun_of(page_key) == 1 && !die_page_written(1, plane >> 1, plane & 1, ref_model.block_of(page_key), ref_model.page_of(page_key))) missing = 1'b1;
+      end
+      if (missing) #(2000.0);
+    end while (missing);
+    #(1000.0);
+  endtask
+
+  // FFh drops LUN 1's open group and both LUNs' reads
+  task automatic reservation_drop();
+    logic [7:0] status;
+    emu.acquire();
+    emu.confirm(8'hff);
+    emu.deselect();
+    emu.release_port();
+    emu.wait_ready(0, status);
+    if (status !== 8'he0) flag($sformatf("reservation: LUN 0 status %02h after FFh", status));
+    emu.wait_ready(1, status);
+    if (status !== 8'he0) flag($sformatf("reservation: LUN 1 status %02h after FFh", status));
+  endtask
+
+  // A four-plane read, then a four-plane program on LUN 1 that takes the
+  // eight buffers with its third member and waits at its end until channel 1
+  // has sent a page
+  task automatic reservation_four(int read_block, int program_block);
+    logic [7:0] status;
+    real first_sent;
+    int sent_before;
+    bit waited;
+
+    reservation_read(4, read_block, RESERVATION_T_READ);
+    wait_channels_quiet();
+    sent_before = ch1_confirms.size();
+    for (int plane = 0; plane < 4; plane++) begin
+      bit last;
+      last = (plane == 3);
+      program_member(1, plane, program_block + plane, 1, last ? 8'h10 : 8'h11);
+      if (last) for (int member = 0; member < 4; member++) ref_model.program_commit(1, member, program_block + member, 1);
+      reservation_step(4, plane + 2, $sformatf("program member %0d of 4 (%s)", plane + 1, last ? "10h" : "11h"), waited);
+      if (waited && !last) begin
+        reservation_drop();
+        return;
+      end
+    end
+
+    if (waited) begin
+      while (rb_rise_at < rb_fall_at && $realtime - rb_fall_at < 500e3) #(100.0);
+      if (rb_rise_at < rb_fall_at) begin
+        flag("reservation after a 4-plane read: LUN 1 not ready 500 us after its last member although channel 1 sends its pages");
+      end else if (ch1_confirms.size() == sent_before || ch1_confirms[sent_before] > rb_rise_at) begin
+        flag("reservation after a 4-plane read: LUN 1 ready after its last member before channel 1 had sent a page");
+      end else begin
+        first_sent = ch1_confirms[sent_before];
+        $display("reservation: after a 4-plane read LUN 1 ready at 2 to 4 buffers, waited at 5 until %0.1f core cycles after channel 1 sent its first page (%0.1f us after its confirm)",
+                 (rb_rise_at - first_sent) / period_ns, (rb_rise_at - emu.confirm_at) / 1000.0);
+        if (rb_rise_at - first_sent > RESERVATION_FREED_CYCLES * period_ns)
+          flag($sformatf("reservation after a 4-plane read: LUN 1 ready %0.1f core cycles after channel 1 sent its first page, allowed %0d", (rb_rise_at - first_sent) / period_ns, RESERVATION_FREED_CYCLES));
+      end
+    end
+    emu.wait_ready(1, status);
+    ref_model.check_status(1, status, 1'b0, "four-plane program beside a four-plane read");
+    reservation_check_reads(4, read_block);
+  endtask
+
+  // A read of `reads` planes below four, then a first program of 5 - reads
+  // planes and three members of a second group, which need 9 - reads
+  // buffers. The group is dropped by FFh, or LUN 1's work by a core reset.
+  task automatic reservation_small(int reads, int read_block, int program_block, bit reset_after);
+    int members;
+    int unsigned errors;
+    bit waited;
+    int unsigned counts[4];
+    logic [7:0] status;
+
+    errors = error_count;
+    members = 5 - reads;
+    reservation_read(reads, read_block, reservation_t_read(reads));
+    wait_programs_sent();
+    for (int plane = 0; plane < members; plane++) begin
+      bit last;
+      last = (plane == members - 1);
+      program_member(1, plane, program_block + plane, 0, last ? 8'h10 : 8'h11);
+      if (last) for (int member = 0; member < members; member++) ref_model.program_commit(1, member, program_block + member, 0);
+      reservation_step(reads, plane + 2, $sformatf("first program, member %0d of %0d (%s)", plane + 1, members, last ? "10h" : "11h"), waited);
+      if (waited) break;
+    end
+    if (!waited) begin
+      for (int plane = 0; plane < 3; plane++) begin
+        program_member(1, plane, program_block + plane, 1, 8'h11);
+        reservation_step(reads, members + plane + 2, $sformatf("second program, open member %0d (11h)", plane + 1), waited);
+        if (waited) break;
+      end
+    end
+    reservation_check_reads(reads, read_block);
+    if (error_count == errors) $display("reservation: after a %0d-plane read LUN 1 ready at 2 to %0d buffers, waited at %0d", reads, 8 - reads, 9 - reads);
+
+    if (!reset_after) begin
+      reservation_drop();
+      return;
+    end
+
+    // the core reset aborts the first program; pages in tPROG are audited first
+    lose_programs_in_flight(1);
+    snapshot_resets(counts);
+    core_reset();
+    wait_dies_reset(counts, 3);
+    for (int plane = 0; plane < members; plane++) ref_model.program_lost(1, plane, program_block + plane, 0);
+    set_timers(T_READ_RESET, TGT_SHORT_BUSY, TGT_SHORT_BUSY);
+    emu.wait_ready(0, status);
+    emu.wait_ready(1, status);
+  endtask
+
+  task automatic run_reservation();
+    set_timers(RESERVATION_T_READ, TGT_SHORT_BUSY, TGT_SHORT_BUSY);
+    reservation_four(1, 10);
+    reservation_small(3, 20, 30, 1'b0);
+    reservation_small(2, 24, 34, 1'b1);
+    reservation_small(1, 28, 38, 1'b1);
+  endtask
+
   // Run dispatch
   task automatic run_test();
     logic [7:0] status;
@@ -2032,6 +2291,7 @@ module fsa_tb;
       "lateread": run_lateread();
       "diefail": run_diefail();
       "collisions": run_collisions();
+      "reservation": run_reservation();
       default: flag($sformatf("unknown test %s", test_name));
     endcase
     note("run done, waiting for pages to land");
@@ -2048,6 +2308,7 @@ module fsa_tb;
       "spi": return 1.0e6;
       "virus": return 2.0e6;
       "bist": return 2.0e6;
+      "reservation": return 7.0e6;
       default: return 4.0e6;
     endcase
   endfunction

@@ -343,25 +343,29 @@ if {!$stack_found} {
   # that cross that row between C1 and the hub. The router's share of each
   # layer is what global routing leaves after the adjustments that
   # flow/route_layers.tcl sets (flow/global_route_pre.tcl reads it).
-  set adjustments {}
-  if {![catch {open flow/route_layers.tcl} channel]} {
-    foreach line [split [read $channel] \n] {
-      if {[regexp {^\s*set_global_routing_layer_adjustment\s+(\S+)\s+([0-9.]+)\s*$} $line -> span adjustment]} {
-        set ends [lmap name [split $span -] {$tech findLayer $name}]
-        if {"NULL" in $ends} {
-          continue
-        }
-        set first [[lindex $ends 0] getRoutingLevel]
-        set last [[lindex $ends end] getRoutingLevel]
-        foreach layer [$tech getLayers] {
-          if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $first && [$layer getRoutingLevel] <= $last} {
-            dict set adjustments [$layer getName] $adjustment
-          }
-        }
+  set ::adjustments {}
+  rename ::set_global_routing_layer_adjustment ::flow_layer_adjustment
+  proc ::set_global_routing_layer_adjustment {span adjustment} {
+    set tech [ord::get_db_tech]
+    set ends [lmap name [split $span -] {$tech findLayer $name}]
+    if {"NULL" in $ends} {
+      return
+    }
+    set first [[lindex $ends 0] getRoutingLevel]
+    set last [[lindex $ends end] getRoutingLevel]
+    foreach layer [$tech getLayers] {
+      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $first && [$layer getRoutingLevel] <= $last} {
+        dict set ::adjustments [$layer getName] $adjustment
       }
     }
-    close $channel
   }
+  set read_failed [catch {source flow/route_layers.tcl} message]
+  rename ::set_global_routing_layer_adjustment {}
+  rename ::flow_layer_adjustment ::set_global_routing_layer_adjustment
+  if {$read_failed} {
+    check spine_tracks 0 "flow/route_layers.tcl could not be read: $message"
+  }
+  set adjustments $::adjustments
 
   # Supply via stacks under the TopMetal1 stripes across the PB2/PB3 row. A
   # track is closed where a minimum-width wire on it would come within the

@@ -1468,6 +1468,7 @@ module fsa_tb;
   task automatic run_multiplane();
     logic [7:0] status;
     logic [7:0] status1;
+    bit group_dropped;
 
     set_timers(cycles_of(400e3), TGT_SHORT_BUSY, TGT_SHORT_BUSY);
 
@@ -1481,26 +1482,38 @@ module fsa_tb;
         program_group(0, 4'b1111, 60, 5, 0, status);
         ref_model.check_status(0, status, 1'b0, "four-plane program");
 
-        // an erase member abandons an open program group
-        emu.acquire();
-        emu.program_setup(8'h80, 0, 3, 62, 0, 0);
-        emu.data_pattern(page_seed(0, 3, 62, 0, 0), 0, 16);
-        emu.confirm(8'h11);
-        emu.deselect();
-        emu.release_port();
-        emu.wait_ready(0, status);
-
-        // the program's four buffers wait for channel 0, so this member finds
-        // no buffer to reserve
-        ref_model.buffer_waits_expected++;
+        // an erase member abandons an open program group of two members.
+        // Channel 0 still holds the program's four buffers and LUN 1 its two
+        // read buffers, so the first member's reservation is the eighth
+        // buffer. The second member's data leaves none to reserve, and it
+        // waits until channel 0 has sent a page.
+        for (int member = 0; member < 2; member++) begin
+          int plane;
+          plane = 3 - member;
+          emu.acquire();
+          emu.program_setup((member == 0) ? 8'h80 : 8'h81, 0, plane, 62, 0, 0);
+          emu.data_pattern(page_seed(0, plane, 62, 0, 0), 0, 16);
+          emu.confirm(8'h11);
+          emu.deselect();
+          emu.release_port();
+          if (member == 1) ref_model.buffer_waits_expected++;
+          emu.wait_ready(0, status);
+          if (status !== 8'he0) flag($sformatf("LUN 0 status %02h after abandoned program member %0d", status, member + 1));
+          check_counter(REG_BUFFER_WAIT_COUNT, ref_model.buffer_waits_expected, $sformatf("abandoned program member %0d, %0d buffers needed of 8: BUFFER_WAIT_COUNT", member + 1, member + 8));
+        end
         erase_group(0, 4'b0001, 64, status);
         ref_model.check_status(0, status, 1'b0, "erase after an abandoned program group");
+        group_dropped = 1'b1;
       end
       begin
         emu.wait_ready(1, status1);
         ref_model.check_status(1, status1, 1'b0, "two read members with different pages");
         read_plane(1, 0, 60, 5, 0, 32, 1'b0);
         read_plane(1, 1, 60, 6, MAIN_BYTES, 32, 1'b0);
+
+        // LUN 1's next read would free one of its read buffers, so it waits
+        // until LUN 0's waiting member has been served by channel 0 alone
+        while (!group_dropped) #(1000.0);
 
         // a two-plane read across the dies
         read_member(1, 1, 60, 7, 8'h32);
@@ -1523,6 +1536,8 @@ module fsa_tb;
     expect_operations(0, 0, DIE_PROGRAM, 2'b01, 5, 0, "four-plane program");
     expect_operations(0, 1, DIE_PROGRAM, 2'b01, 5, 0, "four-plane program");
     expect_operations(0, 1, DIE_PROGRAM, 2'b10, 0, 0, "abandoned program member", 62);
+    expect_operations(0, 1, DIE_PROGRAM, 2'b01, 0, 0, "abandoned program member", 62);
+    expect_operations(0, 1, DIE_PROGRAM, 2'b11, 0, 0, "abandoned program members", 62);
     expect_operations(1, 0, DIE_READ, 2'b01, 5, 1, "read members with different pages");
     expect_operations(1, 0, DIE_READ, 2'b10, 6, 1, "read members with different pages");
     expect_operations(1, 0, DIE_READ, 2'b11, -1, 0, "read members with different pages");

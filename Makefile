@@ -191,27 +191,42 @@ gds: eco $(SEALRING)
 	  echo $$stamp > $(RESULTS)/6_2_fill.done; fi
 
 # ECO level, with FLOW_VARIANT=eco. flow/eco_kit.tcl times the main level's
-# final database on the kit's libraries, with sign-off's extraction. The
-# database has no failing endpoint and no limit miss there, so it is the ECO
-# level's routed database as it stands. A miss stops the step: the main
-# level's ECO passes, tried on a case with misses, lost setup and stopped in
-# their diode step (runs/kit16.rst), so a miss needs an ECO of its own.
+# final database on the kit's libraries, with sign-off's extraction. With
+# no failing endpoint and no limit miss there (route17), the database is the
+# ECO level's routed database as it stands. Otherwise the main level's ECO
+# passes go on, numbered after its own, on the kit's libraries: rel13's main
+# level left 4 setup endpoints (-0.048 ns) and 16 limit misses there. In a
+# trial the first of them ended at -0.010 ns of setup and -0.076 ns of hold
+# on its own new wires, which the next mends, so the level takes three.
+ECO_LEVEL_PASSES = 4 5 6
 ECO_LEVEL_INPUTS = $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc $(FLOW_COMMON) flow/eco_kit.tcl \
+	flow/eco.tcl flow/eco_extract.tcl flow/eco_input.tcl flow/antenna_diodes.tcl flow/clock_sinks.tcl flow/route_layers.tcl \
 	flow/flow.sdc $(sort $(wildcard constraints/*.tcl)) $(KIT_SLOW_LIBS) $(KIT_FAST_LIBS) $(KIT_TYP_LIBS)
 eco-route:
 	[ "$(FLOW_VARIANT)" = eco ] || { echo "the ECO level needs FLOW_VARIANT=eco"; exit 1; }
 	$(MAKE) --no-print-directory FLOW_VARIANT=base gds
-	$(STAGE) eco "5_4_* 5_route.*" "$(ECO_LEVEL_INPUTS)" sh -c \
+	printf 'ECO_LEVEL_PASSES=%s\n' '$(ECO_LEVEL_PASSES)' > $(RESULTS)/eco.settings
+	$(STAGE) eco "5_4_* 5_route.*" "$(ECO_LEVEL_INPUTS) $(RESULTS)/eco.settings" sh -c \
 		'cp $(BASE_RESULTS)/6_final.odb $(RESULTS)/5_4_release.odb && cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/5_4_release.sdc && \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_kit.tcl RUN_LOG_NAME_STEM=5_4_kit || exit 1; \
 		failing=$$(cat $(RESULTS)/5_4_kit.failing); \
-		[ "$$failing" = 0 ] || { echo "$$failing failing endpoints or limit misses on the kit libraries: the ECO level needs a repair"; exit 1; }; \
-		cp $(RESULTS)/5_4_release.odb $(RESULTS)/5_route.odb && cp $(RESULTS)/5_4_release.sdc $(RESULTS)/5_route.sdc'
+		if [ "$$failing" = 0 ]; then \
+		  cp $(RESULTS)/5_4_release.odb $(RESULTS)/5_route.odb && cp $(RESULTS)/5_4_release.sdc $(RESULTS)/5_route.sdc; exit; fi; \
+		echo "$$failing failing endpoints or limit misses on the kit libraries: ECO passes $(ECO_LEVEL_PASSES)"; \
+		first=$(firstword $(ECO_LEVEL_PASSES)); \
+		cp $(RESULTS)/5_4_release.odb $(RESULTS)/5_4_eco$$((first - 1)).odb && cp $(RESULTS)/5_4_release.sdc $(RESULTS)/5_4_eco$$((first - 1)).sdc; \
+		for pass in $(ECO_LEVEL_PASSES); do \
+		  $(ORFS) run ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco$${pass}_extract && \
+		  $(ORFS) run ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco$$pass || exit 1; \
+		done; \
+		last=$(lastword $(ECO_LEVEL_PASSES)); \
+		cp $(RESULTS)/5_4_eco$$last.odb $(RESULTS)/5_route.odb && cp $(RESULTS)/5_4_eco$$last.sdc $(RESULTS)/5_route.sdc'
 
-# The ECO level's database must be the release database itself while the
+# The ECO level's database must be the release database itself when the
 # first step finds no miss. Sign-off's frozen check stops on a start equal
-# to the final layout, so this comparison stands in for it, and it must
-# fail on another database (the main level's second ECO pass).
+# to the final layout, so this comparison stands in for it there (make
+# checks runs it only then), and it must fail on another database (the main
+# level's second ECO pass).
 check-eco-unchanged:
 	cmp $(BASE_RESULTS)/6_final.odb $(RESULTS)/6_final.odb
 	@echo "the ECO level's final database equals the release database"
@@ -443,7 +458,9 @@ checks:
 	  $(ECO_DIODE_CASE) > $(CHECKS)/eco_diode_case.log 2>&1 || failed="$$failed eco_diode_case"; fi; \
 	if [ "$(FLOW_VARIANT)" = eco ]; then \
 	  $(MAKE) --no-print-directory check-eco-kit-fails > $(CHECKS)/eco_kit_case.log 2>&1 || failed="$$failed eco_kit_case"; \
-	  $(MAKE) --no-print-directory check-eco-unchanged > $(CHECKS)/eco_unchanged.log 2>&1 || failed="$$failed eco_unchanged"; fi; \
+	  kit_failing=$$(cat $(RESULTS)/5_4_kit.failing) || failed="$$failed eco_kit_count"; \
+	  if [ "$$kit_failing" = 0 ]; then \
+	    $(MAKE) --no-print-directory check-eco-unchanged > $(CHECKS)/eco_unchanged.log 2>&1 || failed="$$failed eco_unchanged"; fi; fi; \
 	tail -n 2 $(CHECKS)/*.log; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
 

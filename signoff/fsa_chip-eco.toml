@@ -1,9 +1,9 @@
-# Release 1.1: release 1.0.2's database (the main level, signoff/fsa_chip.toml)
-# after a timing ECO on the kit's current cell, SRAM and pad libraries
+# The ECO level: the main level's final database after a timing ECO on the
+# kit's current cell, SRAM and pad libraries
 #
-# From the modes on, this file repeats the main level's configuration, which
-# stays as released, except for the SRAM output note: the kit's SRAM views
-# give A_DOUT its 0.064 pF limit themselves.
+# From the modes on, this file repeats the main level's configuration, except
+# for the SRAM output note: the kit's SRAM views give A_DOUT its 0.064 pF
+# limit themselves.
 
 include = "signoff/fsa_chip.limits.toml"
 name = "fsa_chip-eco"
@@ -22,14 +22,15 @@ gds = "build/flow/results/ihp-sg13g2/fsa_chip/$level/6_final.gds"
 [frozen]
 start = "build/flow/results/ihp-sg13g2/fsa_chip/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic"]
-reason = "a timing ECO on release 1.0.2's database: sizes and buffers only, on the same die, pads and pins"
+reason = "a timing ECO on the main level's final database: sizes and buffers only, on the same die, pads and pins"
 
-# The release database meets every timing and electrical bar on the kit's
-# libraries (runs/kit16.rst), so the ECO may add, remove, resize or move no
-# cell and reroute no net
+# A timing ECO, not a new layout: its passes size and buffer on the failing
+# paths and limit misses and move only the cells that they change, so it
+# removes no cell and touches at most 3% of the chip's 31,000 logic cells
+# and, with their neighbours' wires, 6% of its nets
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 1000
 
 [[goal]]
 figure = "cells_removed"
@@ -37,15 +38,15 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 0
+max = 1000
 
 [[goal]]
 figure = "cells_moved"
-max = 0
+max = 1000
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 2000
 
 # As on the main level
 [decks]

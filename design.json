@@ -79,8 +79,7 @@
       "+test=buffers",
       "+test=lateread",
       "+test=diefail",
-      "+test=collisions",
-      "+test=reservation"
+      "+test=collisions"
     ],
     "timescale": "1ns/1ps"
   },

@@ -260,8 +260,9 @@ and the models are the Murphi models run by ``make model``.
      - serious
      - The reservation moves onto the LUN's own arrived read buffer and the
        free buffer returns to the pool (5a91711).
-     - ``+test=reservation`` (the hang, and the buffers held after a read of
-       one to four planes)
+     - ``+test=buffers`` (the hang, and the buffers held after a read of
+       one to four planes); ``+test=multiplane`` (a member that finds no
+       buffer, counted by the rule)
    * - L11
      - The core side of a channel took the NAND domain's reset at once: the
        scheduler registered it in one plain flop that fed its issue decision,

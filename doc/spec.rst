@@ -389,7 +389,11 @@ RE# until 8 cycles after it fell, so each byte is stable for at least 4 cycles
 before it is sampled. The testbench asserts this on every read cycle, which is
 the proof that the multicycle exception needs. ``tgt_rb_n`` is covered by the
 same rule because the emulator reads it no earlier than 8 cycles after a
-confirm.
+confirm. The exception covers the data pins and the turn-on of the ``tgt_dq``
+pads. Their release is a turnaround: ``dq_oe`` falls at most 3 core cycles
+after RE# or CE# rises (through the pin synchronizer), and the emulator may
+drive the bus 4 cycles after the rise, so the release path from ``dq_oe``'s
+clock edge to the pads is held to one core period by a maximum delay.
 
 The channel strobes come from single-edge registers. A write byte takes two
 NAND cycles and a read byte three, and DQ is captured on the edge that raises
@@ -954,19 +958,19 @@ Run                    Shows
 ``+test=busydie``      single-plane operations on both planes of one die never meet a
                        busy die; part of a channel 0 program at a 100 ns core clock,
                        its write FIFO empty at every pointer value
-``+test=buffers``      buffer exhaustion, the reservation rule, reuse after a discard
+``+test=buffers``      buffer exhaustion, the reservation rule, reuse after a discard;
+                       then, after ``rst_n``, a read of one to four planes whose
+                       pages have arrived, after which the other LUN's multi-plane
+                       program is served up to exactly 8 - k buffers and waits at
+                       the next (design review L10)
 ``+test=lateread``     FAIL with the pattern when ``T_READ`` is short; no stale data
                        after a change of read column to the spare area
 ``+test=diefail``      a real FAIL in time and latched, and its count; a full scheduler
                        window refilled while an older entry waits
 ``+test=collisions``   two masters on a spare bank, a read behind a queued program to
                        its page, a command to a busy LUN
-``+test=reservation``  after a read of one to four planes whose pages have arrived,
-                       the other LUN's multi-plane program is served up to exactly
-                       8 - k buffers and waits at the next; the four-plane case of
-                       design review L10
 =====================  ==================================================================
 
-All thirteen runs together must take under 40 s on RTL. The design review
+All twelve runs together must take under 40 s on RTL. The design review
 document maps every fault found in the plan, and every later one that changed
 the design, to the run, model or check that covers it.

@@ -1633,7 +1633,7 @@ module fsa_tb;
   endtask
 
   // Page buffer exhaustion and the reservation rule
-  task automatic run_buffers();
+  task automatic buffers_exhaustion();
     logic [7:0] status;
     logic [7:0] status1;
     real ready_at;
@@ -2281,12 +2281,37 @@ module fsa_tb;
     emu.wait_ready(1, status);
   endtask
 
-  task automatic run_reservation();
+  task automatic buffers_reservation();
     set_timers(RESERVATION_T_READ, TGT_SHORT_BUSY, TGT_SHORT_BUSY);
     reservation_four(1, 10);
     reservation_small(3, 20, 30, 1'b0);
     reservation_small(2, 24, 34, 1'b1);
     reservation_small(1, 28, 38, 1'b1);
+  endtask
+
+  // The exhaustion part gets a run's closing checks, and rst_n then gives the
+  // reservation part the chip as power-on leaves it, with its own timers and
+  // counters at zero. Its blocks are apart from the exhaustion part's. The
+  // last programs are audited and written off rather than waited for, since
+  // their 600 us of tPROG would lengthen the run by a tenth.
+  task automatic run_buffers();
+    buffers_exhaustion();
+    wait_pages_landed(3.0e6);
+    audit_arrays();
+    check_fail_counters();
+    lose_programs_in_flight(0);
+    lose_programs_in_flight(1);
+    set_lenient(0, 1'b1);
+    set_lenient(1, 1'b1);
+    power_on();
+    set_lenient(0, 1'b0);
+    set_lenient(1, 1'b0);
+    ref_model.read_fails_expected = 0;
+    ref_model.program_fails_expected = 0;
+    ref_model.buffer_waits_expected = 0;
+    spi_expect(REG_T_READ, T_READ_RESET, "T_READ after rst_n");
+    check_fail_counters();
+    buffers_reservation();
   endtask
 
   // Run dispatch
@@ -2306,7 +2331,6 @@ module fsa_tb;
       "lateread": run_lateread();
       "diefail": run_diefail();
       "collisions": run_collisions();
-      "reservation": run_reservation();
       default: flag($sformatf("unknown test %s", test_name));
     endcase
     note("run done, waiting for pages to land");
@@ -2323,7 +2347,7 @@ module fsa_tb;
       "spi": return 1.0e6;
       "virus": return 2.0e6;
       "bist": return 2.0e6;
-      "reservation": return 7.0e6;
+      "buffers": return 11.0e6;
       default: return 4.0e6;
     endcase
   endfunction

@@ -38,7 +38,6 @@ FLOW_CONFIGS = flow/config.mk flow/kit_libs.mk flow/compact.mk
 SEALRING = $(WORK_HOME)/sealring-compact.gds
 BONDPAD_LAYOUT = $(foreach view,lef gds cdl,$(WORK_HOME)/bondpad/fsa_bondpad_70x77.$(view))
 LEVEL_BONDPAD = $(BONDPAD_LAYOUT) $(foreach view,lib v,$(WORK_HOME)/bondpad/fsa_bondpad_70x77.$(view))
-ECO_PASSES = 1 2 3 4
 FILL_OPTIONS = -rd poly_bar="1.1 3.1"
 LEVEL_ROUTE = eco
 LEVEL_GDS = keepout-gds
@@ -140,11 +139,13 @@ route: grt
 # reads the routed original, 5_3_fillcell.odb, and the last one's database
 # takes the place of 5_route.odb before the finish step. Each pass mends
 # what the wires of the one before it left, so the last pass's own wires
-# are judged only by sign-off. The main level takes three passes. On the
-# compact level the third pass's new wires left one net over its slew and
-# capacitance limits (compact3), so it takes a fourth. The count goes into
-# a file that the stage's stamp reads, as the clock-leaf switch does.
-ECO_PASSES ?= 1 2 3
+# are judged only by sign-off. Both levels take four: the third pass's new
+# wires and diodes left one net over its slew and capacitance limits on the
+# compact level (compact3), and on the main level one net over the antenna
+# ratio and one buffer over its capacitance limit with the diodes on its
+# net (rel13). The count goes into a file that the stage's stamp reads, as
+# the clock-leaf switch does.
+ECO_PASSES ?= 1 2 3 4
 ECO_INPUTS = $(RESULTS)/route.stamp $(RESULTS)/eco.settings $(FLOW_COMMON) flow/eco.tcl flow/antenna_diodes.tcl \
 	flow/eco_extract.tcl flow/eco_input.tcl flow/clock_sinks.tcl flow/route_layers.tcl flow/flow.sdc \
 	$(sort $(wildcard constraints/*.tcl))
@@ -198,7 +199,7 @@ gds: eco $(SEALRING)
 # level left 4 setup endpoints (-0.048 ns) and 16 limit misses there. In a
 # trial the first of them ended at -0.010 ns of setup and -0.076 ns of hold
 # on its own new wires, which the next mends, so the level takes three.
-ECO_LEVEL_PASSES = 4 5 6
+ECO_LEVEL_PASSES = 5 6 7
 ECO_LEVEL_INPUTS = $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc $(FLOW_COMMON) flow/eco_kit.tcl \
 	flow/eco.tcl flow/eco_extract.tcl flow/eco_input.tcl flow/antenna_diodes.tcl flow/clock_sinks.tcl flow/route_layers.tcl \
 	flow/flow.sdc $(sort $(wildcard constraints/*.tcl)) $(KIT_SLOW_LIBS) $(KIT_FAST_LIBS) $(KIT_TYP_LIBS)

@@ -269,11 +269,24 @@ proc buffer_limit_drivers {} {
     utl::info FLW 1017 "$name: over its slew limit, buffered beside the pin"
   }
 
+  # An SRAM output over its capacitance limit (rel13: A_DOUT pins of a spare
+  # bank at 69.5 fF against 64) gets a buffer beside the pin that takes over
+  # the whole net, as the macro itself cannot be sized
   dict for {name objects} $drivers {
     lassign $objects driver net
     set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master isPad]} {
+    if {[$master isBlock]} {
+      set box [[sta::sta_to_db_pin $driver] getBBox]
+      incr ::eco_buffers
+      incr buffered
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {[$box yMin] / 1000.0 - 5.0}]] \
+        -buffer_name eco${::pass}_buf_$::eco_buffers -net_name eco${::pass}_net_$::eco_buffers
+      utl::info FLW 1023 "$name: SRAM output over its capacitance limit, buffered beside the pin"
+      continue
+    }
+    if {[$master isPad]} {
       continue
     }
     buffer_driver $net $inst

@@ -3,8 +3,8 @@
 # Chains 0 to 2 hold the core domain in balanced lengths, each a serpentine
 # over its own vertical strip of the core, entering and leaving at the north
 # edge beside the scan pads. Chain 3 holds any falling-edge flops, then the
-# NAND domain, then the SPI domain behind a lockup latch. No chain ends on a
-# synchronizer's first stage.
+# NAND domain, then the SPI domain behind a lockup latch. No chain, and no
+# NAND part before the latch, ends on a synchronizer's first stage.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -132,29 +132,32 @@ set head [nearest_order [dict get $groups falling] $start]
 if {[llength $head]} {
   set start [centre [lindex $head end]]
 }
-set nand [nearest_order [dict get $groups nand_clk] $start]
+# The last flop of a chain drives the scan output and the last NAND flop of
+# chain 3 the lockup latch, neither through a held scan mux, so neither may
+# be a synchronizer's first stage: the nearest other flop takes its place
+proc no_stage_at_end {flops} {
+  set tail [expr {[llength $flops] - 1}]
+  while {$tail > 0 && [string match *stage1* [[lindex $flops $tail] getName]]} {
+    incr tail -1
+  }
+  if {$tail < [llength $flops] - 1} {
+    set moved [lindex $flops $tail]
+    set flops [concat [lreplace $flops $tail $tail] [list $moved]]
+  }
+  if {[llength $flops] && [string match *stage1* [[lindex $flops end] getName]]} {
+    utl::error FLW 404 "every flop of a chain or chain part is a synchronizer's first stage"
+  }
+  return $flops
+}
+
+set nand [no_stage_at_end [nearest_order [dict get $groups nand_clk] $start]]
 if {[llength $nand]} {
   set start [centre [lindex $nand end]]
 }
 set spi [nearest_order [dict get $groups spi_sck] $start]
 lappend chains [concat $head $nand $spi]
 
-# The last flop of a chain must not be a synchronizer's first stage
-set stitched {}
-foreach chain $chains {
-  set tail [expr {[llength $chain] - 1}]
-  while {$tail > 0 && [string match *stage1* [[lindex $chain $tail] getName]]} {
-    incr tail -1
-  }
-  if {$tail < [llength $chain] - 1} {
-    set moved [lindex $chain $tail]
-    set chain [concat [lreplace $chain $tail $tail] [list $moved]]
-  }
-  if {[string match *stage1* [[lindex $chain end] getName]]} {
-    utl::error FLW 404 "every flop of a chain is a synchronizer's first stage"
-  }
-  lappend stitched $chain
-}
+set stitched [lmap chain $chains {no_stage_at_end $chain}]
 
 # Stitch
 set scan_enable [pin_net [pad_pin scan_en p2c]]

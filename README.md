@@ -205,14 +205,14 @@ make ci
 ```
 
 runs `signoff validate` on the ECO and compact levels' configurations,
-`signoff run signoff/fsa_chip.toml --only lock,design,bench,mutants`, every
+`signoff run signoff/fsa_chip.toml --only lock,design,bench,coverage,mutants`, every
 unit bench (`tests/unit/run.sh`), and at the main and the compact level the
 flow through placement with the floorplan check, its failing cases and
 `signoff run --early` on the placed database, then the placement checks'
 failing case. `.ci/run` installs what these use and calls it.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`,
-`make grt` (through global route, to judge a floorplan), `make eco` (the ECO passes on the routed database, three at the main level and four at the compact one, part of the `gds` chain), `make keepout-gds FLOW_VARIANT=eco` or `FLOW_VARIANT=compact` (that level to its GDS, with the keep-out free of fill), `make check-eco-diode-fails` (the ECO passes' diode step on a routed database, in the compact level's `make checks`), `make check-eco-kit-fails` and `make check-eco-unchanged` (with `FLOW_VARIANT=eco`, both in that level's `make checks`), `make check-power-window-fails` (after `make checks`: the power ratio's window cut must stop on a broken SAIF), `make check-ir-lef-fails` (after `make checks`, which also runs both cases: the IR maps must stop on a technology LEF without a layer's resistance), `make handoff` (the hand-off views in `build/handoff/`, or `build/handoff-eco/` with `FLOW_VARIANT=eco` and `build/handoff-compact/` with `FLOW_VARIANT=compact`, which `make handoff-readback` reads back), `make check-pad-rules FLOW_VARIANT=compact` and `make check-pad-rules-fails` (the kit's pad rules on the pad ring of the final GDS, and their failing case; outside `make checks`, 10 to 15 minutes), `make model` (Murphi models, outside CI), `make cells` (cell count per unit)
+`make grt` (through global route, to judge a floorplan), `make eco` (the four ECO passes on the routed database, part of the `gds` chain), `make keepout-gds FLOW_VARIANT=eco` or `FLOW_VARIANT=compact` (that level to its GDS, with the keep-out free of fill), `make check-eco-diode-fails` (the ECO passes' diode step on a routed database, in the compact level's `make checks`), `make check-eco-kit-fails` and `make check-eco-unchanged` (with `FLOW_VARIANT=eco`, both in that level's `make checks`), `make check-power-window-fails` (after `make checks`: the power ratio's window cut must stop on a broken SAIF), `make check-ir-lef-fails` (after `make checks`, which also runs both cases: the IR maps must stop on a technology LEF without a layer's resistance), `make handoff` (the hand-off views in `build/handoff/`, or `build/handoff-eco/` with `FLOW_VARIANT=eco` and `build/handoff-compact/` with `FLOW_VARIANT=compact`, which `make handoff-readback` reads back), `make check-pad-rules FLOW_VARIANT=compact` and `make check-pad-rules-fails` (the kit's pad rules on the pad ring of the final GDS, and their failing case; outside `make checks`, 10 to 15 minutes), `make model` (Murphi models, outside CI), `make cells` (cell count per unit)
 `make signoff` (rebuilds the three levels from a clean checkout and runs the
 whole sign-off and the project's own checks at each), `make signoff-build` (the same
 on the build as it stands, redoing only the stages whose inputs changed) and

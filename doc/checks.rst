@@ -321,8 +321,9 @@ DRT-0302 (several pins on one port).
      - 57 failing endpoints counted (worst -0.241 ns at the slow corner),
        where the same database with the specification's uncertainty gives 0
    * - ECO level's database against the release database
-       (``make check-eco-unchanged``, in the ECO level's ``make checks``,
-       standing in for sign-off's frozen check)
+       (``make check-eco-unchanged``, in the ECO level's ``make checks``
+       when its first step finds no miss, standing in for sign-off's frozen
+       check, which stops on an ECO without a change)
      - the ECO level's final database, then route16's database after its
        second ECO pass in its place
      - PASS on the first (equal byte for byte), FAIL on the second
@@ -478,6 +479,22 @@ on route6 once mended.
 The IR maps' worst VSS drop nearly tripled from route6 to route7 on the same
 grid and fell back on route8. The cause was not looked into; sign-off's own
 IR check on route7 reads 0.17% (2.0 mV) at the virus power.
+
+Reset crossings
+---------------
+
+Sign-off's crossing check follows clocks, not resets: its help leaves
+reset-domain crossings to the project, and it takes a register as belonging
+to its clock even when another domain's reset clears it. It therefore did
+not see the scheduler sampling the channel's asynchronously asserted NAND
+reset (design review L11). With the reset entries narrowed to name only the
+reset synchronizers as targets, it failed on the RTL before the mend only
+through the FIFOs' reset chain (4 crossings in each of func and bist, the
+core-side copy of a NAND reset reaching an event FIFO's NAND side), and it
+passes after it (15 of 15 items on cd3245e's floorplan netlist). No project
+check traces a reset into the registers outside its domain; the FIFO's unit
+bench (random resets of either side, flags that change only at their own
+clock's edges) and the reset run of the top-level bench stand for it.
 
 Mutants that survive the bench
 ------------------------------

@@ -10,6 +10,19 @@ compact level); the sections below describe both where they differ.
 Whether the design is signed off, and what it still misses, is stated in the
 README.
 
+Every release described here (1.0.2, 1.1 and 1.2) carries three faults that
+were found after it and are mended in the RTL and constraints since (design
+review L10 to L12). A LUN whose read pages have all arrived keeps one buffer
+too many, so the other LUN's multi-plane program can stop short of RDY when
+eight buffers are needed (after a four-plane read, at its third member). A
+NAND reset written through ``RESET`` reaches the scheduler and the channel's
+core side without a synchronizer, which can leave an operation neither sent
+nor aborted. Their constraints accept a release of ``tgt_dq`` up to about
+57 ns after RE# rises (three synchronizer cycles and the four-cycle
+exception) against the 4 core cycles promised; the release itself was not
+measured on their layouts. No release of the repaired RTL has been handed
+off yet.
+
 Pad ring
 --------
 
@@ -174,6 +187,10 @@ every port             shift        own clock   0, 10.0 ns        0, 10.0 ns
 
 The target outputs are four-cycle paths, which rests on the emulator holding
 RE# low for at least 8 core cycles (interface document, Emulated target).
+The release of ``tgt_dq`` is not: the path from the output-enable register to
+the pads is held to one core period (a maximum delay of the period plus the
+3.5 ns output budget, which a maximum delay to a port counts), so the pads
+let go within 4 core cycles after RE# or CE# rises.
 ``rst_n`` is asynchronous, with at most 8 ns from the pad to every reset
 synchronizer in func and bist. In shift it is held at 1 by case analysis, as
 the tester keeps it high while the chains shift, so it has no bound there.

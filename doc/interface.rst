@@ -128,7 +128,8 @@ The front end guarantees the output side of a read cycle:
 With RE# low for 8 cycles the byte is therefore stable for at least 4 core
 cycles before the RE# rising edge that samples it. The emulator's outputs are
 constrained as four-cycle paths on this rule, and the testbench asserts it on
-every read cycle. ``tgt_rb_n`` changes only on ``core_clk`` and is read by the
+every read cycle. The release is timed on its own, as one core period from the
+edge at which the front end drops the output enable. ``tgt_rb_n`` changes only on ``core_clk`` and is read by the
 emulator at its own pace.
 
 Commands

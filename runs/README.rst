@@ -67,6 +67,11 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 `main19`_         2026-12-25  9ae27f5  final GDS         +0.15    0          +0.05     0         --        900,271  52.0%
 `rel12`_ start    2026-12-25  d990556  detailed route    --       --         --        --        --             --  --
 `rel12`_          2026-12-25  1d9deae  sign-off, kit     +0.02    0          +0.05     0         0         900,998  65.0%
+`rel13`_ start    2026-12-26  5a91711  clock tree        --       --         --        --        --             --  --
+`rel13`_          2026-12-26  cd3245e  sign-off          +0.12    0          +0.05     0         0         910,992  52.3%
+`rel13`_ ECO      2026-12-26  b03c67f  part sign-off     +0.03    0          +0.05     0         --             --  --
+`rel13`_ compact  2026-12-26  cd3245e  global route      --       --         --        36        --             --  --
+`rel13`_ compact  2026-12-26  42a109f  detailed route    +0.12    0          +0.05     0         --             --  --
 ================  ==========  =======  ================  =======  =========  ========  ========  =====  ==========  ===========
 
 .. _synth_w16: synth_w16.rst
@@ -115,3 +120,4 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 .. _compact4: compact3.rst#compact4-the-fixes-judged
 .. _main19: main18.rst#after-the-eco-passes-and-the-fill-became-settings-main19
 .. _rel12: rel12.rst
+.. _rel13: rel13.rst

@@ -12,92 +12,90 @@ for the analog team's process monitor and temperature sensor.
 
 ![Routed chip, runs route15 to route17 (the same picture; fill is not drawn)](runs/img/route15_routed.png)
 
-**The design is not signed off.** Two releases stand side by side. Release
-1.1 is the ECO level: release 1.0.2's layout in the 2929 um die, judged by
-sign-off on the kit's current cell, pad and SRAM libraries (route17, one
-`make signoff` from a clean checkout of af58e31). Release 1.2 is the compact
-level: the same netlist, pads and constraints in a 2712 um die at 65%
-utilization, laid out and judged on the kit's libraries (rel12, one `make
-signoff-compact` from a clean checkout of 1d9deae). Each ends `SIGNOFF
-OPEN`. What stays open is the die-plane busy goal, 32.8% against 90%, which
-the architecture sets, not the layout: the specification's Throughput
-section derives it from the target port's rate of 4 core cycles a byte and
-the mix of commands that a flash translation layer sends. At the ECO level
-sign-off's frozen check, and the goals that take its figures, stop on an
-ECO that changes nothing; a byte comparison with the release database
-stands in (rows starting with `tool:` in `signoff/pending`). The project's
-own row, the bench's run time against the plan's 40 s, limits no function.
-Timing, clocks, electrical rules, DRC with the density rules, LVS,
-antennas, IR drop, power, coverage, mutants, equivalence and the
-gate-level runs all pass at every level.
+**The design is not signed off.** After releases 1.1 and 1.2 three faults
+were found and mended in the RTL and constraints (design review L10 to L12):
+a LUN kept a free buffer reserved beside its arrived read buffers, so the
+other LUN's multi-plane command could hang; the scheduler and the channels'
+core sides took a NAND reset without a synchronizer; and the four-cycle
+exception on the target outputs also relaxed the release of `tgt_dq`. Run
+rel13 laid the repaired RTL out again. Its main level failed sign-off on
+three layout items that the flow, not the RTL, left (a synchronizer stage
+before chain 3's lockup latch, one SRAM output and one buffer over their
+capacitance limits, one net over the antenna ratio); a6eb88c mends the
+flow, and no level has yet been built with it. Its ECO level, on the kit's libraries, met timing after three ECO passes (setup +0.026 ns, hold +0.048 ns) and failed the same crossing item, two SRAM outputs over their capacitance limit and one net at an antenna ratio of 200.9 against 200, in the part of its sign-off that ran before the session ended (timing, crossings, antenna, frozen and goals). The compact level
+has no sign-off of the repaired RTL (its build was stopped after detailed
+routing). Releases 1.1 and 1.2 keep the faults L10 to L12; their figures
+below are their own runs'. The die-plane busy goal, 32.8% against 90%,
+stays open at every level: the architecture sets it (the specification's
+Throughput section), not the layout.
 
 ## Levels
 
-The main level (`FLOW_VARIANT=base`) is release 1.0.2's chain, unchanged,
-timed on the flow platform's Liberty copies (standard cells revision 0.1.3).
-The ECO level (`FLOW_VARIANT=eco`, `signoff/fsa_chip-eco.toml`) starts from
-the main level's final database and reads the kit's own Liberty
-(`$PDK_ROOT/ihp-sg13g2/libs.ref`, standard cells 0.1.4) for cells, pads
-and SRAMs. On those libraries release 1.0.2's database misses no timing or
-electrical bar, so the ECO changes no cell and no wire (`runs/kit16.rst`):
-the revision widens the input capacitance of 240 pins into ranges, which
-took up to 0.22 ns of setup and 37 ps of hold from a path, leaving
-+0.009 ns and +0.013 ns at worst.
-The ECO level's GDS differs in its fill: the keep-out carries none below
-TopMetal2, and the Activ fill squares are wider to keep the chip's Activ
-density at 35.6%.
+The main level (`FLOW_VARIANT=base`) is the chain from synthesis to GDS,
+timed on the flow platform's Liberty copies (standard cells revision
+0.1.3), with four ECO passes on its routed database. The ECO level
+(`FLOW_VARIANT=eco`, `signoff/fsa_chip-eco.toml`) starts from the main
+level's final database and reads the kit's own Liberty
+(`$PDK_ROOT/ihp-sg13g2/libs.ref`, standard cells 0.1.4) for cells, pads and
+SRAMs. Where that database misses no timing or electrical bar there, the
+level keeps it as it is (release 1.1: route17, `runs/kit16.rst`);
+otherwise the main level's ECO passes go on with the kit's libraries
+(rel13, whose main level had 4 setup endpoints at up to -0.048 ns and 16
+limit misses there). Its GDS differs in its fill: the keep-out carries
+none below TopMetal2, and the Activ fill squares are wider.
 
 The compact level (`FLOW_VARIANT=compact`, `flow/compact.mk`,
-`signoff/fsa_chip-compact.toml` with the locked compact limits) is release
-1.2: the main level's synthesized netlist, copied and compared
-byte for byte, in a 2712 um square die with a 1911.36 x 1912.68 um core at
-65%, placed, routed and repaired on the kit's own Liberty at every step.
-Its floorplan keeps the two columns of page buffers with a 235 um spine and
-54 um outer bands, moves each row at most two rows onto a routing tile and
-puts one spare bank at the hub's west end (the specification, Floorplan,
-Compact derivative; `runs/compact1.rst`). Its bond pads are the project's
-own (`flow/bondpad.py`), with the exit metal that the kit's pad rules ask
-for. The scripts that it shares with the main level take its figures as
-settings, and the main level still rebuilds route16's final database byte
-for byte with them (`runs/main18.rst`: main18, and main19 after the ECO
-pass count and the fill's GatPoly bar became settings).
+`signoff/fsa_chip-compact.toml` with the locked compact limits) takes the
+main level's synthesized netlist, copied and compared byte for byte, into a
+2712 um square die with a 1911.36 x 1912.68 um core at 65%, placed, routed
+and repaired on the kit's own Liberty at every step. Its floorplan keeps the
+two columns of page buffers with a 235 um spine and 54 um outer bands,
+moves each row at most two rows onto a routing tile and puts one spare bank
+at the hub's west end (the specification, Floorplan, Compact derivative;
+`runs/compact1.rst`). Its global router gets more of Metal2 than the main
+level's (0.3 against 0.4 held back), as its west band is narrow
+(`runs/rel13.rst`). Its bond pads are the project's own (`flow/bondpad.py`),
+with the exit metal that the kit's pad rules ask for.
 
 ## Targets
 
-Release 1.1's figures come from route17's ECO level (af58e31), release
-1.0.2's from route16 (594252c), whose final database route17's main level
-rebuilt byte for byte (`runs/route17.rst`, `runs/route16.rst`). Release
-1.2's come from rel12, the clean build and sign-off of the compact level
-from a clean checkout of 1d9deae (`runs/rel12.rst`). A row names another
-run where it uses one.
+The repaired RTL's figures come from rel13 (`runs/rel13.rst`): its main
+level built from a clean checkout of cd3245e on the flow platform's
+libraries, and its ECO level on the kit's libraries. The State column is
+that of the repaired design. Release 1.1's figures come from route17's ECO
+level (af58e31), release 1.0.2's from route16 (594252c), whose final
+database route17's main level rebuilt byte for byte (`runs/route17.rst`,
+`runs/route16.rst`). Release 1.2's come from rel12, the clean build and
+sign-off of the compact level from a clean checkout of 1d9deae
+(`runs/rel12.rst`). A row names another run where it uses one.
 
-| Target | Specification | Release 1.1: ECO level, route17, af58e31 | Release 1.0.2: route16, 594252c | Release 1.2: compact level, rel12, 1d9deae | State |
-|---|---|---|---|---|---|
-| Setup, every mode and corner | WNS >= 0 at 8.695 ns (core), 20 ns (NAND), 50 ns (SPI), slow corner with 5% OCV | func and bist +0.009 ns slow, +2.329 typical, +2.822 fast; shift +2.478 slow; TNS 0 | func and bist +0.151 ns slow, +2.348 typical, +2.838 fast; shift +2.518 slow; TNS 0 | func and bist +0.024 ns slow, +2.150 typical, +2.716 fast; shift +3.898 slow; TNS 0 | closed |
-| Hold, every mode and corner | >= 0 | +0.038 ns slow, +0.057 ns typical, +0.013 ns fast in every mode | +0.083 / +0.093 / +0.050 ns | +0.177 / +0.085 / +0.050 ns | closed |
-| Slew, capacitance, fanout | Liberty, 300 fF, 8 | no miss (28 of 28 items) | no miss | no miss (28 of 28 items) | closed |
-| Clock-pin slew | 150 ps at typical | worst 84.2 ps | 83.5 ps | 103.3 ps | closed |
-| Port skew | 0.5 ns core, 0.6 ns NAND | 0.255 ns core, 0.246 ns NAND (slow) | 0.254 / 0.246 ns | 0.276 ns core, 0.148 ns NAND (slow) | closed |
-| SRAM clock lead over the registers | about 1 ns | 1.098 ns | 1.084 ns | 1.104 ns | closed |
-| Logic cells at the first synthesis | about 31,000, `WINDOW` 8 to 32 | 30,134 logic cells at `WINDOW` = 17 (sign-off's count; 30,871 in run window, aabb156) | same netlist | same netlist (copied, compared) | closed |
-| Utilization (cells and macros over the core less the keep-out) | 52% | 51.97% (`scripts/utilization.tcl`) | 51.97% | 64.98% against the level's 65% | closed |
-| Die area | at most 8,579,041 um2 (2929 um square) | 8,579,041 um2 | same | 7,354,944 um2 (2712 um square) against at most 7,360,369 | closed |
-| Signal and clock wire on TopMetal1 and TopMetal2 | 0 um | 0 um on both | 0 um | 0 um on both | closed |
-| Global-route overflow, router violations | 0 | 0 (the release's wires) | 0 tiles; 0 after detailed routing and after each ECO pass | 0 tiles; 0 after detailed routing and after each ECO pass | closed |
-| DRC, LVS, antennas | clean | DRC 0 markers with density fill and seal ring (Activ 35.60%, GatPoly 15.53%, no 800 um window under its minimum), LVS 27 of 27, antennas pass | DRC 0 (Activ 35.53%), LVS 27 of 27, antennas pass | DRC 0 markers with fill and seal ring (Activ 35.68%, GatPoly 15.75%, no density window rule marker), no pad marker inside the pad cells; kit's maximal deck on the pad ring 0 Pad.kR, Pad.d1R, Pad.fR (run on compact4's GDS, clone of bbf8dda, which shows no difference from rel12's in KLayout's comparison); LVS 27 of 27; antennas pass | closed |
-| Keep-out | no cells, macros or wires below TopMetal2 | none, and no fill below TopMetal2 | no cells, macros or wires; fill on every layer | none, and no fill below TopMetal2 | closed |
-| Static IR drop per rail at the virus power | <= 1.6% (24 mV at 1.25 times) | sign-off VDD 0.206% (2.47 mV), VSS 0.248% (2.97 mV), fed at the pads; project maps at 1.25 times 3.11 / 3.76 mV | 0.205% (2.46 mV), 0.247% (2.96 mV); maps 3.09 / 3.75 mV | VDD 0.180% (2.16 mV), VSS 0.225% (2.69 mV); maps at 1.25 times 2.73 / 3.43 mV | closed |
-| Virus power against the workload | >= 1.3 | 3.764: virus 85.17 mW, workload 22.63 mW of core power (kit Liberty, hand-off netlist); sign-off 91.81 mW on the virus window, pads included | 3.782: virus 84.91 mW, workload 22.45 mW of core power; sign-off 91.55 mW | 3.820: virus 84.65 mW, workload 22.16 mW of core power; sign-off 91.32 mW | closed |
-| Die-plane busy share on the sustained workload | >= 90% | 32.8% (derived 32.8) | 32.8% | 32.8% (derived 32.8) | open: pending row, the specification's derivation |
-| ECO changes | none needed on the kit's libraries | 0 failing endpoints before the ECO; final database equal to the release's byte for byte (`make check-eco-unchanged`) | not applicable | four passes on the level's own routed database: 371, 84, 23 and 2 cells | closed; sign-off's frozen check stops on it (tool rows) |
-| Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL in 41.2 s (45.9 s in route17's main level, beside the ECO level's build); 24 of 24 gate-level runs, `+test=bist` on the final netlist among them | 12 pass on RTL in 59.3 s beside the other checks; 24 of 24 gate-level runs | 12 pass on RTL in 44 s beside the other checks; 24 of 24 gate-level runs | open: time (project row) |
-| Scan shift on the final netlist | every chain flushes | on the hand-off netlist with its antenna diodes: 4 chains of 2290, 2290, 2290 and 1129 flops | same chains on the flow's netlist | hand-off netlist: 2290, 2290, 2290, 1129 | closed |
-| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 (3 equivalent), control 19 of 20; the survivors and why each stands are in `doc/checks.rst` | same | same RTL and bench; mutants check passes | closed |
-| Equivalence, RTL to final netlist | equal | 6 of 6 items, scan held off | same | 6 of 6 items | closed |
-| Coverage | 90% of lines and branches | lines 98.8%, branches 97.5% | same | passes | closed |
-| Scheduler select, issue and mark | one core cycle | RTL assertion and unit bench pass (tests/unit, in the CI run of c777a58) | same | same | closed |
-| Page-buffer read to channel FIFO | <= 5 core cycles | 5, RTL assertion and unit bench (tests/unit, in the CI run of c777a58) | same | same | closed |
-| Protocol models | no error, each under 5 min | not run again (RTL and models unchanged); operation model 3 runs, scheduler model 1 run, no error, planted faults caught at 8ab0ec8 and 01cf0d2 | same records | same | closed |
+| Target | Specification | Repaired RTL: rel13, main level of cd3245e; ECO level | Release 1.1: ECO level, route17, af58e31 | Release 1.0.2: route16, 594252c | Release 1.2: compact level, rel12, 1d9deae | State |
+|---|---|---|---|---|---|---|
+| Setup, every mode and corner | WNS >= 0 at 8.695 ns (core), 20 ns (NAND), 50 ns (SPI), slow corner with 5% OCV | main level: func and bist +0.124 ns slow, +2.225 typical, +2.763 fast; shift +1.671 slow. ECO level (kit): +0.026 / +2.205 / +2.747; shift +1.631 slow. TNS 0 | func and bist +0.009 ns slow, +2.329 typical, +2.822 fast; shift +2.478 slow; TNS 0 | func and bist +0.151 ns slow, +2.348 typical, +2.838 fast; shift +2.518 slow; TNS 0 | func and bist +0.024 ns slow, +2.150 typical, +2.716 fast; shift +3.898 slow; TNS 0 | closed at rel13 |
+| Hold, every mode and corner | >= 0 | main level +0.141 ns slow, +0.088 typical, +0.050 fast; ECO level +0.154 / +0.081 / +0.048 | +0.038 ns slow, +0.057 ns typical, +0.013 ns fast in every mode | +0.083 / +0.093 / +0.050 ns | +0.177 / +0.085 / +0.050 ns | closed at rel13 |
+| Slew, capacitance, fanout | Liberty, 300 fF, 8 | main level fails: one buffer at 423.1 fF against 300 and the slew of its 10 loads (up to 2.655 ns against 2.507), A_DOUT[27] of a spare bank at 69.5 fF against 64. ECO level: only A_DOUT[27] and [25] at 69.8 and 67.6 fF | no miss (28 of 28 items) | no miss | no miss (28 of 28 items) | open: flow mended in a6eb88c, not yet run |
+| Clock-pin slew | 150 ps at typical | 106.5 ps; ECO level 107.2 ps | worst 84.2 ps | 83.5 ps | 103.3 ps | closed at rel13 |
+| Port skew | 0.5 ns core, 0.6 ns NAND | 0.274 ns worst (core 0.125, NAND 0.242 at the slow corner); ECO level 0.276 ns worst | 0.255 ns core, 0.246 ns NAND (slow) | 0.254 / 0.246 ns | 0.276 ns core, 0.148 ns NAND (slow) | closed at rel13 |
+| SRAM clock lead over the registers | about 1 ns | 1.147 ns (main level) | 1.098 ns | 1.084 ns | 1.104 ns | closed at rel13's main level |
+| Logic cells at the first synthesis | about 31,000, `WINDOW` 8 to 32 | 30,324 logic cells at `WINDOW` = 17 (sign-off's count) | 30,134 logic cells at `WINDOW` = 17 (sign-off's count; 30,871 in run window, aabb156) | same netlist | same netlist (copied, compared) | closed |
+| Utilization (cells and macros over the core less the keep-out) | 52% | 52.27% against 52% (main level) | 51.97% (`scripts/utilization.tcl`) | 51.97% | 64.98% against the level's 65% | closed |
+| Die area | at most 8,579,041 um2 (2929 um square) | 8,579,041 um2 | 8,579,041 um2 | same | 7,354,944 um2 (2712 um square) against at most 7,360,369 | closed |
+| Signal and clock wire on TopMetal1 and TopMetal2 | 0 um | 0 um on both | 0 um on both | 0 um | 0 um on both | closed |
+| Global-route overflow, router violations | 0 | 0 tiles (22.09% used); 0 after detailed routing and after each ECO pass | 0 (the release's wires) | 0 tiles; 0 after detailed routing and after each ECO pass | 0 tiles; 0 after detailed routing and after each ECO pass | closed |
+| DRC, LVS, antennas | clean | main level: DRC 0 markers with fill and seal ring, LVS 27 of 27; antennas fail, one net of the third ECO pass at ratio 467.7 against 200. ECO level: one net at 200.9 against 200 (DRC and LVS not run) | DRC 0 markers with density fill and seal ring (Activ 35.60%, GatPoly 15.53%, no 800 um window under its minimum), LVS 27 of 27, antennas pass | DRC 0 (Activ 35.53%), LVS 27 of 27, antennas pass | DRC 0 markers with fill and seal ring (Activ 35.68%, GatPoly 15.75%, no density window rule marker), no pad marker inside the pad cells; kit's maximal deck on the pad ring 0 Pad.kR, Pad.d1R, Pad.fR (run on compact4's GDS, clone of bbf8dda, which shows no difference from rel12's in KLayout's comparison); LVS 27 of 27; antennas pass | open: flow mended in a6eb88c, not yet run |
+| Keep-out | no cells, macros or wires below TopMetal2 | not read at rel13 | none, and no fill below TopMetal2 | no cells, macros or wires; fill on every layer | none, and no fill below TopMetal2 | open: not read |
+| Static IR drop per rail at the virus power | <= 1.6% (24 mV at 1.25 times) | sign-off VDD 0.209% (2.51 mV), VSS 0.200% (2.40 mV), fed at the pads (main level) | sign-off VDD 0.206% (2.47 mV), VSS 0.248% (2.97 mV), fed at the pads; project maps at 1.25 times 3.11 / 3.76 mV | 0.205% (2.46 mV), 0.247% (2.96 mV); maps 3.09 / 3.75 mV | VDD 0.180% (2.16 mV), VSS 0.225% (2.69 mV); maps at 1.25 times 2.73 / 3.43 mV | closed at rel13's main level |
+| Virus power against the workload | >= 1.3 | 3.649: virus 86.50 mW, workload 23.71 mW of core power (flow netlist); sign-off 93.13 mW on the virus window, pads included (main level) | 3.764: virus 85.17 mW, workload 22.63 mW of core power (kit Liberty, hand-off netlist); sign-off 91.81 mW on the virus window, pads included | 3.782: virus 84.91 mW, workload 22.45 mW of core power; sign-off 91.55 mW | 3.820: virus 84.65 mW, workload 22.16 mW of core power; sign-off 91.32 mW | closed at rel13's main level |
+| Die-plane busy share on the sustained workload | >= 90% | 32.8% | 32.8% (derived 32.8) | 32.8% | 32.8% (derived 32.8) | open: pending row, the specification's derivation |
+| ECO changes | none needed on the kit's libraries | main level: three passes, 306, 43 and 23 cells. ECO level: passes 4 to 6 on the kit's libraries, 223 cells added, 8 resized, 10 moved, none removed, 968 nets routed again; sign-off's frozen check passes | 0 failing endpoints before the ECO; final database equal to the release's byte for byte (`make check-eco-unchanged`) | not applicable | four passes on the level's own routed database: 371, 84, 23 and 2 cells | closed at rel13's ECO level, within its goals |
+| Bench runs on RTL and on the final netlist | 12 pass, under 40 s | CI_BENCH | 12 pass on RTL in 41.2 s (45.9 s in route17's main level, beside the ECO level's build); 24 of 24 gate-level runs, `+test=bist` on the final netlist among them | 12 pass on RTL in 59.3 s beside the other checks; 24 of 24 gate-level runs | 12 pass on RTL in 44 s beside the other checks; 24 of 24 gate-level runs | CI_BENCH_STATE |
+| Scan shift on the final netlist | every chain flushes | 4 chains of 2313, 2313, 2314 and 1193 flops flush (main level, flow netlist) | on the hand-off netlist with its antenna diodes: 4 chains of 2290, 2290, 2290 and 1129 flops | same chains on the flow's netlist | hand-off netlist: 2290, 2290, 2290, 1129 | closed at rel13's main level |
+| Mutants | 26 of 30 and 14 of 20 caught | CI_MUTANTS | 26 of 30 (3 equivalent), control 19 of 20; the survivors and why each stands are in `doc/checks.rst` | same | same RTL and bench; mutants check passes | CI_MUTANTS_STATE |
+| Equivalence, RTL to final netlist | equal | 6 of 6 items, scan held off (main level) | 6 of 6 items, scan held off | same | 6 of 6 items | closed at rel13's main level |
+| Coverage | 90% of lines and branches | CI_COVERAGE | lines 98.8%, branches 97.5% | same | passes | closed |
+| Scheduler select, issue and mark | one core cycle | RTL assertion and unit bench pass (CI of a6eb88c) | RTL assertion and unit bench pass (tests/unit, in the CI run of c777a58) | same | same | closed |
+| Page-buffer read to channel FIFO | <= 5 core cycles | 5, RTL assertion and unit bench (CI of a6eb88c) | 5, RTL assertion and unit bench (tests/unit, in the CI run of c777a58) | same | same | closed |
+| Protocol models | no error, each under 5 min | not run on the repaired RTL (rumur is not on this machine) | not run again (RTL and models unchanged); operation model 3 runs, scheduler model 1 run, no error, planted faults caught at 8ab0ec8 and 01cf0d2 | same records | same | open: not run |
 
 The runs and their figures are in `runs/rel12.rst` (release 1.2), `runs/route17.rst`, `runs/kit16.rst`
 (release 1.0.2's database on the kit's libraries, path classes and the
@@ -106,12 +104,21 @@ libraries' differences) and `runs/route16.rst`; every run is listed in
 
 ## Open
 
+- Every level is to be built and signed off again from a6eb88c or later:
+  rel13's main level failed on the crossing check (a synchronizer's first
+  stage before chain 3's lockup latch), on electrical rules (an SRAM output
+  and a buffer over their capacitance limits) and on one antenna net; the
+  flow now avoids all three, untried in a whole run. The ECO level has the same crossing item, the two SRAM outputs and one net at ratio 200.9. The compact
+  level's rebuild was stopped after detailed routing, with the same scan
+  fault in its placement.
+- The repaired RTL has not been through the protocol models (`make model`):
+  rumur is not installed on this machine.
 - The die-plane busy goal (32.8% against 90%), as above, at every level.
 - The bench's run time over 40 s (project row).
-- Sign-off's frozen check at the ECO level, and the five goals on its
-  figures: the check stops on a start equal to the final layout, which an
-  ECO without a change gives, and on the release's DEF, whose bond pads have
-  no LEF in sign-off's cell set (`tool:` rows).
+- Sign-off's frozen check at the ECO level of release 1.1, and the five
+  goals on its figures: the check stops on a start equal to the final
+  layout, which an ECO without a change gives, and on the release's DEF,
+  whose bond pads have no LEF in sign-off's cell set (`tool:` rows).
 - Release 1.1's margins on the kit's libraries are 9 ps of setup and 13 ps of hold. They
   pass every bar, uncertainty and OCV included, and were not widened, so
   as not to change a clean, released layout for no failing check.
@@ -131,7 +138,9 @@ libraries' differences) and `runs/route16.rst`; every run is listed in
 
 ## Releases
 
-A release is identified by its commit. The tags that earlier records name
+Every release below carries the faults L10 to L12 of the design review,
+which the RTL and constraints now mend; no release of the repaired RTL has
+been made. A release is identified by its commit. The tags that earlier records name
 (`v1.0`, `v1.0.1`, `v1.0.2`) were made in the clones where those releases
 were built and are not part of this repository. Each release is recorded
 here, in its run record under `runs/` and in the integration notes
@@ -237,13 +246,16 @@ on the build as it stands, redoing only the stages whose inputs changed) and
 
 The RTL was frozen at 36f21b4, when the misses that route7 left were layout
 ones. Since then an RTL change needs a reason from a report, a review finding
-or a failing test, and one has been made, for a failing test: a 06h-E0h that
+or a failing test. Four have been made. In 02e4d65, for a failing test, the
+data source reads as invalid in the cycle of a column change: a 06h-E0h that
 changed LUN returned A5h for its first data byte when RE# fell at the
-specified minimum of 16 core cycles after WE# rose, because the target's LUN
-select moved one cycle ahead of that LUN's read column. In 02e4d65 the data
-source reads as invalid in that cycle, and `+test=basic` makes eight column
-changes at 16 and at 17 cycles (it fails with A5h on every LUN switch at
-36f21b4's RTL). With the freeze the core outline was derived again from
+specified minimum of 16 core cycles after WE# rose (`+test=basic` makes
+eight column changes at 16 and at 17 cycles). In 5a91711 and cd3245e, for
+review findings L10 and L11, a LUN's reservation moves onto its own arrived
+read buffer, and the channels' core sides and the FIFOs take the other
+domain's reset only as a synchronized level, with a handshake after a
+FIFO side's own reset (`+test=buffers` and `+test=multiplane`, the FIFO's
+unit bench and sign-off's crossing check cover them; design review). With the freeze the core outline was derived again from
 route7's routed cell area: the core is 2128.32 x 2128.14 um in a 2929 um die
 (8,579,041 um2), the outline of route8 and every run since. The chip is one
 flat level, so sign-off times the whole netlist, pads included, with no block

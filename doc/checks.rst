@@ -499,12 +499,15 @@ clock's edges) and the reset run of the top-level bench stand for it.
 Mutants that survive the bench
 ------------------------------
 
-Sign-off's mutant check passes (26 of 30 caught over all modules, at least
-85% needed; 19 of 20 in the control units, at least 70%), but it leaves
-survivors, and each is a place where the twelve bench runs do not look.
-These are the survivors that sign-off's report named on route16 (the clean
-``make signoff`` of 594252c), the same as on route14c and route15, with
-why no stimulus that the interface document allows shows them. The reasons
+Sign-off's mutant check passed on route16's RTL (26 of 30 caught over all
+modules, at least 85% needed; 19 of 20 in the control units, at least 70%),
+but it leaves survivors, and each is a place where the twelve bench runs do
+not look. These are the survivors that sign-off's report named on route16
+(the clean ``make signoff`` of 594252c), the same as on route14c and route15,
+with why no stimulus that the interface document allows shows them. The RTL
+changes of 5a91711 and cd3245e changed the draw: CI's run of a6eb88c caught
+25 of 30, with 10, 19, 20 and 31 surviving again and a new survivor, 30,
+that changes no logic (below). The reasons
 for 10, 19, 20 and 31 come from a trace of each survivor on the ports
 through all twelve runs (runs mut8) and two later searches for a legal
 stimulus; the reason for 94 is reasoned from the RTL only.
@@ -538,6 +541,13 @@ stimulus; the reason for 94 is reasoned from the RTL only.
        (``scripts/scan_shift.sh``): it shifts every chain with ``scan_en``
        at 1, through the flops behind these gates, and a gate whose test
        enable did not open would break its chain there.
+   * - 30 (from a6eb88c's draw)
+     - Channel 0's sequencer: bit 2 of the step stuck at 0 in the step == 0
+       compare of the step kind decode
+     - None changes anything: that compare feeds only the OR of the
+       compares for steps 0 to 5, which already holds step == 4, the one
+       value the mutation adds. Sign-off's prover left it undecided, so it
+       counts as a survivor and the check reads 25 of 30 (pending row).
    * - 31
      - Channel 1's sequencer ends a segment outside its step state
      - The step state looks at R/B# one NAND cycle later; the interface

@@ -47,6 +47,11 @@ sign-off, checks       61       05:38 to 06:39 (sign-off), beside the
 The main level on the platform's libraries
 -------------------------------------------
 
+.. image:: img/rel13_routed.png
+   :width: 400
+   :alt: Routed main level of rel13 (cd3245e), fill not drawn
+
+
 Before its ECO passes the routed database read setup +0.167 ns and fast
 hold -0.078 ns on sign-off's extraction (flow/eco.tcl's own report); after
 the third pass +0.124 ns and +0.050 ns.
@@ -189,7 +194,17 @@ a6eb88c.
 CI
 --
 
-CI_RESULT
+``.ci/run`` on a clean clone of a6eb88c (HOME unset, ``NUM_CORES=4``,
+from 06:30, beside the builds): design 14 of 14, bench 12 runs (70 s in
+all), coverage (lines 98.9%, branches 97.4%); mutants failed, 25 of 30 caught
+(at least 85%) and control 20 of 20. The draw had changed with the RTL: the
+old survivors 10, 19, 20 and 31 came back, and a new one, 30, changes no
+logic (the compare that it touches feeds only an OR that already holds the
+one step value it adds), but sign-off's prover left it undecided, so it
+counts. It stands in ``signoff/pending`` as a ``tool:`` row and in the
+checks document's table of survivors. The unit benches and both levels'
+placement with the floorplan checks and the early sign-off then ran on
+their own (the first CI run had stopped at the mutants): CI_REST
 
 What was not run
 ----------------

@@ -88,11 +88,11 @@ sign-off of the compact level from a clean checkout of 1d9deae
 | Virus power against the workload | >= 1.3 | 3.649: virus 86.50 mW, workload 23.71 mW of core power (flow netlist); sign-off 93.13 mW on the virus window, pads included (main level) | 3.764: virus 85.17 mW, workload 22.63 mW of core power (kit Liberty, hand-off netlist); sign-off 91.81 mW on the virus window, pads included | 3.782: virus 84.91 mW, workload 22.45 mW of core power; sign-off 91.55 mW | 3.820: virus 84.65 mW, workload 22.16 mW of core power; sign-off 91.32 mW | closed at rel13's main level |
 | Die-plane busy share on the sustained workload | >= 90% | 32.8% | 32.8% (derived 32.8) | 32.8% | 32.8% (derived 32.8) | open: pending row, the specification's derivation |
 | ECO changes | none needed on the kit's libraries | main level: three passes, 306, 43 and 23 cells. ECO level: passes 4 to 6 on the kit's libraries, 223 cells added, 8 resized, 10 moved, none removed, 968 nets routed again; sign-off's frozen check passes | 0 failing endpoints before the ECO; final database equal to the release's byte for byte (`make check-eco-unchanged`) | not applicable | four passes on the level's own routed database: 371, 84, 23 and 2 cells | closed at rel13's ECO level, within its goals |
-| Bench runs on RTL and on the final netlist | 12 pass, under 40 s | CI_BENCH | 12 pass on RTL in 41.2 s (45.9 s in route17's main level, beside the ECO level's build); 24 of 24 gate-level runs, `+test=bist` on the final netlist among them | 12 pass on RTL in 59.3 s beside the other checks; 24 of 24 gate-level runs | 12 pass on RTL in 44 s beside the other checks; 24 of 24 gate-level runs | CI_BENCH_STATE |
+| Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL (CI of a6eb88c, 70 s beside other runs); the gate-level runs of rel13's sign-off used cd3245e's bench and failed on its +test=multiplane (pending row) | 12 pass on RTL in 41.2 s (45.9 s in route17's main level, beside the ECO level's build); 24 of 24 gate-level runs, `+test=bist` on the final netlist among them | 12 pass on RTL in 59.3 s beside the other checks; 24 of 24 gate-level runs | 12 pass on RTL in 44 s beside the other checks; 24 of 24 gate-level runs | open: time (project row) |
 | Scan shift on the final netlist | every chain flushes | 4 chains of 2313, 2313, 2314 and 1193 flops flush (main level, flow netlist) | on the hand-off netlist with its antenna diodes: 4 chains of 2290, 2290, 2290 and 1129 flops | same chains on the flow's netlist | hand-off netlist: 2290, 2290, 2290, 1129 | closed at rel13's main level |
-| Mutants | 26 of 30 and 14 of 20 caught | CI_MUTANTS | 26 of 30 (3 equivalent), control 19 of 20; the survivors and why each stands are in `doc/checks.rst` | same | same RTL and bench; mutants check passes | CI_MUTANTS_STATE |
+| Mutants | 26 of 30 and 14 of 20 caught | 25 of 30 (2 equivalent replaced), control 20 of 20 (CI of a6eb88c); survivor 30 changes no logic but the prover left it undecided, the others are the old ones (`doc/checks.rst`) | 26 of 30 (3 equivalent), control 19 of 20; the survivors and why each stands are in `doc/checks.rst` | same | same RTL and bench; mutants check passes | open: tool row (survivor 30 changes no logic, left undecided) |
 | Equivalence, RTL to final netlist | equal | 6 of 6 items, scan held off (main level) | 6 of 6 items, scan held off | same | 6 of 6 items | closed at rel13's main level |
-| Coverage | 90% of lines and branches | CI_COVERAGE | lines 98.8%, branches 97.5% | same | passes | closed |
+| Coverage | 90% of lines and branches | lines 98.9%, branches 97.4% (CI of a6eb88c) | lines 98.8%, branches 97.5% | same | passes | closed |
 | Scheduler select, issue and mark | one core cycle | RTL assertion and unit bench pass (CI of a6eb88c) | RTL assertion and unit bench pass (tests/unit, in the CI run of c777a58) | same | same | closed |
 | Page-buffer read to channel FIFO | <= 5 core cycles | 5, RTL assertion and unit bench (CI of a6eb88c) | 5, RTL assertion and unit bench (tests/unit, in the CI run of c777a58) | same | same | closed |
 | Protocol models | no error, each under 5 min | not run on the repaired RTL (rumur is not on this machine) | not run again (RTL and models unchanged); operation model 3 runs, scheduler model 1 run, no error, planted faults caught at 8ab0ec8 and 01cf0d2 | same records | same | open: not run |

@@ -89,7 +89,16 @@ held:
 
 a6eb88c gives the main level a fourth ECO pass and buffers an SRAM output
 over its capacitance limit beside the pin. Neither has been through a whole
-run.
+run. With 9d41009's bench (``tb/`` and ``design.json`` checked out into the
+clone), ``signoff run signoff/fsa_chip.toml --only bench,gatesim`` on the
+same databases passed: bench 12 runs, gatesim 24 of 24 (synthesized and
+final netlists, three random starts and all ones).
+
+The project's checks (``make checks``) passed: scan shift (chains of 2313,
+2313, 2314 and 1193 flops), four-state, power ratio 3.649 (virus 86.50 mW,
+workload 23.71 mW of core power), utilization 52.27%, the SRAM clock lead
+1.147 ns, IR maps at 1.25 times the virus power 3.16 mV (VDD) and 3.05 mV
+(VSS), and both failing cases.
 
 Timing passed in every mode and corner (slack 57 of 57, clocks 33 of 33,
 constrained, exceptions and sdc). The release path of ``tgt_dq``, timed by
@@ -212,8 +221,5 @@ What was not run
 * No level has been built with a6eb88c's flow: the stitch rule, the SRAM
   output buffers and the fourth ECO pass were tried only on rel13's
   placement and on one ECO pass of its database.
-* The main level's sign-off ran the bench of cd3245e; the bench of 9d41009
-  passes on the RTL (CI), but gatesim on rel13's netlists was not run with
-  it.
 * The compact level has no sign-off of this RTL. Hand-off views and their
   read-back were not made at any level.

@@ -84,11 +84,11 @@ sign-off of the compact level from a clean checkout of 1d9deae
 | Global-route overflow, router violations | 0 | 0 tiles (22.09% used); 0 after detailed routing and after each ECO pass | 0 (the release's wires) | 0 tiles; 0 after detailed routing and after each ECO pass | 0 tiles; 0 after detailed routing and after each ECO pass | closed |
 | DRC, LVS, antennas | clean | main level: DRC 0 markers with fill and seal ring, LVS 27 of 27; antennas fail, one net of the third ECO pass at ratio 467.7 against 200. ECO level: one net at 200.9 against 200 (DRC and LVS not run) | DRC 0 markers with density fill and seal ring (Activ 35.60%, GatPoly 15.53%, no 800 um window under its minimum), LVS 27 of 27, antennas pass | DRC 0 (Activ 35.53%), LVS 27 of 27, antennas pass | DRC 0 markers with fill and seal ring (Activ 35.68%, GatPoly 15.75%, no density window rule marker), no pad marker inside the pad cells; kit's maximal deck on the pad ring 0 Pad.kR, Pad.d1R, Pad.fR (run on compact4's GDS, clone of bbf8dda, which shows no difference from rel12's in KLayout's comparison); LVS 27 of 27; antennas pass | open: flow mended in a6eb88c, not yet run |
 | Keep-out | no cells, macros or wires below TopMetal2 | not read at rel13 | none, and no fill below TopMetal2 | no cells, macros or wires; fill on every layer | none, and no fill below TopMetal2 | open: not read |
-| Static IR drop per rail at the virus power | <= 1.6% (24 mV at 1.25 times) | sign-off VDD 0.209% (2.51 mV), VSS 0.200% (2.40 mV), fed at the pads (main level) | sign-off VDD 0.206% (2.47 mV), VSS 0.248% (2.97 mV), fed at the pads; project maps at 1.25 times 3.11 / 3.76 mV | 0.205% (2.46 mV), 0.247% (2.96 mV); maps 3.09 / 3.75 mV | VDD 0.180% (2.16 mV), VSS 0.225% (2.69 mV); maps at 1.25 times 2.73 / 3.43 mV | closed at rel13's main level |
+| Static IR drop per rail at the virus power | <= 1.6% (24 mV at 1.25 times) | sign-off VDD 0.209% (2.51 mV), VSS 0.200% (2.40 mV), fed at the pads; project maps at 1.25 times 3.16 / 3.05 mV (main level) | sign-off VDD 0.206% (2.47 mV), VSS 0.248% (2.97 mV), fed at the pads; project maps at 1.25 times 3.11 / 3.76 mV | 0.205% (2.46 mV), 0.247% (2.96 mV); maps 3.09 / 3.75 mV | VDD 0.180% (2.16 mV), VSS 0.225% (2.69 mV); maps at 1.25 times 2.73 / 3.43 mV | closed at rel13's main level |
 | Virus power against the workload | >= 1.3 | 3.649: virus 86.50 mW, workload 23.71 mW of core power (flow netlist); sign-off 93.13 mW on the virus window, pads included (main level) | 3.764: virus 85.17 mW, workload 22.63 mW of core power (kit Liberty, hand-off netlist); sign-off 91.81 mW on the virus window, pads included | 3.782: virus 84.91 mW, workload 22.45 mW of core power; sign-off 91.55 mW | 3.820: virus 84.65 mW, workload 22.16 mW of core power; sign-off 91.32 mW | closed at rel13's main level |
 | Die-plane busy share on the sustained workload | >= 90% | 32.8% | 32.8% (derived 32.8) | 32.8% | 32.8% (derived 32.8) | open: pending row, the specification's derivation |
 | ECO changes | none needed on the kit's libraries | main level: three passes, 306, 43 and 23 cells. ECO level: passes 4 to 6 on the kit's libraries, 223 cells added, 8 resized, 10 moved, none removed, 968 nets routed again; sign-off's frozen check passes | 0 failing endpoints before the ECO; final database equal to the release's byte for byte (`make check-eco-unchanged`) | not applicable | four passes on the level's own routed database: 371, 84, 23 and 2 cells | closed at rel13's ECO level, within its goals |
-| Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL (CI of a6eb88c, 70 s beside other runs); the gate-level runs of rel13's sign-off used cd3245e's bench and failed on its +test=multiplane (pending row) | 12 pass on RTL in 41.2 s (45.9 s in route17's main level, beside the ECO level's build); 24 of 24 gate-level runs, `+test=bist` on the final netlist among them | 12 pass on RTL in 59.3 s beside the other checks; 24 of 24 gate-level runs | 12 pass on RTL in 44 s beside the other checks; 24 of 24 gate-level runs | open: time (project row) |
+| Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL (CI of a6eb88c, 70 s beside other runs); 24 of 24 gate-level runs of 9d41009's bench on rel13's main-level netlists (synthesized and final) | 12 pass on RTL in 41.2 s (45.9 s in route17's main level, beside the ECO level's build); 24 of 24 gate-level runs, `+test=bist` on the final netlist among them | 12 pass on RTL in 59.3 s beside the other checks; 24 of 24 gate-level runs | 12 pass on RTL in 44 s beside the other checks; 24 of 24 gate-level runs | open: time (project row) |
 | Scan shift on the final netlist | every chain flushes | 4 chains of 2313, 2313, 2314 and 1193 flops flush (main level, flow netlist) | on the hand-off netlist with its antenna diodes: 4 chains of 2290, 2290, 2290 and 1129 flops | same chains on the flow's netlist | hand-off netlist: 2290, 2290, 2290, 1129 | closed at rel13's main level |
 | Mutants | 26 of 30 and 14 of 20 caught | 25 of 30 (2 equivalent replaced), control 20 of 20 (CI of a6eb88c); survivor 30 changes no logic but the prover left it undecided, the others are the old ones (`doc/checks.rst`) | 26 of 30 (3 equivalent), control 19 of 20; the survivors and why each stands are in `doc/checks.rst` | same | same RTL and bench; mutants check passes | open: tool row (survivor 30 changes no logic, left undecided) |
 | Equivalence, RTL to final netlist | equal | 6 of 6 items, scan held off (main level) | 6 of 6 items, scan held off | same | 6 of 6 items | closed at rel13's main level |

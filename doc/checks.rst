@@ -505,9 +505,9 @@ but it leaves survivors, and each is a place where the twelve bench runs do
 not look. These are the survivors that sign-off's report named on route16
 (the clean ``make signoff`` of 594252c), the same as on route14c and route15,
 with why no stimulus that the interface document allows shows them. The RTL
-changes of 5a91711 and cd3245e changed the draw: CI's run of a6eb88c caught
-25 of 30, with 10, 19, 20 and 31 surviving again and a new survivor, 30,
-that changes no logic (below). The reasons
+changes of 5a91711 and cd3245e changed the draw: 10, 19, 20 and 31 survive
+again, and a new mutant, 30, changes no logic (below); CI's run of 2928bde
+caught 26 of 30 and 20 of 20 in the control units. The reasons
 for 10, 19, 20 and 31 come from a trace of each survivor on the ports
 through all twelve runs (runs mut8) and two later searches for a legal
 stimulus; the reason for 94 is reasoned from the RTL only.
@@ -546,8 +546,9 @@ stimulus; the reason for 94 is reasoned from the RTL only.
        compare of the step kind decode
      - None changes anything: that compare feeds only the OR of the
        compares for steps 0 to 5, which already holds step == 4, the one
-       value the mutation adds. Sign-off's prover left it undecided, so it
-       counts as a survivor and the check reads 25 of 30 (pending row).
+       value the mutation adds. Sign-off's prover left it undecided in
+       CI's run of a6eb88c on a loaded machine (25 of 30, pending row) and
+       proved it equivalent in the run of 2928bde (26 of 30).
    * - 31
      - Channel 1's sequencer ends a segment outside its step state
      - The step state looks at R/B# one NAND cycle later; the interface

@@ -211,7 +211,12 @@ old survivors 10, 19, 20 and 31 came back, and a new one, 30, changes no
 logic (the compare that it touches feeds only an OR that already holds the
 one step value it adds), but sign-off's prover left it undecided, so it
 counts. It stands in ``signoff/pending`` as a ``tool:`` row and in the
-checks document's table of survivors. The unit benches and both levels'
+checks document's table of survivors. ``make ci-function`` on a clean clone
+of 2928bde (``NUM_CORES=6``, beside the ECO level's fill) then proved mutant
+30 equivalent and drew another: mutants 26 of 30 and 20 of 20, design,
+bench and coverage passing (``SIGNOFF PARTIAL``, 4 passed). Sign-off noted
+that nothing failed under the row; it stays, as the verdict hangs on the
+prover's time. The unit benches and both levels'
 placement with the floorplan checks and the early sign-off then ran on
 their own (the first CI run had stopped at the mutants): CI_REST
 

@@ -168,7 +168,10 @@ pins were buffered beside the pin::
    [INFO FLW-1023] u_core.u_crossbar.g_spare[0].u_bank.g_spare.u_spare.u_macro/A_DOUT[27]: SRAM output over its capacitance limit, buffered beside the pin
    [INFO FLW-1023] u_core.u_crossbar.g_spare[0].u_bank.g_spare.u_spare.u_macro/A_DOUT[25]: SRAM output over its capacitance limit, buffered beside the pin
 
-ECO_FULL
+The ECO level's fill was still running at 07:17 (from 06:38, on four
+threads), and its whole sign-off, to start after it with 12 threads, could
+not end before the session's close: the ECO level's DRC, LVS, IR drop,
+power, gate-level runs and project checks are not part of this record.
 
 The compact level
 -----------------
@@ -218,7 +221,11 @@ bench and coverage passing (``SIGNOFF PARTIAL``, 4 passed). Sign-off noted
 that nothing failed under the row; it stays, as the verdict hangs on the
 prover's time. The unit benches and both levels'
 placement with the floorplan checks and the early sign-off then ran on
-their own (the first CI run had stopped at the mutants): CI_REST
+their own (the first CI run had stopped at the mutants), ``make unit``, both
+levels' ``ci-flow`` and ``check-place-fails`` in the same clone
+(``NUM_CORES=6``, 06:53 to 07:17): all passed, the floorplan check 29 of 29
+at each level, its broken databases rejected, and the early sign-off
+``SIGNOFF PARTIAL`` with 3 passed at each level.
 
 What was not run
 ----------------

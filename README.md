@@ -21,13 +21,17 @@ exception on the target outputs also relaxed the release of `tgt_dq`. Run
 rel13 laid the repaired RTL out again. Its main level failed sign-off on
 three layout items that the flow, not the RTL, left (a synchronizer stage
 before chain 3's lockup latch, one SRAM output and one buffer over their
-capacitance limits, one net over the antenna ratio); a6eb88c mends the
-flow, and no level has yet been built with it. Its ECO level, on the kit's libraries, met timing after three ECO passes (setup +0.026 ns, hold +0.048 ns) and failed the same crossing item, two SRAM outputs over their capacitance limit and one net at an antenna ratio of 200.9 against 200, in the part of its sign-off that ran before the session ended (timing, crossings, antenna, frozen and goals). The compact level
-has no sign-off of the repaired RTL (its build was stopped after detailed
-routing). Releases 1.1 and 1.2 keep the faults L10 to L12; their figures
-below are their own runs'. The die-plane busy goal, 32.8% against 90%,
-stays open at every level: the architecture sets it (the specification's
-Throughput section), not the layout.
+capacitance limits, one net over the antenna ratio); a6eb88c mends the flow,
+and no level has yet been built with it. Its ECO level, on the kit's
+libraries, met timing after three ECO passes (setup +0.026 ns, hold +0.048
+ns) and failed the same crossing item, two SRAM outputs over their
+capacitance limit and one net at an antenna ratio of 200.9 against 200, in
+the part of its sign-off that ran (timing, crossings, antenna, frozen and
+goals). The compact level has no sign-off of the repaired RTL (its build was
+stopped after detailed routing). Releases 1.1 and 1.2 keep the faults L10 to
+L12; their figures below are their own runs'. The die-plane busy goal, 32.8%
+against 90%, stays open at every level: the architecture sets it (the
+specification's Throughput section), not the layout.
 
 ## Levels
 
@@ -186,7 +190,8 @@ working build, from which `signoff run signoff/fsa_chip-eco.toml
 --release` ran once on the same database: `SIGNOFF FAIL fsa_chip-eco (not
 signed off): 29 passed; failed: frozen, goals`. The release is not signed
 off: a release run takes no pending row, and the busy goal and the frozen
-check's rows stay open.
+check's rows stayed open for it (the frozen check runs on an ECO that
+changes cells, as rel13's does, and passes there).
 
 ### Release 1.0.2
 

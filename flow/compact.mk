@@ -27,6 +27,9 @@ export CORE_UTILIZATION_TARGET = 65
 # take the rest of the width, the stack moves at most two rows onto a tile,
 # and one spare bank leaves the north band for the west end of the hub.
 export MACRO_BANDS = 54 90 235 160 300 160 40
+# The 54 um west band's vertical wires spilled past the core's west edge
+# in global routing at 0.4 (flow/route_layers.tcl)
+export GLOBAL_ROUTE_METAL2_ADJUSTMENT = 0.3
 export MACRO_TILE_SHIFT = 2
 export HUB_SPARES = 1
 

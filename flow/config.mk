@@ -112,6 +112,8 @@ export CLOCK_LEAVES ?= 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export ROUTING_LAYER_ADJUSTMENT = 0.3
+# Share of Metal2 that the global router holds back (flow/route_layers.tcl)
+export GLOBAL_ROUTE_METAL2_ADJUSTMENT = 0.4
 # Global routing still leaves some gcells over after 20 rounds (see
 # flow/fastroute.tcl); without -allow_congestion the step stops there
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose

@@ -191,7 +191,9 @@ where the west band's vertical wires had spilled: the floorplan check counts
 199 wires wholly west of the spine across the PB2/PB3 row against 121 usable
 tracks in the 54 um band. On the same tree database, 40 rounds in place of
 20 left 25 tiles over; 0.3 on Metal2 in place of 0.4 routed clean in 16
-rounds (28.40% used). 42a109f sets that for a west band under 100 um. The
+rounds (28.40% used). 42a109f set that for a west band under 100 um;
+the final flow makes it a level setting, ``GLOBAL_ROUTE_METAL2_ADJUSTMENT``,
+0.4 in ``flow/config.mk`` and 0.3 in ``flow/compact.mk``. The
 second start's global route was clean; its repairs ended at setup +0.115 ns
 and hold +0.050 ns on the flow's estimates. Detailed routing reached 0
 violations after 73 minutes on the loaded machine, and its antenna check

@@ -72,6 +72,10 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 `rel13`_ ECO      2026-12-26  b03c67f  part sign-off     +0.03    0          +0.05     0         --             --  --
 `rel13`_ compact  2026-12-26  cd3245e  global route      --       --         --        36        --             --  --
 `rel13`_ compact  2026-12-26  42a109f  detailed route    +0.12    0          +0.05     0         --             --  --
+`rel13`_ GRT      2026-12-26  cd3245e  global route      --       --         --        25        --             --  --
+`rel13`_ GRT      2026-12-26  cd3245e  global route      --       --         --        0         --             --  --
+`rel13`_ ECO try  2026-12-26  cd3245e  ECO pass, kit     -0.01    --         -0.08     --        --             --  --
+`rel13`_ stitch   2026-12-26  a6eb88c  placement         --       --         --        --        --             --  --
 ================  ==========  =======  ================  =======  =========  ========  ========  =====  ==========  ===========
 
 .. _synth_w16: synth_w16.rst

@@ -168,10 +168,11 @@ pins were buffered beside the pin::
    [INFO FLW-1023] u_core.u_crossbar.g_spare[0].u_bank.g_spare.u_spare.u_macro/A_DOUT[27]: SRAM output over its capacitance limit, buffered beside the pin
    [INFO FLW-1023] u_core.u_crossbar.g_spare[0].u_bank.g_spare.u_spare.u_macro/A_DOUT[25]: SRAM output over its capacitance limit, buffered beside the pin
 
-The ECO level's fill was still running at 07:17 (from 06:38, on four
-threads), and its whole sign-off, to start after it with 12 threads, could
-not end before the session's close: the ECO level's DRC, LVS, IR drop,
-power, gate-level runs and project checks are not part of this record.
+The ECO level's fill, from 06:38 on four threads, was stopped unfinished at
+07:21 to give the machine to the last CI run, since its whole sign-off
+could not have ended before the session's close: the ECO level's DRC, LVS,
+IR drop, power, gate-level runs and project checks are not part of this
+record.
 
 The compact level
 -----------------

@@ -73,7 +73,7 @@ database route17's main level rebuilt byte for byte (`runs/route17.rst`,
 sign-off of the compact level from a clean checkout of 1d9deae
 (`runs/rel12.rst`). A row names another run where it uses one.
 
-| Target | Specification | Repaired RTL: rel13, main level of cd3245e; ECO level | Release 1.1: ECO level, route17, af58e31 | Release 1.0.2: route16, 594252c | Release 1.2: compact level, rel12, 1d9deae | State |
+| Target | Specification | Repaired RTL: rel13, main level (cd3245e) and ECO level (cd3245e with b03c67f's ECO step) | Release 1.1: ECO level, route17, af58e31 | Release 1.0.2: route16, 594252c | Release 1.2: compact level, rel12, 1d9deae | State |
 |---|---|---|---|---|---|---|
 | Setup, every mode and corner | WNS >= 0 at 8.695 ns (core), 20 ns (NAND), 50 ns (SPI), slow corner with 5% OCV | main level: func and bist +0.124 ns slow, +2.225 typical, +2.763 fast; shift +1.671 slow. ECO level (kit): +0.026 / +2.205 / +2.747; shift +1.631 slow. TNS 0 | func and bist +0.009 ns slow, +2.329 typical, +2.822 fast; shift +2.478 slow; TNS 0 | func and bist +0.151 ns slow, +2.348 typical, +2.838 fast; shift +2.518 slow; TNS 0 | func and bist +0.024 ns slow, +2.150 typical, +2.716 fast; shift +3.898 slow; TNS 0 | closed at rel13 |
 | Hold, every mode and corner | >= 0 | main level +0.141 ns slow, +0.088 typical, +0.050 fast; ECO level +0.154 / +0.081 / +0.048 | +0.038 ns slow, +0.057 ns typical, +0.013 ns fast in every mode | +0.083 / +0.093 / +0.050 ns | +0.177 / +0.085 / +0.050 ns | closed at rel13 |

@@ -547,8 +547,8 @@ stimulus; the reason for 94 is reasoned from the RTL only.
      - None changes anything: that compare feeds only the OR of the
        compares for steps 0 to 5, which already holds step == 4, the one
        value the mutation adds. Sign-off's prover left it undecided in
-       CI's run of a6eb88c on a loaded machine (25 of 30, pending row) and
-       proved it equivalent in the run of 2928bde (26 of 30).
+       CI's run of a6eb88c on a loaded machine (25 of 30) and proved it
+       equivalent in the runs of 2928bde and abc72cf (26 of 30).
    * - 31
      - Channel 1's sequencer ends a segment outside its step state
      - The step state looks at R/B# one NAND cycle later; the interface

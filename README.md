@@ -94,7 +94,7 @@ sign-off of the compact level from a clean checkout of 1d9deae
 | ECO changes | none needed on the kit's libraries | main level: three passes, 306, 43 and 23 cells. ECO level: passes 4 to 6 on the kit's libraries, 223 cells added, 8 resized, 10 moved, none removed, 968 nets routed again; sign-off's frozen check passes | 0 failing endpoints before the ECO; final database equal to the release's byte for byte (`make check-eco-unchanged`) | not applicable | four passes on the level's own routed database: 371, 84, 23 and 2 cells | closed at rel13's ECO level, within its goals |
 | Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL (CI of a6eb88c, 70 s beside other runs); 24 of 24 gate-level runs of 9d41009's bench on rel13's main-level netlists (synthesized and final) | 12 pass on RTL in 41.2 s (45.9 s in route17's main level, beside the ECO level's build); 24 of 24 gate-level runs, `+test=bist` on the final netlist among them | 12 pass on RTL in 59.3 s beside the other checks; 24 of 24 gate-level runs | 12 pass on RTL in 44 s beside the other checks; 24 of 24 gate-level runs | open: time (project row) |
 | Scan shift on the final netlist | every chain flushes | 4 chains of 2313, 2313, 2314 and 1193 flops flush (main level, flow netlist) | on the hand-off netlist with its antenna diodes: 4 chains of 2290, 2290, 2290 and 1129 flops | same chains on the flow's netlist | hand-off netlist: 2290, 2290, 2290, 1129 | closed at rel13's main level |
-| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30, control 20 of 20 (CI of 2928bde); in CI of a6eb88c, on a loaded machine, the prover left mutant 30 undecided (it changes no logic) and the check read 25 of 30; the survivors are the old ones (`doc/checks.rst`) | 26 of 30 (3 equivalent), control 19 of 20; the survivors and why each stands are in `doc/checks.rst` | same | same RTL and bench; mutants check passes | closed at 2928bde; a tool row stands while the verdict hangs on the prover's time |
+| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30, control 20 of 20 (CI of 2928bde); in CI of a6eb88c, on a loaded machine, the prover left mutant 30 undecided (it changes no logic) and the check read 25 of 30; the survivors are the old ones (`doc/checks.rst`) | 26 of 30 (3 equivalent), control 19 of 20; the survivors and why each stands are in `doc/checks.rst` | same | same RTL and bench; mutants check passes | closed (CI of 2928bde and abc72cf); the prover needs its time to set mutant 30 aside |
 | Equivalence, RTL to final netlist | equal | 6 of 6 items, scan held off (main level) | 6 of 6 items, scan held off | same | 6 of 6 items | closed at rel13's main level |
 | Coverage | 90% of lines and branches | lines 98.9%, branches 97.4% (CI of a6eb88c) | lines 98.8%, branches 97.5% | same | passes | closed |
 | Scheduler select, issue and mark | one core cycle | RTL assertion and unit bench pass (CI of a6eb88c) | RTL assertion and unit bench pass (tests/unit, in the CI run of c777a58) | same | same | closed |
@@ -119,10 +119,9 @@ libraries' differences) and `runs/route16.rst`; every run is listed in
   rumur is not installed on this machine.
 - The die-plane busy goal (32.8% against 90%), as above, at every level.
 - The bench's run time over 40 s (project row).
-- Sign-off's frozen check at the ECO level of release 1.1, and the five
-  goals on its figures: the check stops on a start equal to the final
-  layout, which an ECO without a change gives, and on the release's DEF,
-  whose bond pads have no LEF in sign-off's cell set (`tool:` rows).
+- Release 1.1's ECO level was never judged by sign-off's frozen check,
+  which stops on an ECO without a change; a byte comparison stood in. The
+  check runs and passes on rel13's ECO level, which changes cells.
 - Release 1.1's margins on the kit's libraries are 9 ps of setup and 13 ps of hold. They
   pass every bar, uncertainty and OCV included, and were not widened, so
   as not to change a clean, released layout for no failing check.

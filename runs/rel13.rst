@@ -222,7 +222,8 @@ of 2928bde (``NUM_CORES=6``, beside the ECO level's fill) then proved mutant
 30 equivalent and drew another: mutants 26 of 30 and 20 of 20, design,
 bench and coverage passing (``SIGNOFF PARTIAL``, 4 passed). ``.ci/run`` on
 a clean clone of abc72cf (HOME unset, ``NUM_CORES=8``, the machine
-otherwise idle) gave the same, and sign-off noted both times that nothing
+otherwise idle, 07:21 to 07:52) passed as a whole, with the same
+figures, and sign-off noted both times that nothing
 failed under the ``tool:`` row, so the row is removed. A run on a machine
 as loaded as the first may again leave mutant 30 undecided. The unit benches and both levels'
 placement with the floorplan checks and the early sign-off then ran on

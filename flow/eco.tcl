@@ -1,4 +1,4 @@
-# Timing and electrical ECO on the routed database, in three passes
+# Timing and electrical ECO on the routed database, in passes
 #
 # Each pass runs in a session of its own on the database that the last one
 # wrote (the routed original first) and writes 5_4_ecoN. flow/eco_extract.tcl
@@ -364,17 +364,76 @@ check_placement -verbose
 
 # Wires of every net on a changed cell are routed afresh
 set rerouted 0
+set reach_boxes {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
       continue
     }
+    set xs {}
+    set ys {}
+    foreach other [$net getITerms] {
+      set box [$other getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    lappend reach_boxes [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+      [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
 }
 utl::info FLW 1004 "$rerouted nets to route again"
+
+# Nets on SRAM pins that touch a GCell line, near those nets, are routed
+# afresh too. The detailed router's worker boxes start on GCell lines, so
+# such a pin can fall in a box that holds none of its access points; when
+# the router rips up the net's old wire in that box, it stops (DRT-1231).
+# Rel14's first ECO pass at the main level stopped so on PB2's A_ADDR[7],
+# whose macro edge lies on the GCell line at y = 907.2 um, although no net
+# of PB2 had changed: new wires beside it had made the router rip its old
+# wire. A wire laid in the same session ends on one of that session's access
+# points, and with such nets routed afresh the same pass ended at 0
+# violations. A pin is near when it lies within 8 GCells, more than one of
+# the router's first boxes (7 GCells), of the box that spans the pins of a
+# net to route again.
+set grid [$block getGCellGrid]
+set lines_x [$grid getGridX]
+set lines_y [$grid getGridY]
+set reach [expr {8 * ([lindex $lines_y 1] - [lindex $lines_y 0])}]
+set edge_nets 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {!([$box xMin] in $lines_x || [$box xMax] in $lines_x
+          || [$box yMin] in $lines_y || [$box yMax] in $lines_y)} {
+      continue
+    }
+    foreach reach_box $reach_boxes {
+      lassign $reach_box x0 y0 x1 y1
+      if {[$box xMax] >= $x0 - $reach && [$box xMin] <= $x1 + $reach
+          && [$box yMax] >= $y0 - $reach && [$box yMin] <= $y1 + $reach} {
+        odb::dbWire_destroy [$net getWire]
+        incr edge_nets
+        break
+      }
+    }
+  }
+}
+utl::info FLW 1024 "$edge_nets nets on SRAM pins that touch a GCell line, near them, to route again"
 
 # Diodes from the flow's own repair after the detailed route did not serve
 # here: on route8 its incremental route moved so many wires that the router

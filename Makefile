@@ -6,6 +6,7 @@ FLOW_VARIANT ?= base
 WORK_HOME = $(CURDIR)/build/flow
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/fsa_chip/$(FLOW_VARIANT)
 LOGS = $(WORK_HOME)/logs/ihp-sg13g2/fsa_chip/$(FLOW_VARIANT)
+REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/fsa_chip/$(FLOW_VARIANT)
 
 # Three levels: the main level (FLOW_VARIANT=base), release 1.0.2's chain on
 # the flow platform's libraries; the ECO level (FLOW_VARIANT=eco), which starts
@@ -137,27 +138,23 @@ route: grt
 # Timing ECO on the routed database in passes (flow/eco.tcl), each after an
 # extraction in a session of its own (flow/eco_extract.tcl). The first pass
 # reads the routed original, 5_3_fillcell.odb, and the last one's database
-# takes the place of 5_route.odb before the finish step. Each pass mends
-# what the wires of the one before it left, so the last pass's own wires
-# are judged only by sign-off. Both levels take four: the third pass's new
-# wires and diodes left one net over its slew and capacitance limits on the
-# compact level (compact3), and on the main level one net over the antenna
-# ratio and one buffer over its capacitance limit with the diodes on its
-# net (rel13). The count goes into a file that the stage's stamp reads, as
-# the clock-leaf switch does.
+# takes the place of 5_route.odb before the finish step
+# (flow/eco_passes.sh). Each pass mends what the wires of the one before it
+# left. Both levels take four: the third pass's new wires and diodes left
+# one net over its slew and capacitance limits on the compact level
+# (compact3), and on the main level one net over the antenna ratio and one
+# buffer over its capacitance limit with the diodes on its net (rel13).
+# Where the last pass's new wires leave a net over the antenna ratio (rel14,
+# one net at each level), up to two further passes follow; other misses of
+# the last pass's wires are judged only by sign-off. The count goes into a
+# file that the stage's stamp reads, as the clock-leaf switch does.
 ECO_PASSES ?= 1 2 3 4
-ECO_INPUTS = $(RESULTS)/route.stamp $(RESULTS)/eco.settings $(FLOW_COMMON) flow/eco.tcl flow/antenna_diodes.tcl \
+ECO_INPUTS = $(RESULTS)/route.stamp $(RESULTS)/eco.settings $(FLOW_COMMON) flow/eco_passes.sh flow/eco.tcl flow/antenna_diodes.tcl \
 	flow/eco_extract.tcl flow/eco_input.tcl flow/clock_sinks.tcl flow/route_layers.tcl flow/flow.sdc \
 	$(sort $(wildcard constraints/*.tcl))
 eco: route
 	printf 'ECO_PASSES=%s\n' '$(ECO_PASSES)' > $(RESULTS)/eco.settings
-	$(STAGE) eco "5_4_* 5_route.*" "$(ECO_INPUTS)" sh -c \
-		'for pass in $(ECO_PASSES); do \
-		  $(ORFS) run ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco$${pass}_extract && \
-		  $(ORFS) run ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco$$pass || exit 1; \
-		done; \
-		last=$(lastword $(ECO_PASSES)); \
-		cp $(RESULTS)/5_4_eco$$last.odb $(RESULTS)/5_route.odb && cp $(RESULTS)/5_4_eco$$last.sdc $(RESULTS)/5_route.sdc'
+	$(STAGE) eco "5_4_* 5_route.*" "$(ECO_INPUTS)" flow/eco_passes.sh $(RESULTS) $(REPORTS) "$(ECO_PASSES)" $(ORFS)
 
 # GDS: the flow's stream with the kit's seal ring, then density fill in the
 # top cell. 6_1_merged.gds stays without fill; 6_final.gds is the chip. The
@@ -198,10 +195,11 @@ gds: eco $(SEALRING)
 # passes go on, numbered after its own, on the kit's libraries: rel13's main
 # level left 4 setup endpoints (-0.048 ns) and 16 limit misses there. In a
 # trial the first of them ended at -0.010 ns of setup and -0.076 ns of hold
-# on its own new wires, which the next mends, so the level takes three.
+# on its own new wires, which the next mends, so the level takes three,
+# and further ones on the same terms as the main level (flow/eco_passes.sh).
 ECO_LEVEL_PASSES = 5 6 7
 ECO_LEVEL_INPUTS = $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc $(FLOW_COMMON) flow/eco_kit.tcl \
-	flow/eco.tcl flow/eco_extract.tcl flow/eco_input.tcl flow/antenna_diodes.tcl flow/clock_sinks.tcl flow/route_layers.tcl \
+	flow/eco_passes.sh flow/eco.tcl flow/eco_extract.tcl flow/eco_input.tcl flow/antenna_diodes.tcl flow/clock_sinks.tcl flow/route_layers.tcl \
 	flow/flow.sdc $(sort $(wildcard constraints/*.tcl)) $(KIT_SLOW_LIBS) $(KIT_FAST_LIBS) $(KIT_TYP_LIBS)
 eco-route:
 	[ "$(FLOW_VARIANT)" = eco ] || { echo "the ECO level needs FLOW_VARIANT=eco"; exit 1; }
@@ -216,12 +214,7 @@ eco-route:
 		echo "$$failing failing endpoints or limit misses on the kit libraries: ECO passes $(ECO_LEVEL_PASSES)"; \
 		first=$(firstword $(ECO_LEVEL_PASSES)); \
 		cp $(RESULTS)/5_4_release.odb $(RESULTS)/5_4_eco$$((first - 1)).odb && cp $(RESULTS)/5_4_release.sdc $(RESULTS)/5_4_eco$$((first - 1)).sdc; \
-		for pass in $(ECO_LEVEL_PASSES); do \
-		  $(ORFS) run ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco$${pass}_extract && \
-		  $(ORFS) run ECO_PASS=$$pass RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco$$pass || exit 1; \
-		done; \
-		last=$(lastword $(ECO_LEVEL_PASSES)); \
-		cp $(RESULTS)/5_4_eco$$last.odb $(RESULTS)/5_route.odb && cp $(RESULTS)/5_4_eco$$last.sdc $(RESULTS)/5_route.sdc'
+		flow/eco_passes.sh $(RESULTS) $(REPORTS) "$(ECO_LEVEL_PASSES)" $(ORFS)'
 
 # The ECO level's database must be the release database itself when the
 # first step finds no miss. Sign-off's frozen check stops on a start equal
@@ -422,7 +415,6 @@ check-place-fails:
 	@echo "placement checks stopped on the broken database"
 
 # Placement picture and RUDY congestion map of the placed database
-REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/fsa_chip/$(FLOW_VARIANT)
 maps: place
 	MAPS_DB=$(RESULTS)/3_place.odb MAPS_PREFIX=$(REPORTS)/place ROUTING_LAYER_ADJUSTMENT=0.3 \
 		openroad -no_init -no_splash -exit flow/maps.tcl

@@ -30,6 +30,9 @@ export MACRO_BANDS = 54 90 235 160 300 160 40
 # The 54 um west band's vertical wires spilled past the core's west edge
 # in global routing at 0.4 (flow/route_layers.tcl)
 export GLOBAL_ROUTE_METAL2_ADJUSTMENT = 0.3
+# Horizontal tiles one track over in the west band's mouth between PB2 and
+# the spare bank at 0.15 (flow/route_layers.tcl)
+export GLOBAL_ROUTE_METAL5_ADJUSTMENT = 0.05
 export MACRO_TILE_SHIFT = 2
 export HUB_SPARES = 1
 

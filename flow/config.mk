@@ -114,6 +114,8 @@ export MAX_ROUTING_LAYER = Metal5
 export ROUTING_LAYER_ADJUSTMENT = 0.3
 # Share of Metal2 that the global router holds back (flow/route_layers.tcl)
 export GLOBAL_ROUTE_METAL2_ADJUSTMENT = 0.4
+# and of Metal5
+export GLOBAL_ROUTE_METAL5_ADJUSTMENT = 0.15
 # Global routing still leaves some gcells over after 20 rounds (see
 # flow/fastroute.tcl); without -allow_congestion the step stops there
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose

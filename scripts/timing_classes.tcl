@@ -3,7 +3,8 @@
 # corner as sign-off scales it, or on a placed one with the flow's estimates
 # (CLASSES_SPEF=placement, ideal clocks), or on a database after the clock
 # step with global routes made here (CLASSES_SPEF=global_route, which also
-# needs the level's GLOBAL_ROUTE_METAL2_ADJUSTMENT from its flow settings):
+# needs the level's GLOBAL_ROUTE_METAL2_ADJUSTMENT and GLOBAL_ROUTE_METAL5_ADJUSTMENT
+# from its flow settings):
 #   CLASSES_DB=X.odb CLASSES_SPEF=X.spef CLASSES_MODE=func CHECK_LIBRARIES=kit|platform \
 #     openroad -no_init -no_splash -exit scripts/timing_classes.tcl
 

@@ -219,6 +219,10 @@ PB7 lie on GCell lines, and most nets to route span an SRAM row.
 The main level's sign-off without its fill
 ------------------------------------------
 
+.. image:: img/rel14_main_routed.png
+   :width: 400
+   :alt: Routed main level of rel14 (79b051b) after its fifth ECO pass, fill not drawn
+
 The main level's finish step then ran (``make gds`` from 13:01, stopped
 once the finish step had written ``6_final.odb``, before the fill, whose
 memory the compact level's fill held at the time). Sign-off judged that

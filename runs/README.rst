@@ -84,6 +84,7 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 `rel14`_ main     2026-12-26  60c3f4b  fill (stopped)    +0.14    0          +0.05     0         --             --  --
 `rel14`_ compact  2026-12-26  60c3f4b  sign-off (part)   +0.21    0          +0.05     0         --             --  --
 `rel14`_ main     2026-12-26  79b051b  sign-off, no GDS  +0.14    0          +0.05     0         --             --  --
+`rel14`_ compact  2026-12-26  5788614  sign-off, kit     +0.21    0          +0.05     0         0              --  --
 ================  ==========  =======  ================  =======  =========  ========  ========  =====  ==========  ===========
 
 .. _synth_w16: synth_w16.rst

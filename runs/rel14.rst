@@ -254,3 +254,49 @@ The fill, DRC, LVS, the bench, gate-level runs, coverage and mutants
 were not run on this layout, nor the project's checks (``make checks``);
 the ECO level was not built again. There was not time for the main level's
 fill and whole sign-off after the compact level's.
+
+The compact level at the final commit
+-------------------------------------
+
+.. image:: img/rel14_compact_routed.png
+   :width: 400
+   :alt: Routed compact level of rel14 (5788614), fill not drawn
+
+From 12:31 the compact level's clone at 5788614 redid the ECO passes with
+the loop: the same four passes (266, 25, 21 and 12 cells; the fourth's
+report named one violation), then a fifth (one diode, one net, and the one
+SRAM net on a GCell line), whose report named none; setup +0.207 ns and
+hold +0.051 ns on the scaled extraction. Every pass's detailed route ended
+at 0 violations. The finish step, the fill (from 13:11; KLayout held 20.7 GB while it ran)
+and sign-off followed, ``signoff run signoff/fsa_chip-compact.toml -j 7
+--record`` from about 13:41::
+
+   SIGNOFF OPEN fsa_chip-compact (not signed off): 27 passed; open: goals;
+   not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The open item is the busy goal, 32.8 against 90, on the pending list. Every
+other check passed, among them antenna (0 nets), crossings (13 of 13),
+electrical (28 of 28), DRC (591 rules and density, 0 markers, fill and
+seal ring), LVS (269,920 instances, 44,413 nets, 70 ports), gatesim (24 of
+24), coverage, mutants, equivalence and rtl.
+
+==========================  ================================================
+Setup, func and bist        +0.207 ns slow, +2.115 typical, +2.708 fast
+Setup, shift                +0.948 ns slow
+Hold                        +0.142 ns slow, +0.087 typical, +0.051 fast
+Clock-pin slew              100.6 ps at typical
+Port skew                   0.274 ns worst (slow corner)
+IR drop                     VDD 0.191% (2.29 mV), VSS 0.238% (2.85 mV)
+Power, virus window         92.95 mW
+Logic cells, registers      30,324 and 8,133 (sign-off's count)
+Placed cells                44,044
+Wire                        4,640,095 um, 0 router violations
+Bench on RTL                12 runs in 67 s
+==========================  ================================================
+
+The project's checks ran beside it (``make checks``): the scan shift on
+the hand-off netlist flushed all four chains (2313, 2313, 2314 and 1193
+flops, one lockup latch) and the four-state check passed; the power ratio,
+which came next, had not ended when this record was written, and the
+utilization, clock lead, IR maps and failing cases after it did not run.
+No hand-off or release run was made of this level.

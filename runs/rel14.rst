@@ -297,6 +297,7 @@ Bench on RTL                12 runs in 67 s
 The project's checks ran beside it (``make checks``): the scan shift on
 the hand-off netlist flushed all four chains (2313, 2313, 2314 and 1193
 flops, one lockup latch) and the four-state check passed; the power ratio,
-which came next, had not ended when this record was written, and the
-utilization, clock lead, IR maps and failing cases after it did not run.
+which came next, was stopped unfinished at 14:29 to land the session's
+work, so the utilization, clock lead, IR maps and failing cases after it
+did not run.
 No hand-off or release run was made of this level.

@@ -86,7 +86,7 @@ the clean build and sign-off of the compact level from a clean checkout of
 | Slew, capacitance, fanout | Liberty, 300 fF, 8 | main: no miss (28 of 28 items); compact: no miss (28 of 28 items) | no miss (28 of 28 items) | no miss | no miss (28 of 28 items) | closed at rel14 |
 | Clock-pin slew | 150 ps at typical | main 114.7 ps; compact 100.6 ps | worst 84.2 ps | 83.5 ps | 103.3 ps | closed at rel14 |
 | Port skew | 0.5 ns core, 0.6 ns NAND | main 0.285 ns worst (core 0.247, NAND 0.266 at the slow corner); compact 0.274 ns worst (core 0.274, NAND 0.274 at the slow corner) | 0.255 ns core, 0.246 ns NAND (slow) | 0.254 / 0.246 ns | 0.276 ns core, 0.148 ns NAND (slow) | closed at rel14 |
-| SRAM clock lead over the registers | about 1 ns | not measured in rel14 at either level (the compact level's project checks after the power ratio had not ended; the main level's were not run) | 1.098 ns | 1.084 ns | 1.104 ns | closed at rel13's main level (1.147 ns); not measured at rel14 |
+| SRAM clock lead over the registers | about 1 ns | not measured in rel14 at either level (the compact level's project checks were stopped in the power ratio, before it; the main level's were not run) | 1.098 ns | 1.084 ns | 1.104 ns | closed at rel13's main level (1.147 ns); not measured at rel14 |
 | Logic cells at the first synthesis | about 31,000, `WINDOW` 8 to 32 | 30,324 logic cells at `WINDOW` = 17 (sign-off's count) | 30,134 logic cells at `WINDOW` = 17 (sign-off's count; 30,871 in run window, aabb156) | same netlist | same netlist (copied, compared) | closed |
 | Utilization (cells and macros over the core less the keep-out) | 52% | the project's measure not run in rel14; sign-off's own count 62.46% at the compact level, 50.83% at the main level | 51.97% (`scripts/utilization.tcl`) | 51.97% | 64.98% against the level's 65% | closed at rel13's main level (52.27%) and rel12's compact level (64.98%) |
 | Die area | at most 8,579,041 um2 (2929 um square) | main 8,579,041 um2; compact 7,354,944 um2 | 8,579,041 um2 | same | 7,354,944 um2 (2712 um square) against at most 7,360,369 | closed |
@@ -95,7 +95,7 @@ the clean build and sign-off of the compact level from a clean checkout of
 | DRC, LVS, antennas | clean | compact: DRC 0 markers with fill and seal ring (591 rules and density), LVS passes (269,920 instances, 44,413 nets, 70 ports), antennas pass, 0 nets. Main: antennas pass; DRC and LVS not run on this layout | DRC 0 markers with density fill and seal ring (Activ 35.60%, GatPoly 15.53%, no 800 um window under its minimum), LVS 27 of 27, antennas pass | DRC 0 (Activ 35.53%), LVS 27 of 27, antennas pass | DRC 0 markers with fill and seal ring (Activ 35.68%, GatPoly 15.75%, no density window rule marker), no pad marker inside the pad cells; kit's maximal deck on the pad ring 0 Pad.kR, Pad.d1R, Pad.fR (run on compact4's GDS, clone of bbf8dda, which shows no difference from rel12's in KLayout's comparison); LVS 27 of 27; antennas pass | closed at rel14's compact level; main level: DRC and LVS not run on rel14's layout |
 | Keep-out | no cells, macros or wires below TopMetal2 | not read at rel14 | none, and no fill below TopMetal2 | no cells, macros or wires; fill on every layer | none, and no fill below TopMetal2 | open: not read |
 | Static IR drop per rail at the virus power | <= 1.6% (24 mV at 1.25 times) | compact: sign-off VDD 0.191% (2.29 mV), VSS 0.238% (2.85 mV), fed at the pads; project maps not run in rel14; main: sign-off 0.234% (2.81 mV), maps not run | sign-off VDD 0.206% (2.47 mV), VSS 0.248% (2.97 mV), fed at the pads; project maps at 1.25 times 3.11 / 3.76 mV | 0.205% (2.46 mV), 0.247% (2.96 mV); maps 3.09 / 3.75 mV | VDD 0.180% (2.16 mV), VSS 0.225% (2.69 mV); maps at 1.25 times 2.73 / 3.43 mV | closed at rel14's compact level (sign-off) |
-| Virus power against the workload | >= 1.3 | compact: sign-off 92.95 mW on the virus window, pads included; the project's ratio had not ended; main: sign-off 93.15 mW on the virus window, ratio not run | 3.764: virus 85.17 mW, workload 22.63 mW of core power (kit Liberty, hand-off netlist); sign-off 91.81 mW on the virus window, pads included | 3.782: virus 84.91 mW, workload 22.45 mW of core power; sign-off 91.55 mW | 3.820: virus 84.65 mW, workload 22.16 mW of core power; sign-off 91.32 mW | closed at rel13's main level (ratio 3.649); rel14's ratio not measured |
+| Virus power against the workload | >= 1.3 | compact: sign-off 92.95 mW on the virus window, pads included; the project's ratio was stopped unfinished; main: sign-off 93.15 mW on the virus window, ratio not run | 3.764: virus 85.17 mW, workload 22.63 mW of core power (kit Liberty, hand-off netlist); sign-off 91.81 mW on the virus window, pads included | 3.782: virus 84.91 mW, workload 22.45 mW of core power; sign-off 91.55 mW | 3.820: virus 84.65 mW, workload 22.16 mW of core power; sign-off 91.32 mW | closed at rel13's main level (ratio 3.649); rel14's ratio not measured |
 | Die-plane busy share on the sustained workload | >= 90% | 32.8% | 32.8% (derived 32.8) | 32.8% | 32.8% (derived 32.8) | open: pending row, the specification's derivation |
 | ECO changes | none needed on the kit's libraries | main: five passes, 723, 82, 29, 7 and 1 cells, the fifth for one net that the fourth left over the antenna ratio; compact: five passes, 266, 25, 21, 12 and 1 cells | 0 failing endpoints before the ECO; final database equal to the release's byte for byte (`make check-eco-unchanged`) | not applicable | four passes on the level's own routed database: 371, 84, 23 and 2 cells | closed at rel13's ECO level, within its goals; the ECO level was not built again at rel14 |
 | Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL (56 s in CI of the final tree without 79b051b; 67 s in the compact level's sign-off); 24 of 24 gate-level runs on the compact level's netlists | 12 pass on RTL in 41.2 s (45.9 s in route17's main level, beside the ECO level's build); 24 of 24 gate-level runs, `+test=bist` on the final netlist among them | 12 pass on RTL in 59.3 s beside the other checks; 24 of 24 gate-level runs | 12 pass on RTL in 44 s beside the other checks; 24 of 24 gate-level runs | open: time (project row) |

@@ -76,6 +76,7 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 `rel13`_ GRT      2026-12-26  cd3245e  global route      --       --         --        0         --             --  --
 `rel13`_ ECO try  2026-12-26  cd3245e  ECO pass, kit     -0.01    --         -0.08     --        --             --  --
 `rel13`_ stitch   2026-12-26  a6eb88c  placement         --       --         --        --        --             --  --
+`rel14`_ models   2026-12-26  95ed33d  protocol models   --       --         --        --        --             --  --
 `rel14`_ start    2026-12-26  95ed33d  ECO pass 1 stop   --       --         --        0         --             --  --
 `rel14`_ compact  2026-12-26  95ed33d  global route      --       --         --        66        --             --  --
 `rel14`_ GRT      2026-12-26  95ed33d  global route      +0.12    0          +0.05     0         --             --  --
@@ -84,6 +85,7 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 `rel14`_ main     2026-12-26  60c3f4b  fill (stopped)    +0.14    0          +0.05     0         --             --  --
 `rel14`_ compact  2026-12-26  60c3f4b  sign-off (part)   +0.21    0          +0.05     0         --             --  --
 `rel14`_ main     2026-12-26  79b051b  sign-off, no GDS  +0.14    0          +0.05     0         --             --  --
+`rel14`_ CI       2026-12-26  60c3f4b  CI, with Metal5   --       --         --        --        --             --  --
 `rel14`_ compact  2026-12-26  5788614  sign-off, kit     +0.21    0          +0.05     0         0              --  --
 ================  ==========  =======  ================  =======  =========  ========  ========  =====  ==========  ===========
 

@@ -301,3 +301,16 @@ which came next, was stopped unfinished at 14:29 to land the session's
 work, so the utilization, clock lead, IR maps and failing cases after it
 did not run.
 No hand-off or release run was made of this level.
+
+Read again and left
+-------------------
+
+The diffs of ``flow/eco.tcl``, ``flow/route_layers.tcl``,
+``flow/config.mk``, ``flow/compact.mk``, ``Makefile`` and
+``scripts/timing_classes.tcl`` since 95ed33d were read once more.
+``flow/eco_passes.sh`` runs its two flow calls (extraction, pass) in two
+places, the configured passes and the further ones; folding them into one
+function would change the ECO stage's input and call for the ECO passes
+of both levels again, so it was left. The SRAM-net rule in ``flow/eco.tcl``
+is a general rule of the incremental route, not a case for one macro, but
+it is coarse (the pin boxes of the nets to route, widened by 8 GCells).

@@ -204,6 +204,7 @@ ECO_LEVEL_INPUTS = $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc $(FLO
 eco-route:
 	[ "$(FLOW_VARIANT)" = eco ] || { echo "the ECO level needs FLOW_VARIANT=eco"; exit 1; }
 	$(MAKE) --no-print-directory FLOW_VARIANT=base gds
+	mkdir -p $(RESULTS)
 	printf 'ECO_LEVEL_PASSES=%s\n' '$(ECO_LEVEL_PASSES)' > $(RESULTS)/eco.settings
 	$(STAGE) eco "5_4_* 5_route.*" "$(ECO_LEVEL_INPUTS) $(RESULTS)/eco.settings" sh -c \
 		'cp $(BASE_RESULTS)/6_final.odb $(RESULTS)/5_4_release.odb && cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/5_4_release.sdc && \

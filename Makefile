@@ -71,7 +71,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 MACRO_LIBS = $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist, \
 	$(foreach corner,typ_1p20V_25C slow_1p08V_125C fast_1p32V_m55C,$(WORK_HOME)/lib/$(macro)_$(corner).lib))
 
-.PHONY: ci ci-function unit synth floorplan place cts grt route eco gds eco-route keepout-gds signoff-compact check-eco-kit-fails check-eco-unchanged check-eco-diode-fails check-pad-rules check-pad-rules-fails signoff-level handoff handoff-netlist handoff-ir handoff-readback check-handoff-readback-fails check-power-window-fails check-ir-lef-fails checks model ci-flow check-floorplan-fails check-place-fails maps cells signoff signoff-build clean-flow
+.PHONY: ci ci-function unit synth floorplan place cts grt route eco gds eco-route keepout-gds signoff-compact check-eco-kit-fails check-eco-unchanged check-eco-diode-fails check-pad-rules check-pad-rules-fails check-keepout check-keepout-fails signoff-level handoff handoff-netlist handoff-ir handoff-readback check-handoff-readback-fails check-power-window-fails check-ir-lef-fails checks model ci-flow check-floorplan-fails check-place-fails maps cells signoff signoff-build clean-flow
 
 # Stages run through flow/stage.sh, which reruns one only when the content
 # of its inputs changes: the project files below, the flow configuration and
@@ -281,6 +281,22 @@ keepout-gds: $(LEVEL_ROUTE) $(SEALRING) $(LEVEL_BONDPAD)
 	    -rd output=$(RESULTS)/6_final.gds >> $(LOGS)/6_2_fill.log 2>&1 && \
 	  echo $$stamp > $(RESULTS)/6_2_fill.done; fi
 
+# The keep-out of the final GDS (scripts/keepout_gds.py): no drawn shape
+# below TopMetal2 there, and at the ECO and compact levels, whose fill leaves
+# it free, no fill either; in make checks. Its failing case draws one Metal2
+# wire into the keep-out of a copy of the level's unfilled GDS.
+KEEPOUT_FILL = $(if $(filter base,$(FLOW_VARIANT)),,-rd fill=none)
+check-keepout:
+	klayout -b -r scripts/keepout_gds.py -rd gds=$(RESULTS)/6_final.gds -rd keepout="$(KEEPOUT_BOX)" $(KEEPOUT_FILL)
+
+check-keepout-fails:
+	klayout -b -r tests/cases/keepout_wire.py -rd input=$(RESULTS)/6_1_merged.gds -rd keepout="$(KEEPOUT_BOX)" \
+		-rd output=$(WORK_HOME)/bad_keepout_wire-$(FLOW_VARIANT).gds
+	! klayout -b -r scripts/keepout_gds.py -rd gds=$(WORK_HOME)/bad_keepout_wire-$(FLOW_VARIANT).gds \
+		-rd keepout="$(KEEPOUT_BOX)" > $(WORK_HOME)/bad_keepout_wire-$(FLOW_VARIANT).log 2>&1
+	grep -q '^FAIL keepout: drawn shapes in the keep-out: 10/0 ' $(WORK_HOME)/bad_keepout_wire-$(FLOW_VARIANT).log
+	@echo "the keep-out check rejected the Metal2 wire drawn into the keep-out"
+
 # Hand-off views. Each Liberty view is written in a session of its own,
 # because with both corners loaded the fast view takes the slow corner's
 # clock to output times, and on that corner's SPEF of the hand-off
@@ -448,6 +464,8 @@ checks:
 	scripts/ir_maps.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(CHECKS)/power/virus.saif $(CHECKS)/ir > $(CHECKS)/ir_maps.log 2>&1 || failed="$$failed ir_maps"; \
 	$(IR_LEF_CASE) > $(CHECKS)/ir_lef_case.log 2>&1 || failed="$$failed ir_lef_case"; \
 	$(POWER_WINDOW_CASE) > $(CHECKS)/power_window_case.log 2>&1 || failed="$$failed power_window_case"; \
+	$(MAKE) --no-print-directory check-keepout > $(CHECKS)/keepout.log 2>&1 || failed="$$failed keepout"; \
+	$(MAKE) --no-print-directory check-keepout-fails > $(CHECKS)/keepout_case.log 2>&1 || failed="$$failed keepout_case"; \
 	if [ "$(FLOW_VARIANT)" = compact ]; then \
 	  $(ECO_DIODE_CASE) > $(CHECKS)/eco_diode_case.log 2>&1 || failed="$$failed eco_diode_case"; fi; \
 	if [ "$(FLOW_VARIANT)" = eco ]; then \

@@ -45,6 +45,11 @@ with the flow's final results as defaults. Build output goes to
      - Static IR drop map per rail at 1.25 times the virus power, the
        hand-off view (measurement)
      - ``scripts/ir_maps.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef build/checks/power/virus.saif``
+   * - ``keepout_gds.py``
+     - No cell, macro, wire or via below TopMetal2 inside the keep-out of
+       the final GDS, and at the ECO and compact levels no fill there
+     - ``make check-keepout`` (``klayout -b -r scripts/keepout_gds.py
+       -rd gds=$(RESULTS)/6_final.gds -rd keepout="X0 Y0 X1 Y1"``)
    * - ``handoff_readback.sh``
      - The hand-off views read back in KLayout and OpenSTA, as the
        integration notes (Hand-off views) describe
@@ -245,6 +250,27 @@ six ways and ``tests/cases/bad_stack.tcl`` breaks the stack (rows moved into
 the bands and the keep-out, the spine narrowed to two fifths, a spare bank
 in the south band); ``make check-floorplan-fails`` runs both at each level
 and requires each check to fail by name.
+
+Keep-out
+--------
+
+The script reads the level's final GDS through its whole hierarchy and
+takes every shape, on every layer but TopMetal2 and the two outline layers
+(the top cell's boundary and the seal ring's, which span the die), that has
+area inside the keep-out square, the core's north-east 400 um. A drawn shape
+there fails the check. Fill (datatype 22) fails it at the ECO and compact
+levels (``-rd fill=none``) and is reported at the main level, whose fill
+covers every layer as release 1.0.2's did. It also fails when the GDS does
+not read, holds more than one top cell, or the box is not inside it. Its
+failing case (``make check-keepout-fails``, in ``make checks``) draws one
+Metal2 wire 5 um into the keep-out of a copy of the level's unfilled GDS.
+
+On rel15's final GDS, run with the same commands before ``make checks``
+took them in: at the main level no drawn shape, and fill on Activ, GatPoly,
+Metal1 to Metal5 and TopMetal1; at the ECO and compact levels nothing below
+TopMetal2. The wire was rejected at all three levels (``make
+check-keepout-fails`` at the compact level, the two scripts by hand at the
+others), and with ``fill=none`` the main level's GDS failed on its fill.
 
 Runs and failing inputs
 -----------------------

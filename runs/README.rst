@@ -87,6 +87,12 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 `rel14`_ main     2026-12-26  79b051b  sign-off, no GDS  +0.14    0          +0.05     0         --             --  --
 `rel14`_ CI       2026-12-26  60c3f4b  CI, with Metal5   --       --         --        --        --             --  --
 `rel14`_ compact  2026-12-26  5788614  sign-off, kit     +0.21    0          +0.05     0         0              --  --
+`rel15`_ main     2026-12-26  79b051b  sign-off          +0.14    0          +0.05     0         0         931,616  52.7%
+`rel15`_ compact  2026-12-26  5788614  checks, hand-off  +0.21    0          +0.05     0         0         912,890  65.3%
+`rel15`_ ECO try  2026-12-26  79b051b  ECO passes, kit   +0.11    --         +0.03     0         --             --  --
+`rel15`_ clean    2026-12-26  5d62b4f  sign-off          +0.14    0          +0.05     0         0         931,616  52.7%
+`rel15`_ CI       2026-12-26  3dc3881  CI (mutants)      --       --         --        --        --             --  --
+`rel15`_ ECO      2026-12-26  ee9c4c0  sign-off, kit     +0.11    0          +0.03     0         0         938,088  --
 ================  ==========  =======  ================  =======  =========  ========  ========  =====  ==========  ===========
 
 .. _synth_w16: synth_w16.rst
@@ -137,3 +143,4 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 .. _rel12: rel12.rst
 .. _rel13: rel13.rst
 .. _rel14: rel14.rst
+.. _rel15: rel15.rst

@@ -4,20 +4,20 @@ fsa_chip,bench_virus_end_ns,990592
 fsa_chip,bench_virus_start_ns,938442
 fsa_chip,bench_workload_end_ns,4.16369e+06
 fsa_chip,bench_workload_start_ns,1.80374e+06
-fsa_chip,cell_area_um2,913371
+fsa_chip,cell_area_um2,931616
 fsa_chip,core_area_um2,4.52936e+06
 fsa_chip,die_area_um2,8.57904e+06
 fsa_chip,excepted_endpoints,4456
 fsa_chip,exceptions,24
-fsa_chip,hold_slack_ns,0.050225
+fsa_chip,hold_slack_ns,0.050257
 fsa_chip,max_delays_ns,28.89
 fsa_chip,multicycles,41
 fsa_chip,period_ns,8.695
-fsa_chip,power_mw,93.1255
-fsa_chip,setup_slack_ns,0.123939
+fsa_chip,power_mw,93.1472
+fsa_chip,setup_slack_ns,0.138762
 fsa_chip,synth_cells,38656
 fsa_chip,timed_endpoints,64306
-fsa_chip,wire_length_um,4.79534e+06
+fsa_chip,wire_length_um,4.85793e+06
 fsa_chip-compact,bench_dieplane_busy_pct,32.8
 fsa_chip-compact,bench_virus_end_ns,990592
 fsa_chip-compact,bench_virus_start_ns,938442
@@ -42,17 +42,17 @@ fsa_chip-eco,bench_virus_end_ns,990592
 fsa_chip-eco,bench_virus_start_ns,938442
 fsa_chip-eco,bench_workload_end_ns,4.16369e+06
 fsa_chip-eco,bench_workload_start_ns,1.80374e+06
-fsa_chip-eco,cell_area_um2,900271
+fsa_chip-eco,cell_area_um2,938088
 fsa_chip-eco,core_area_um2,4.52936e+06
 fsa_chip-eco,die_area_um2,8.57904e+06
-fsa_chip-eco,excepted_endpoints,4180
-fsa_chip-eco,exceptions,21
-fsa_chip-eco,hold_slack_ns,0.012581
-fsa_chip-eco,max_delays_ns,16.695
+fsa_chip-eco,excepted_endpoints,4456
+fsa_chip-eco,exceptions,24
+fsa_chip-eco,hold_slack_ns,0.027383
+fsa_chip-eco,max_delays_ns,28.89
 fsa_chip-eco,multicycles,41
 fsa_chip-eco,period_ns,8.695
-fsa_chip-eco,power_mw,91.8052
-fsa_chip-eco,setup_slack_ns,0.008691
-fsa_chip-eco,synth_cells,38416
-fsa_chip-eco,timed_endpoints,63291
-fsa_chip-eco,wire_length_um,4.70925e+06
+fsa_chip-eco,power_mw,93.4316
+fsa_chip-eco,setup_slack_ns,0.105923
+fsa_chip-eco,synth_cells,38656
+fsa_chip-eco,timed_endpoints,64306
+fsa_chip-eco,wire_length_um,4.87021e+06

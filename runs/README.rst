@@ -93,6 +93,7 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 `rel15`_ clean    2026-12-26  5d62b4f  sign-off          +0.14    0          +0.05     0         0         931,616  52.7%
 `rel15`_ CI       2026-12-26  3dc3881  CI (mutants)      --       --         --        --        --             --  --
 `rel15`_ ECO      2026-12-26  ee9c4c0  sign-off, kit     +0.11    0          +0.03     0         0         938,088  --
+`rel15`_ CI       2026-12-26  1b406c3  CI (mutants)      --       --         --        --        --             --  --
 ================  ==========  =======  ================  =======  =========  ========  ========  =====  ==========  ===========
 
 .. _synth_w16: synth_w16.rst

@@ -112,9 +112,10 @@ Every figure of its report equals the run above but two: the bench's time
 (69.8 s) and the mutants, 25 of 30 caught. Mutant 30 (channel 0's
 sequencer, a bit of the step stuck in a compare that changes no output) was
 counted as a survivor: sign-off counts a mutant whose proof is still
-undecided after about a minute as one, and at a lower priority on a loaded
-machine its proof did not end in time; the run above proved it equivalent
-and drew another, which the bench caught (26 of 30). The check alone again
+undecided after about a minute as one, and its proof did not end in time
+(this run was at a lower priority on a loaded machine; the ECO level's
+runs below failed the same way at normal priority). The run above proved it
+equivalent and drew another, which the bench caught (26 of 30). The check alone again
 in that clone, ``signoff run signoff/fsa_chip.toml --only mutants -j 6``
 from 18:54 beside the ECO level's fill and the level's checks, at normal
 priority: ``PASS mutants 2 of 2 items``, 26 of 30 with mutant 30 proved
@@ -263,7 +264,19 @@ CI
 98.9%, branches 97.4%) and bench (twelve runs in 72 s) passed, and the
 mutant check read 25 of 30, mutant 30's proof undecided as above. ``make
 ci`` stops at its first failing target, so the unit benches and the two
-levels' placement steps did not run in it.
+levels' placement steps did not run in it. Again on a clean clone of
+1b406c3 (the record's first commit; HOME unset, ``NUM_CORES`` as CI leaves
+it, 8), from 20:19 with the ECO level's checks the only other work: design,
+bench (twelve runs) and coverage passed, and the mutant check read 25 of 30
+in the same way, mutant 30 undecided; CI failed there in 16 minutes.
+
+Of the seven runs of the mutant check in rel15, two proved mutant 30
+equivalent and passed (the main level's sign-off in rel14's clone at
+16:06, and the check alone in the clean clone at 18:54) and five left it
+undecided and failed (CI at 17:44 and 20:19, the clean clone's main-level
+sign-off, the ECO level's sign-off and its rerun), at machine loads from
+about 1 to 15; the failures do not follow the load. The landing CI runs
+the same check and can fail the same way.
 
 The keep-out
 ------------

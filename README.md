@@ -99,7 +99,7 @@ the clean build and sign-off of the compact level from a clean checkout of
 | ECO changes | none needed on the kit's libraries | main: five passes, 723, 82, 29, 7 and 1 cells, the fifth for one net that the fourth left over the antenna ratio; ECO: the main level's final database has 3 setup endpoints at up to -0.063 ns on the kit's libraries, and passes 5 to 7 change 743, 24 and 2 cells, which the frozen check counts as 394 cells added, 9 resized, 125 moved and 2,004 nets rerouted; compact: five passes, 266, 25, 21, 12 and 1 cells | 0 failing endpoints before the ECO; final database equal to the release's byte for byte (`make check-eco-unchanged`) | not applicable | four passes on the level's own routed database: 371, 84, 23 and 2 cells | open at rel15's ECO level: 2,004 nets rerouted against at most 2,000 (the frozen check's goal) |
 | Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL (71 s in the main level's sign-off, 67 s in the compact level's, 72 s in CI's run of 3dc3881); 24 of 24 gate-level runs on each level's netlists | 12 pass on RTL in 41.2 s (45.9 s in route17's main level, beside the ECO level's build); 24 of 24 gate-level runs, `+test=bist` on the final netlist among them | 12 pass on RTL in 59.3 s beside the other checks; 24 of 24 gate-level runs | 12 pass on RTL in 44 s beside the other checks; 24 of 24 gate-level runs | open: time (project row) |
 | Scan shift on the final netlist | every chain flushes | 4 chains of 2313, 2313, 2314 and 1193 flops flush at every level (the hand-off netlist at the ECO and compact levels); four-state check passes | on the hand-off netlist with its antenna diodes: 4 chains of 2290, 2290, 2290 and 1129 flops | same chains on the flow's netlist | hand-off netlist: 2290, 2290, 2290, 1129 | closed at rel15 |
-| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 (3 equivalent), control 20 of 20 in the main level's sign-off on its final database, in the check run alone again in the clean clone, and in the compact level's sign-off (rel14); 25 of 30 where sign-off's proof that mutant 30 changes no output did not end within its minute: the clean clone's main-level sign-off, the ECO level's sign-off and the check run alone again there, and CI's run of 3dc3881 | 26 of 30 (3 equivalent), control 19 of 20; the survivors and why each stands are in `doc/checks.rst` | same | same RTL and bench; mutants check passes | open: the check fails whenever that proof runs out of time |
+| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 (3 equivalent), control 20 of 20 in the main level's sign-off on its final database, in the check run alone again in the clean clone, and in the compact level's sign-off (rel14); 25 of 30 where sign-off's proof that mutant 30 changes no output did not end within its minute: the clean clone's main-level sign-off, the ECO level's sign-off and the check run alone again there, and CI's runs of 3dc3881 and 1b406c3 | 26 of 30 (3 equivalent), control 19 of 20; the survivors and why each stands are in `doc/checks.rst` | same | same RTL and bench; mutants check passes | open: the check fails whenever that proof runs out of time |
 | Equivalence, RTL to final netlist | equal | 6 of 6 items, scan held off, at every level | 6 of 6 items, scan held off | same | 6 of 6 items | closed at rel15 |
 | Coverage | 90% of lines and branches | lines 98.9%, branches 97.4% (sign-off of every level, CI) | lines 98.8%, branches 97.5% | same | passes | closed |
 | Scheduler select, issue and mark | one core cycle | RTL assertion and unit bench pass (CI, rel14) | RTL assertion and unit bench pass (tests/unit, in the CI run of c777a58) | same | same | closed |
@@ -126,10 +126,12 @@ libraries' differences) and `runs/route16.rst`; every run is listed in
   prover shows that within about a minute. The proof can run out of time,
   and the check then reads 25 of 30 and fails: rel15's clean
   main-level sign-off (at a lowered priority beside the ECO level's build),
-  the ECO level's sign-off and its check run again alone, and CI's run of
-  3dc3881 beside the builds did; on the same RTL and bench it passed in
+  the ECO level's sign-off and its check run again alone, and CI's runs of
+  3dc3881 and 1b406c3 did (five of rel15's seven runs of the check, at
+  machine loads from about 1 to 15); on the same RTL and bench it passed in
   the main level's sign-off in rel14's clone and in the check run alone
-  again in the clean clone. No test can catch mutant
+  again in the clean clone. CI runs the same check, so `make ci` can fail
+  on it too. No test can catch mutant
   30, and none was written for the four real survivors (`doc/checks.rst`).
 - The main level's clock tree leaves 1.03 ns between the scheduler's send
   gate and the command FIFO's entry gate at the slow corner (a level-3

@@ -133,6 +133,10 @@ libraries' differences) and `runs/route16.rst`; every run is listed in
   again in the clean clone. CI runs the same check, so `make ci` can fail
   on it too. No test can catch mutant
   30, and none was written for the four real survivors (`doc/checks.rst`).
+- The ECO level's project checks after the scan shift and the four-state
+  check (power ratio, utilization, clock measurement, IR maps, failing
+  cases, the keep-out) did not finish in rel15; the keep-out was read by
+  hand.
 - The main level's clock tree leaves 1.03 ns between the scheduler's send
   gate and the command FIFO's entry gate at the slow corner (a level-3
   buffer driving 0.57 pF to leaves 750 um apart); its first ECO pass

@@ -268,7 +268,11 @@ levels' placement steps did not run in it. Again on a clean clone of
 1b406c3 (the record's first commit; HOME unset, ``NUM_CORES`` as CI leaves
 it, 8), from 20:19 with the ECO level's checks the only other work: design,
 bench (twelve runs) and coverage passed, and the mutant check read 25 of 30
-in the same way, mutant 30 undecided; CI failed there in 16 minutes.
+in the same way, mutant 30 undecided; CI failed there in 16 minutes. The
+targets of ``make ci`` after that check then ran by hand in the same clone
+(20:35 to 21:03): the unit benches, both levels' placement with the
+floorplan checks, their failing cases and early sign-off, and the placement
+checks' failing case all passed.
 
 Of the seven runs of the mutant check in rel15, two proved mutant 30
 equivalent and passed (the main level's sign-off in rel14's clone at

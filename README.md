@@ -78,7 +78,7 @@ whose final database route17's main level rebuilt byte for byte
 the clean build and sign-off of the compact level from a clean checkout of
 1d9deae (`runs/rel12.rst`). A row names another run where it uses one.
 
-| Target | Specification | Repaired RTL: rel15, main level (final commit; its database equals rel14's), ECO level, compact level (rel14, 5788614) | Release 1.1: ECO level, route17, af58e31 | Release 1.0.2: route16, 594252c | Release 1.2: compact level, rel12, 1d9deae | State |
+| Target | Specification | Repaired RTL: rel15; main level (sign-off on rel14's database of 79b051b, which a clean build of 5d62b4f gives byte for byte), ECO level (ee9c4c0), compact level (rel14, 5788614) | Release 1.1: ECO level, route17, af58e31 | Release 1.0.2: route16, 594252c | Release 1.2: compact level, rel12, 1d9deae | State |
 |---|---|---|---|---|---|---|
 | Setup, every mode and corner | WNS >= 0 at 8.695 ns (core), 20 ns (NAND), 50 ns (SPI), slow corner with 5% OCV | main: func and bist +0.139 ns slow, +2.272 typical, +2.793 fast; shift +3.228 slow. ECO: func and bist +0.106 ns slow, +2.253 typical, +2.778 fast; shift +3.182 slow. Compact: func and bist +0.207 ns slow, +2.115 typical, +2.708 fast; shift +0.948 slow. TNS 0 | func and bist +0.009 ns slow, +2.329 typical, +2.822 fast; shift +2.478 slow; TNS 0 | func and bist +0.151 ns slow, +2.348 typical, +2.838 fast; shift +2.518 slow; TNS 0 | func and bist +0.024 ns slow, +2.150 typical, +2.716 fast; shift +3.898 slow; TNS 0 | closed at rel15 |
 | Hold, every mode and corner | >= 0 | main +0.166 ns slow, +0.098 typical, +0.050 fast; ECO +0.160 / +0.100 / +0.027 ns; compact +0.142 / +0.087 / +0.051 ns | +0.038 ns slow, +0.057 ns typical, +0.013 ns fast in every mode | +0.083 / +0.093 / +0.050 ns | +0.177 / +0.085 / +0.050 ns | closed at rel15 |
@@ -114,7 +114,7 @@ libraries' differences) and `runs/route16.rst`; every run is listed in
 ## Open
 
 - The ECO level's passes rerouted 2,004 nets, 4 over the frozen check's
-  goal. The passes (5 to 7) named 891 nets on the cells that they changed
+  goal (pending row). The passes (5 to 7) named 891 nets on the cells that they changed
   and 767 nets on SRAM pins that touch a GCell line near those, which they
   route afresh against a detailed-router stop (60c3f4b); the other 346 are
   nets whose wires changed in the incremental detailed route (not read one

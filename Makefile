@@ -196,8 +196,12 @@ gds: eco $(SEALRING)
 # level left 4 setup endpoints (-0.048 ns) and 16 limit misses there. In a
 # trial the first of them ended at -0.010 ns of setup and -0.076 ns of hold
 # on its own new wires, which the next mends, so the level takes three,
-# and further ones on the same terms as the main level (flow/eco_passes.sh).
+# and further ones on the same terms as the main level (flow/eco_passes.sh),
+# but for the hold margin (ECO_HOLD_MARGIN in flow/eco.tcl): they repair
+# only the hold that fails, and so change only what fails, as the level's
+# frozen goals ask.
 ECO_LEVEL_PASSES = 5 6 7
+ECO_LEVEL_HOLD_MARGIN = 0
 ECO_LEVEL_INPUTS = $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc $(FLOW_COMMON) flow/eco_kit.tcl \
 	flow/eco_passes.sh flow/eco.tcl flow/eco_extract.tcl flow/eco_input.tcl flow/antenna_diodes.tcl flow/clock_sinks.tcl flow/route_layers.tcl \
 	flow/flow.sdc $(sort $(wildcard constraints/*.tcl)) $(KIT_SLOW_LIBS) $(KIT_FAST_LIBS) $(KIT_TYP_LIBS)
@@ -205,7 +209,7 @@ eco-route:
 	[ "$(FLOW_VARIANT)" = eco ] || { echo "the ECO level needs FLOW_VARIANT=eco"; exit 1; }
 	$(MAKE) --no-print-directory FLOW_VARIANT=base gds
 	mkdir -p $(RESULTS)
-	printf 'ECO_LEVEL_PASSES=%s\n' '$(ECO_LEVEL_PASSES)' > $(RESULTS)/eco.settings
+	printf 'ECO_LEVEL_PASSES=%s\nECO_HOLD_MARGIN=%s\n' '$(ECO_LEVEL_PASSES)' '$(ECO_LEVEL_HOLD_MARGIN)' > $(RESULTS)/eco.settings
 	$(STAGE) eco "5_4_* 5_route.*" "$(ECO_LEVEL_INPUTS) $(RESULTS)/eco.settings" sh -c \
 		'cp $(BASE_RESULTS)/6_final.odb $(RESULTS)/5_4_release.odb && cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/5_4_release.sdc && \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_kit.tcl RUN_LOG_NAME_STEM=5_4_kit || exit 1; \
@@ -215,7 +219,7 @@ eco-route:
 		echo "$$failing failing endpoints or limit misses on the kit libraries: ECO passes $(ECO_LEVEL_PASSES)"; \
 		first=$(firstword $(ECO_LEVEL_PASSES)); \
 		cp $(RESULTS)/5_4_release.odb $(RESULTS)/5_4_eco$$((first - 1)).odb && cp $(RESULTS)/5_4_release.sdc $(RESULTS)/5_4_eco$$((first - 1)).sdc; \
-		flow/eco_passes.sh $(RESULTS) $(REPORTS) "$(ECO_LEVEL_PASSES)" $(ORFS)'
+		flow/eco_passes.sh $(RESULTS) $(REPORTS) "$(ECO_LEVEL_PASSES)" $(ORFS) ECO_HOLD_MARGIN=$(ECO_LEVEL_HOLD_MARGIN)'
 
 # The ECO level's database must be the release database itself when the
 # first step finds no miss. Sign-off's frozen check stops on a start equal

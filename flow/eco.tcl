@@ -333,8 +333,13 @@ utl::info FLW 1009 "[buffer_weak_drivers] weak drivers buffered"
 # Hold
 # Hold buffers keep 0.2 ns of setup slack: on the same try's second pass, a delay
 # cell that hold repair put ahead of a 0.125 pF wire took 1.22 ns once
-# routed, and setup fell from +0.056 to -0.379 ns
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.2 -repair_tns 100
+# routed, and setup fell from +0.056 to -0.379 ns.
+# The margin over the constraints' own 50 ps of hold uncertainty is
+# ECO_HOLD_MARGIN: 0.05 ns at the main and compact levels, 0 at the ECO
+# level, whose passes time on sign-off's extraction and change only what
+# fails, as its frozen goals ask.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0.2 -repair_tns 100
 
 # One diode beside each gate pin that was over the antenna ratio
 utl::info FLW 1014 "[place_antenna_diodes $antenna_pins eco${pass}_diode] antenna diodes"

@@ -562,7 +562,9 @@ stimulus; the reason for 94 is reasoned from the RTL only.
      - It shows only with ``scan_en`` at 1, which the interface document
        holds at 0 in function. Sign-off sets such a mutant aside where an
        inserted input is held at 0, but ``scan_en`` reaches the gates
-       through its input pad, and the mutant was not set aside. What stands
+       through its input pad, and the mutant was not set aside. A trial
+       that also held the pads' core pins at 0 (rel16) did not set it
+       aside either: its set-aside analysis ran out of its time. What stands
        in is the scan shift simulation of the final netlist
        (``scripts/scan_shift.sh``): it shifts every chain with ``scan_en``
        at 1, through the flops behind these gates, and a gate whose test
@@ -572,9 +574,12 @@ stimulus; the reason for 94 is reasoned from the RTL only.
        compare of the step kind decode
      - None changes anything: that compare feeds only the OR of the
        compares for steps 0 to 5, which already holds step == 4, the one
-       value the mutation adds. Sign-off's prover left it undecided in
-       CI's run of a6eb88c on a loaded machine (25 of 30) and proved it
-       equivalent in the runs of 2928bde and abc72cf (26 of 30).
+       value the mutation adds. Sign-off's proof command gives the prover
+       20 s of processor time, and this proof needed 21 to 30 s when its
+       command was repeated by hand (rel16), most of it in one step
+       (``&scorr``). It ended in time in about half of the runs
+       since a6eb88c, so the check reads 26 or 25 of 30 on the same RTL
+       and bench.
    * - 31
      - Channel 1's sequencer ends a segment outside its step state
      - The step state looks at R/B# one NAND cycle later; the interface

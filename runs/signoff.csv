@@ -42,17 +42,17 @@ fsa_chip-eco,bench_virus_end_ns,990592
 fsa_chip-eco,bench_virus_start_ns,938442
 fsa_chip-eco,bench_workload_end_ns,4.16369e+06
 fsa_chip-eco,bench_workload_start_ns,1.80374e+06
-fsa_chip-eco,cell_area_um2,938088
+fsa_chip-eco,cell_area_um2,931662
 fsa_chip-eco,core_area_um2,4.52936e+06
 fsa_chip-eco,die_area_um2,8.57904e+06
 fsa_chip-eco,excepted_endpoints,4456
 fsa_chip-eco,exceptions,24
-fsa_chip-eco,hold_slack_ns,0.027383
+fsa_chip-eco,hold_slack_ns,0.003288
 fsa_chip-eco,max_delays_ns,28.89
 fsa_chip-eco,multicycles,41
 fsa_chip-eco,period_ns,8.695
-fsa_chip-eco,power_mw,93.4316
-fsa_chip-eco,setup_slack_ns,0.105923
+fsa_chip-eco,power_mw,93.4129
+fsa_chip-eco,setup_slack_ns,0.094307
 fsa_chip-eco,synth_cells,38656
 fsa_chip-eco,timed_endpoints,64306
-fsa_chip-eco,wire_length_um,4.87021e+06
+fsa_chip-eco,wire_length_um,4.85797e+06

@@ -5,8 +5,9 @@ Rel15's ECO level rerouted 2,004 nets against the frozen check's goal of
 at most 2,000. Rel16 finds the cause in the hold margin of its first pass,
 builds the level again with its passes repairing only the hold that fails
 (23f6ce2), and shows that the main and compact levels, whose ECO command is
-unchanged, give their rel15 databases again. It ran in two clones, each
-with ``build/`` linked to a folder of its own under /var/cache:
+unchanged, give the databases that rel15 and rel14 judged. It ran in two
+clones, each with ``build/`` linked to a folder of its own under
+/var/cache, besides the trials and CI clones named below:
 
 * rel15's clean clone, moved to 23f6ce2: ``NUM_CORES=8 make
   FLOW_VARIANT=eco keepout-gds handoff-netlist`` from 21:31, which first
@@ -186,8 +187,10 @@ CI of 23f6ce2, 22:22            the ECO level's passes, 8       8   26 of 30, 61
                                 threads
 ECO level's sign-off, 23:18     the level's checks              8   25 of 30, mutant 30
                                                                     undecided
-ECO level's sign-off again,     nothing                         8   25 of 30, mutant 30
+ECO level's sign-off again,     the level's checks              8   25 of 30, mutant 30
 00:23                                                               undecided
+the check alone (ECO level's    nothing (the machine idle)      8   25 of 30, mutant 30
+configuration), 01:25                                               undecided
 ==============================  ==============================  ==  ===================
 
 Sign-off writes each proof's command beside its log. Mutant 30's is ABC
@@ -199,6 +202,13 @@ same ABC command by hand: it needed 23.3 s (load about 11), 21.3 and
 run in one step (``&scorr``). A passing run's log shows the proof
 ending 19.5 s after its command was written. The verdict therefore turns on
 the machine's speed at that minute, and not on the design or the bench.
+
+Since the check misses its bar in most runs for a cause in the command,
+the miss now stands in the pending list as a 'tool:' row for every level
+(``fsa_chip*:mutants:all``), with the figures above. Where the proof ends
+in time, sign-off reports the row as unused and the check fails on that,
+so neither the row nor its absence gives a steady verdict. No own check
+stands in: a proof of the mutant would repeat sign-off's.
 
 The trial configuration added the core-side pins of the ``scan_en`` and
 ``test_mode`` pads to the ``[[inserted]]`` table's held inputs, since

@@ -107,7 +107,7 @@ the clean build and sign-off of the compact level from a clean checkout of
 | ECO changes | none needed on the kit's libraries | main: five passes, 723, 82, 29, 7 and 1 cells, the fifth for one net that the fourth left over the antenna ratio; ECO: the main level's final database has 3 setup endpoints at up to -0.063 ns on the kit's libraries, and passes 5 to 7 change 12, 1 and 1 cells, which the frozen check counts as 1 cell added, 8 resized, 5 moved and 39 nets rerouted (goals 1,000, 1,000, 1,000 and 2,000; rel15, with the main level's hold margin: 394, 9, 125 and 2,004); compact: five passes, 266, 25, 21, 12 and 1 cells | 0 failing endpoints before the ECO; final database equal to the release's byte for byte (`make check-eco-unchanged`) | not applicable | four passes on the level's own routed database: 371, 84, 23 and 2 cells | frozen goals met at rel16; the ECO level needs an ECO (3 setup endpoints on the kit's libraries) |
 | Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL (71 s in the main level's sign-off, 67 s in the compact level's, 69 s in the ECO level's of rel16, 70 s in CI's run of 23f6ce2); 24 of 24 gate-level runs on each level's netlists | 12 pass on RTL in 41.2 s (45.9 s in route17's main level, beside the ECO level's build); 24 of 24 gate-level runs, `+test=bist` on the final netlist among them | 12 pass on RTL in 59.3 s beside the other checks; 24 of 24 gate-level runs | 12 pass on RTL in 44 s beside the other checks; 24 of 24 gate-level runs | open: time (project row) |
 | Scan shift on the final netlist | every chain flushes | 4 chains of 2313, 2313, 2314 and 1193 flops flush at every level (the hand-off netlist at the ECO and compact levels); four-state check passes | on the hand-off netlist with its antenna diodes: 4 chains of 2290, 2290, 2290 and 1129 flops | same chains on the flow's netlist | hand-off netlist: 2290, 2290, 2290, 1129 | closed at rel16 |
-| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 (3 equivalent), control 20 of 20 in the main level's sign-off on its final database, in the check run alone again in the clean clone, in the compact level's sign-off (rel14), in rel16's CI run of 23f6ce2 and in its run of the check alone; 25 of 30 where sign-off's proof that mutant 30 changes no output ran out of its 20 s of processor time: the clean clone's main-level sign-off, rel15's and rel16's ECO-level sign-offs, CI's runs of 3dc3881 and 1b406c3, and others listed in `runs/rel16.rst` | 26 of 30 (3 equivalent), control 19 of 20; the survivors and why each stands are in `doc/checks.rst` | same | same RTL and bench; mutants check passes | open: the check fails whenever that proof runs out of time |
+| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 (3 equivalent), control 20 of 20 in the main level's sign-off on its final database, in the check run alone again in the clean clone, in the compact level's sign-off (rel14), in rel16's CI run of 23f6ce2 and in its run of the check alone; 25 of 30 where sign-off's proof that mutant 30 changes no output ran out of its 20 s of processor time: the clean clone's main-level sign-off, rel15's and rel16's ECO-level sign-offs, CI's runs of 3dc3881 and 1b406c3, and others listed in `runs/rel16.rst` | 26 of 30 (3 equivalent), control 19 of 20; the survivors and why each stands are in `doc/checks.rst` | same | same RTL and bench; mutants check passes | open: pending row (tool); the verdict turns on that proof's time |
 | Equivalence, RTL to final netlist | equal | 6 of 6 items, scan held off, at every level | 6 of 6 items, scan held off | same | 6 of 6 items | closed at rel16 |
 | Coverage | 90% of lines and branches | lines 98.9%, branches 97.4% (sign-off of every level, CI) | lines 98.8%, branches 97.5% | same | passes | closed |
 | Scheduler select, issue and mark | one core cycle | RTL assertion and unit bench pass (CI, rel14) | RTL assertion and unit bench pass (tests/unit, in the CI run of c777a58) | same | same | closed |
@@ -125,11 +125,15 @@ libraries' differences) and `runs/route16.rst`; every run is listed in
   mutant 30, which changes no output and counts only once sign-off's
   prover shows that. Sign-off's proof command gives the prover 20 s of
   processor time, and this proof needed 21 to 30 s when the command was
-  repeated by hand (rel16), so it ends in time in about half of the
-  runs. The check then reads 25 of 30 and fails, as in rel16's
-  ECO-level sign-off; it passed in rel16's CI run and in its run of the
-  check alone. CI runs the same check, so `make ci` can fail on it too. No
-  test can catch mutant 30, and none was found for the four real survivors
+  repeated by hand (rel16), so it ends in time in only some runs. The
+  check then reads 25 of 30, as in four of rel16's six runs (both of the
+  ECO level's sign-offs and the check alone on the idle machine among
+  them); it passed in rel16's CI run and in one run of the check alone.
+  The miss stands in the pending list as a fault of the command
+  (`fsa_chip*:mutants:all`, a 'tool:' row). In a run where the proof ends,
+  sign-off reports that row as unused and the check fails on it instead,
+  so `make ci` can fail either way. No own check stands in: a proof of
+  the mutant would repeat sign-off's. No test can catch mutant 30, and none was found for the four real survivors
   (`doc/checks.rst`); a trial that held the pads' core pins of `scan_en`
   and `test_mode` at 0 did not set survivor 20 aside.
 - The main level's clock tree leaves 1.03 ns between the scheduler's send

@@ -197,7 +197,8 @@ Sign-off writes each proof's command beside its log. Mutant 30's is ABC
 under ``prlimit --cpu=20``, so the prover gets 20 s of processor time. Its
 proof input, copied while the first run above went on, was given to the
 same ABC command by hand: it needed 23.3 s (load about 11), 21.3 and
-23.8 s (load 4 to 16), 22.3 to 23.7 s with four copies side by side, and
+23.8 s (load about 4), 22.3 to 23.7 s with four copies side by side (load
+about 9), and
 26.5 to 29.4 s with the machine otherwise idle (01:23), 17.3 s of a 20.5 s
 run in one step (``&scorr``). A passing run's log shows the proof
 ending 19.5 s after its command was written. The verdict therefore turns on
@@ -222,7 +223,7 @@ CI
 --
 
 ``.ci/run`` on a clean clone of 23f6ce2 (HOME unset, ``NUM_CORES`` as CI
-leaves it, 8), 22:23 to 22:52, beside the ECO level's passes: passed.
+leaves it, 8), 22:22 to 22:52, beside the ECO level's passes: passed.
 Design, bench (twelve runs in 70 s), coverage (lines 98.9%, branches 97.4%)
 and mutants (26 of 30, control 20 of 20), the unit benches, both levels'
 placement with the floorplan checks, their failing cases and early
@@ -237,8 +238,9 @@ Not run, and left
   passed it on the same RTL and bench.
 * The main and compact levels were not judged again: their routed
   databases equal those that rel15 and rel14 judged, and their sign-off
-  configuration has not changed since, but for the ECO level's pending
-  row. Their fill, hand-off and checks were not rerun.
+  configuration has not changed since but for the pending list (the ECO
+  level's row gone, the mutant check's row added in 8154af9). Their fill,
+  hand-off and checks were not rerun.
 * Passes 6 and 7 each swapped the inputs of one cell for the flow's 0.1 ns
   setup margin (+0.083 and +0.094 ns before them), a change that sign-off's
   limits do not need; it was left, as the frozen goals hold with it.

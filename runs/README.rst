@@ -97,6 +97,7 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 `rel16`_ main     2026-12-26  23f6ce2  ECO stage, equal  --       --         --        --        --             --  --
 `rel16`_ compact  2026-12-26  23f6ce2  ECO stage, equal  --       --         --        --        --             --  --
 `rel16`_ CI       2026-12-26  23f6ce2  CI                --       --         --        --        --             --  --
+`rel16`_ CI       2026-12-27  8154af9  CI                --       --         --        --        --             --  --
 `rel16`_ ECO      2026-12-26  23f6ce2  sign-off, kit     +0.09    0          +0.003    0         0         931,662  --
 ================  ==========  =======  ================  =======  =========  ========  ========  =====  ==========  ===========
 

@@ -191,6 +191,8 @@ ECO level's sign-off again,     the level's checks              8   25 of 30, mu
 00:23                                                               undecided
 the check alone (ECO level's    nothing (the machine idle)      8   25 of 30, mutant 30
 configuration), 01:25                                               undecided
+CI of 8154af9, 01:41            nothing                         8   25 of 30, open under
+                                                                    the new row
 ==============================  ==============================  ==  ===================
 
 Sign-off writes each proof's command beside its log. Mutant 30's is ABC
@@ -228,6 +230,12 @@ Design, bench (twelve runs in 70 s), coverage (lines 98.9%, branches 97.4%)
 and mutants (26 of 30, control 20 of 20), the unit benches, both levels'
 placement with the floorplan checks, their failing cases and early
 sign-off, and the placement checks' failing case.
+
+Again on a clean clone of 8154af9, which adds the mutant check's pending
+row, from 01:41 with nothing else running: passed in 29 minutes. The
+function checks ended ``SIGNOFF PARTIAL`` with the mutant check open under
+the new row (25 of 30, mutant 30 undecided; bench runs 83 s), and every
+later target of ``make ci`` passed as above.
 
 Not run, and left
 -----------------

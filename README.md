@@ -126,9 +126,10 @@ libraries' differences) and `runs/route16.rst`; every run is listed in
   prover shows that. Sign-off's proof command gives the prover 20 s of
   processor time, and this proof needed 21 to 30 s when the command was
   repeated by hand (rel16), so it ends in time in only some runs. The
-  check then reads 25 of 30, as in four of rel16's six runs (both of the
-  ECO level's sign-offs and the check alone on the idle machine among
-  them); it passed in rel16's CI run and in one run of the check alone.
+  check then reads 25 of 30, as in five of rel16's seven runs (both of
+  the ECO level's sign-offs, the check alone on the idle machine and CI's
+  run of 8154af9 among them); it passed in rel16's CI run of 23f6ce2 and
+  in one run of the check alone.
   The miss stands in the pending list as a fault of the command
   (`fsa_chip*:mutants:all`, a 'tool:' row). In a run where the proof ends,
   sign-off reports that row as unused and the check fails on it instead,

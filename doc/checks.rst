@@ -577,9 +577,9 @@ stimulus; the reason for 94 is reasoned from the RTL only.
        value the mutation adds. Sign-off's proof command gives the prover
        20 s of processor time, and this proof needed 21 to 30 s when its
        command was repeated by hand (rel16), most of it in one step
-       (``&scorr``). It ended in time in about half of the runs
-       since a6eb88c, so the check reads 26 or 25 of 30 on the same RTL
-       and bench.
+       (``&scorr``). It ended in time in 4 of the 14 runs of rel15 and
+       rel16, so the check reads 26 or 25 of 30 on the same RTL and bench;
+       the miss stands in the pending list as a fault of the command.
    * - 31
      - Channel 1's sequencer ends a segment outside its step state
      - The step state looks at R/B# one NAND cycle later; the interface

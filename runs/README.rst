@@ -94,11 +94,13 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 `rel15`_ CI       2026-12-26  3dc3881  CI (mutants)      --       --         --        --        --             --  --
 `rel15`_ ECO      2026-12-26  ee9c4c0  sign-off, kit     +0.11    0          +0.03     0         0         938,088  --
 `rel15`_ CI       2026-12-26  1b406c3  CI (mutants)      --       --         --        --        --             --  --
+`rel16`_ trial    2026-12-26  1029b86  ECO pass 5 trial  --       --         --        --        --             --  --
 `rel16`_ main     2026-12-26  23f6ce2  ECO stage, equal  --       --         --        --        --             --  --
 `rel16`_ compact  2026-12-26  23f6ce2  ECO stage, equal  --       --         --        --        --             --  --
 `rel16`_ CI       2026-12-26  23f6ce2  CI                --       --         --        --        --             --  --
-`rel16`_ CI       2026-12-27  8154af9  CI                --       --         --        --        --             --  --
 `rel16`_ ECO      2026-12-26  23f6ce2  sign-off, kit     +0.09    0          +0.003    0         0         931,662  --
+`rel16`_ ECO      2026-12-27  2676a3d  sign-off again    +0.09    0          +0.003    0         0         931,662  --
+`rel16`_ CI       2026-12-27  8154af9  CI                --       --         --        --        --             --  --
 ================  ==========  =======  ================  =======  =========  ========  ========  =====  ==========  ===========
 
 .. _synth_w16: synth_w16.rst

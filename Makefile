@@ -71,7 +71,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 MACRO_LIBS = $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist, \
 	$(foreach corner,typ_1p20V_25C slow_1p08V_125C fast_1p32V_m55C,$(WORK_HOME)/lib/$(macro)_$(corner).lib))
 
-.PHONY: ci ci-function unit synth floorplan place cts grt route eco gds eco-route keepout-gds signoff-compact check-eco-kit-fails check-eco-unchanged check-eco-diode-fails check-pad-rules check-pad-rules-fails check-keepout check-keepout-fails signoff-level handoff handoff-netlist handoff-ir handoff-readback check-handoff-readback-fails check-power-window-fails check-ir-lef-fails checks model ci-flow check-floorplan-fails check-place-fails maps cells signoff signoff-build clean-flow
+.PHONY: ci ci-function unit synth floorplan place cts grt route eco gds eco-route keepout-gds signoff-compact check-eco-kit-fails check-eco-unchanged check-eco-diode-fails check-pad-rules check-pad-rules-fails check-tm2-rules check-tm2-rules-fails check-keepout check-keepout-fails signoff-level handoff handoff-netlist handoff-ir handoff-readback check-handoff-readback-fails check-power-window-fails check-ir-lef-fails checks model ci-flow check-floorplan-fails check-place-fails maps cells signoff signoff-build clean-flow
 
 # Stages run through flow/stage.sh, which reruns one only when the content
 # of its inputs changes: the project files below, the flow configuration and
@@ -259,6 +259,17 @@ check-pad-rules:
 check-pad-rules-fails:
 	tests/cases/pad_rules_case.sh $(WORK_HOME)/bad_pad_rules
 
+# TopMetal2 wide-line space (the kit's recommended rule TM2.bR), which
+# sign-off's run of the kit's deck leaves out, on the level's final GDS
+# (signoff/tm2_wide_space.drc, which sign-off also runs as one of its own
+# decks); in make checks. The rule must fail two 10 um lines 4.0 um apart
+# and pass them 5.0 um apart (in CI).
+check-tm2-rules:
+	NUM_CORES=$(NUM_CORES) scripts/tm2_rules.sh $(RESULTS)/6_final.gds fsa_chip $(CHECKS)/tm2_rules
+
+check-tm2-rules-fails:
+	tests/cases/tm2_rules_case.sh $(WORK_HOME)/bad_tm2_rules
+
 # The ECO passes' diode step must give every listed pin a diode on its net,
 # with a listed cell resized and with the pass run again on its own output
 # (before the fix, the second run stopped on a diode name already taken)
@@ -415,6 +426,7 @@ check-floorplan-fails:
 # Continuous integration: the bench and the design through sign-off's eyes,
 # the unit benches, then the flow through placement with its checks
 ci: ci-function unit
+	$(MAKE) --no-print-directory check-tm2-rules-fails
 	$(MAKE) --no-print-directory FLOW_VARIANT=base ci-flow
 	$(MAKE) --no-print-directory FLOW_VARIANT=compact ci-flow
 	$(MAKE) --no-print-directory check-place-fails
@@ -470,6 +482,7 @@ checks:
 	$(POWER_WINDOW_CASE) > $(CHECKS)/power_window_case.log 2>&1 || failed="$$failed power_window_case"; \
 	$(MAKE) --no-print-directory check-keepout > $(CHECKS)/keepout.log 2>&1 || failed="$$failed keepout"; \
 	$(MAKE) --no-print-directory check-keepout-fails > $(CHECKS)/keepout_case.log 2>&1 || failed="$$failed keepout_case"; \
+	$(MAKE) --no-print-directory check-tm2-rules > $(CHECKS)/tm2_rules.log 2>&1 || failed="$$failed tm2_rules"; \
 	if [ "$(FLOW_VARIANT)" = compact ]; then \
 	  $(ECO_DIODE_CASE) > $(CHECKS)/eco_diode_case.log 2>&1 || failed="$$failed eco_diode_case"; fi; \
 	if [ "$(FLOW_VARIANT)" = eco ]; then \

@@ -50,6 +50,12 @@ with the flow's final results as defaults. Build output goes to
        the final GDS, and at the ECO and compact levels no fill there
      - ``make check-keepout`` (``klayout -b -r scripts/keepout_gds.py
        -rd gds=$(RESULTS)/6_final.gds -rd keepout="X0 Y0 X1 Y1"``)
+   * - ``tm2_rules.sh``
+     - No TopMetal2 line lies less than 5.0 um beside a TopMetal2 line
+       wider than 5.0 um over a parallel run of more than 50 um (the
+       kit's recommended rule TM2.bR) in the final GDS
+     - ``make check-tm2-rules`` (``scripts/tm2_rules.sh
+       $(RESULTS)/6_final.gds fsa_chip build/checks/tm2_rules``)
    * - ``handoff_readback.sh``
      - The hand-off views read back in KLayout and OpenSTA, as the
        integration notes (Hand-off views) describe
@@ -222,6 +228,34 @@ and fails unless every listed pin gets a diode of its own on its net. The
 old step, which kept pin handles and named diodes by count alone, stopped
 on the second run (a diode name already taken); the step as it stands
 passes.
+
+TopMetal2 wide-line space
+-------------------------
+
+Sign-off runs the kit's main deck without its recommended rules. Of those,
+TM2.bR is the one that the chip's layout can break: at least 5.0 um of
+space beside a TopMetal2 line wider than 5.0 um, where the two run side by
+side for more than 50 um. The power grid's TopMetal2 mesh (pairs of 10 um
+stripes across the core) and the supply pads' straps to the core ring are
+such lines. The other recommended rules of the main deck are Pad.fR
+(``scripts/pad_rules.sh``, below), MIM.gR and npn13G2.bR, and the chip
+has no MIM capacitor and no npn transistor.
+
+The kit's deck has TM2.bR, but with KLayout 0.30.8 its separation check
+between the TopMetal2 layer and that layer's own wide lines reports
+nothing even for two 10 um lines 4.0 um apart, since each line's own copy
+shields it from the other. ``signoff/tm2_wide_space.drc`` measures the
+same rule, with the values of the kit's rule table, without shielding.
+Sign-off runs it as one of the project's own decks (``[decks] own`` in
+each level's configuration, items ``own/tm2_wide_space/TM2.bR``), and
+``scripts/tm2_rules.sh`` (``make check-tm2-rules``, in ``make checks``)
+runs it on the level's final GDS, counts the markers and the places
+(one pair of lines gives one marker from each side), prints the first
+ten places and fails on any marker, on a deck that does not run and on a
+report that is missing or unreadable. ``tests/cases/tm2_rules_case.sh``
+(``make check-tm2-rules-fails``, in CI) draws two 10 um lines 100 um long,
+4.0 um apart and then 5.0 um apart, and requires the script to fail the
+first with TM2.bR markers and to pass the second.
 
 ``scripts/pad_rules.sh`` (``make check-pad-rules``, outside ``make checks``
 since it takes 10 to 15 minutes and 6 GB) runs the kit's maximal deck, with

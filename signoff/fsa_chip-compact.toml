@@ -21,6 +21,10 @@ gds = "build/flow/results/ihp-sg13g2/fsa_chip/$level/6_final.gds"
 # As on the main and ECO levels
 [decks]
 extra_rules = false
+# The kit's deck runs here without its recommended rules; of those, TopMetal2
+# wide-line space (TM2.bR) is one that the power grid can break, and the
+# kit's own measure of it finds nothing in this KLayout (the script says why)
+own = ["signoff/tm2_wide_space.drc"]
 
 [[corner]]
 name = "slow_1p08V_125C"

@@ -12,6 +12,10 @@ gds = "build/flow/results/ihp-sg13g2/fsa_chip/base/6_final.gds"
 # ran on one thread each for over 106 minutes on route7 and did not finish.
 [decks]
 extra_rules = false
+# The kit's deck runs here without its recommended rules; of those, TopMetal2
+# wide-line space (TM2.bR) is one that the power grid can break, and the
+# kit's own measure of it finds nothing in this KLayout (the script says why)
+own = ["signoff/tm2_wide_space.drc"]
 
 # The pads' own Liberty joins every corner
 [[corner]]

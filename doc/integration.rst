@@ -232,7 +232,7 @@ square at the northeast corner of the core, from (2128.16, 2128.82) to
 holds no cells and no macros, and every routing layer below TopMetal2 is
 blocked over it, so it carries no signal wires and no Metal1 to TopMetal1
 straps. Only the horizontal TopMetal2 mesh crosses it, in VDD and VSS pairs
-of 10 um stripes at the pad pitch. The floorplan check in CI holds the placed design
+of 10 um stripes 5.0 um apart at the pad pitch. The floorplan check in CI holds the placed design
 to the keep-out (no cells, no macros, routing blockages on every layer below
 TopMetal2).
 
@@ -264,6 +264,14 @@ power. The chip is one level with no hierarchy inside it, so it takes the
 whole 24 mV, and the board and package drop comes on top of it. The
 specification (IR budget) splits the 24 mV between the pads, ring and top
 mesh (14 mV) and the vias, Metal5 straps and rails (10 mV).
+
+On TopMetal2 the grid keeps the kit's recommended wide-line space (TM2.bR:
+5.0 um beside a line wider than 5.0 um over a parallel run of more than
+50 um). The two 10 um stripes of each mesh pair lie 5.0 um apart, and the
+supply pads' TopMetal2 straps keep 5.0 um from every other TopMetal2 shape
+beside them, slits included (``flow/pdn.tcl``, ``flow/pad_straps.tcl``).
+Sign-off judges the rule with the project's own deck, and ``make checks``
+on each level's final GDS (Project checks, TopMetal2 wide-line space).
 
 Sign-off feeds each rail at its six pads, on the pads' straps where they
 overlap the pad cells, so the straps from the pads to the ring are in the

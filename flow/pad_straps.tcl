@@ -15,6 +15,11 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set ::clearance [expr {round(3.0 * $dbu)}]
 set ::least_width [expr {round(5.0 * $dbu)}]
+# A strap is at least 5 um wide, and where it runs beside another shape it
+# does so for the pad-to-ring distance, over 50 um: on TopMetal2 that asks
+# for 5.0 um of space (the kit's rule TM2.bR, recommended), to the other
+# net's shapes as to the net's own. TopMetal1 has no such rule.
+set ::wide_space [expr {round(5.0 * $dbu)}]
 
 proc boxes_of {net layer_name {shape_type ""}} {
   set boxes {}
@@ -105,9 +110,13 @@ proc nearest_in_y {boxes y} {
 }
 
 # Intervals in x less the x extent of every box that overlaps an area, with
-# clearance; pieces narrower than the least width are dropped
-proc cut_around {pieces boxes area} {
-  global clearance least_width
+# clearance (3 um unless given); pieces narrower than the least width are
+# dropped
+proc cut_around {pieces boxes area {clearance ""}} {
+  global least_width
+  if {$clearance eq ""} {
+    set clearance $::clearance
+  }
   foreach box $boxes {
     if {![overlaps $box $area]} {
       continue
@@ -135,8 +144,8 @@ proc cut_around {pieces boxes area} {
 }
 
 # Pieces end at least the layer's spacing short of the net's own shapes that
-# lie beside them: route6's straps stopped 1.4 um short of the TopMetal2
-# mesh (TM2.b). Merging into the mesh instead would widen the metal past the
+# lie beside them: 5.0 um on TopMetal2 (TM2.bR, as above), 1.74 um on
+# TopMetal1. Merging into the mesh instead would widen the metal past the
 # slit limit where the two meet.
 proc keep_space {pieces boxes span space} {
   global least_width
@@ -165,7 +174,8 @@ proc keep_space {pieces boxes span space} {
 }
 
 # TopMetal1 and TopMetal2 wider than 30 um need slits (Slt.c): a wider piece
-# becomes several side by side, 3 um apart, on the 10 nm grid
+# becomes several side by side, a gap apart (3 um on TopMetal1, 5.0 um on
+# TopMetal2 for TM2.bR), on the 10 nm grid
 proc split_wide {pieces widest gap} {
   set kept {}
   foreach piece $pieces {
@@ -311,10 +321,12 @@ foreach inst [$block getInsts] {
   set span_y0 [expr {min($pin_y0, $ring_y0)}]
   set span_y1 [expr {max($pin_y1, $ring_y1)}]
   set span [list $pin_x0 $span_y0 $pin_x1 $span_y1]
-  set pieces [cut_around [list [list $pin_x0 $pin_x1]] [$frame [boxes_of $other $layer]] $span]
-  set space [expr {round(($layer eq "TopMetal2" ? 2.1 : 1.74) * $dbu)}]
+  set strap_clearance [expr {$layer eq "TopMetal2" ? $::wide_space : $::clearance}]
+  set pieces [cut_around [list [list $pin_x0 $pin_x1]] [$frame [boxes_of $other $layer]] $span $strap_clearance]
+  set space [expr {$layer eq "TopMetal2" ? $::wide_space : round(1.74 * $dbu)}]
   set pieces [keep_space $pieces [$frame [boxes_of $net $layer]] $span $space]
-  set pieces [split_wide $pieces [expr {round(30.0 * $dbu)}] [expr {round(3.0 * $dbu)}]]
+  set slit [expr {$layer eq "TopMetal2" ? $::wide_space : round(3.0 * $dbu)}]
+  set pieces [split_wide $pieces [expr {round(30.0 * $dbu)}] $slit]
   if {![llength $pieces]} {
     utl::error FLW 705 "no room for a strap at pad [$inst getName]"
   }

@@ -31,7 +31,10 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 75.6 -spacing 6.0 -
 # TopMetal2 across the ring, and cuts back any mesh stripe whose end meets a
 # strap of the other net; over the keep-out that left two stripes of ten. So
 # the horizontal mesh takes the pad pitch, each pair placed between the
-# straps of one pad, 65 um above its lower end.
+# straps of one pad, 65 um above its lower end. The two 10 um stripes of a
+# pair run across the whole core side by side, so they lie 5.0 um apart
+# (the kit's recommended rule TM2.bR: 5.0 um beside a TopMetal2 line wider
+# than 5.0 um over a parallel run of more than 50 um).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pad_row [expr {$::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET) + $::env(IO_LENGTH)}]
@@ -39,7 +42,7 @@ set pad_pitch [expr {round(([[$block getDieArea] dy] / double($dbu) - 2 * $pad_r
 set first_pad [expr {$pad_row + round(0.5 * $pad_pitch - 40)}]
 set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 set mesh_offset [expr {fmod($first_pad + 65 - $core_y + 10 * $pad_pitch, $pad_pitch)}]
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch $pad_pitch -spacing 4.0 \
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch $pad_pitch -spacing 5.0 \
   -offset $mesh_offset -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

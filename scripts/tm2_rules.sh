@@ -34,6 +34,7 @@ klayout -b -r "$deck" -rd input="$gds" -rd top_cell="$top" -rd report="$out/tm2.
   -rd threads="$threads" > "$out/tm2.log" 2>&1 \
   || fail "TopMetal2 deck (see $out/tm2.log)"
 echo "TopMetal2 deck: $((SECONDS - start)) s"
+grep -m1 "^TopMetal2 polygons: [1-9]" "$out/tm2.log" || fail "no TopMetal2 count in $out/tm2.log"
 
 # Markers by rule. KLayout exits with 0 even when it cannot save a report,
 # so a missing or unreadable report is caught here.

@@ -31,6 +31,9 @@ width = rules.fetch('TM2_bR_w').to_f
 run = rules.fetch('TM2_bR_cr').to_f
 
 topmetal2 = input(134, 0)
+# A layout without TopMetal2 (a wrong top cell or layer map) is not a pass
+raise "no TopMetal2 (134/0) shape in #{$top_cell}" if topmetal2.is_empty?
+puts "TopMetal2 polygons: #{topmetal2.count}"
 inductor = input(27, 0)
 wide = topmetal2.not(inductor).sized(-0.5 * width.um).sized(0.5 * width.um)
 markers = topmetal2.sep(wide, space.um, transparent, projection_limits(run.um + 0.001.um, nil))

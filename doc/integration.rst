@@ -575,6 +575,16 @@ the hand-off netlist are 2290, 2290, 2290 and 1129 flops.
 Known limits
 ------------
 
+* ``fsa_chip:drc:rule/TM2.bR`` (the kit's recommended TopMetal2 wide-line
+  space, which sign-off's run of the kit's deck leaves out): every release
+  (1.0 to 1.2) breaks it. Their grid draws the TopMetal2 mesh pairs 4.0 um
+  apart across the core and the supply pads' TopMetal2 straps 3.0 um from
+  the shapes beside them. From a clean checkout of 7f6edb7, whose grid is
+  theirs, the main level's final GDS had 32 markers; on the floorplan
+  grids of the main and compact levels at 7f6edb7 the project's deck finds
+  32 places each (runs rel17). The releases' own GDS files were not
+  checked again. The grid of rel17 on keeps 5.0 um there (Supplies and IR
+  drop); no release has been made of it.
 * The die-plane busy share on the sustained workload is 32.8% against the
   plan's 90%. The specification (Throughput) derives this figure: the target
   port's 4 core cycles a byte and the mix of a flash translation layer cap

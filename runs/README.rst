@@ -101,6 +101,10 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 `rel16`_ ECO      2026-12-26  23f6ce2  sign-off, kit     +0.09    0          +0.003    0         0         931,662  --
 `rel16`_ ECO      2026-12-27  2676a3d  sign-off again    +0.09    0          +0.003    0         0         931,662  --
 `rel16`_ CI       2026-12-27  8154af9  CI                --       --         --        --        --             --  --
+`rel17`_ grid     2026-12-27  7f6edb7  floorplan grid    --       --         --        --        32             --  --
+`rel17`_ CI       2026-12-27  b4287df  CI                --       --         --        --        --             --  --
+`rel17`_ main     2026-12-28  b4287df  sign-off          +0.14    0          +0.05     0         0         931,616  52.7%
+`rel17`_ compact  2026-12-28  b4287df  antennas (part)   --       --         --        --        --        912,879  65.3%
 ================  ==========  =======  ================  =======  =========  ========  ========  =====  ==========  ===========
 
 .. _synth_w16: synth_w16.rst
@@ -153,3 +157,4 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 .. _rel14: rel14.rst
 .. _rel15: rel15.rst
 .. _rel16: rel16.rst
+.. _rel17: rel17.rst

@@ -10,29 +10,30 @@ about 31,000 logic cells and eleven SRAM macros, and sits in a ring of 88
 pads on a 2929 um square die, with a 400 um keep-out at its northeast corner
 for the analog team's process monitor and temperature sensor.
 
-![Routed chip: the main level at the final flow (run rel15, whose routed database equals rel14's byte for byte), after its fifth ECO pass (fill is not drawn)](runs/img/rel14_main_routed.png)
+![Routed chip: the main level of run rel17 at b4287df, after its fifth ECO pass (fill is not drawn)](runs/img/rel17_main_routed.png)
 
 **The design is not signed off.** The RTL carries the mends of design
 review L10 to L12: a LUN's reservation moves onto its own arrived read
 buffer, the channels' core sides and the FIFOs take the other domain's
 reset only as a synchronized level, and the release of `tgt_dq` is timed
-against the four core cycles that the interface document promises. On that
-RTL and the final flow (`runs/rel15.rst`, `runs/rel16.rst`):
+against the four core cycles that the interface document promises. Since
+b4287df the power grid keeps the kit's recommended TopMetal2 wide-line
+space (TM2.bR), which sign-off now judges with the project's own deck. On
+that RTL and grid (`runs/rel17.rst`, from an empty build at b4287df):
 
-- the main level ends `SIGNOFF OPEN` (27 passed; open: the busy goal) on
-  its final database, and every project check passes; the clean clone's
-  own sign-off of the same layout failed on the mutant check alone (25 of
-  30, below);
-- the ECO level, whose passes now repair only the hold that fails (rel16),
-  changes 12, 1 and 1 cells and reroutes 39 nets, well inside the frozen
-  check's goals; its sign-off passes every item but the busy goal and the
-  mutant check, which read 25 of 30 when sign-off's proof of mutant 30 ran
-  out of its time (below);
-- the compact level ends `SIGNOFF OPEN` (27 passed, rel14), every project
-  check passes and its hand-off reads back.
-
-Rel16 ran the main and compact levels' ECO stages again at the final flow
-and got both routed databases byte for byte, so their sign-off stands.
+- the main level ends `SIGNOFF OPEN` (27 passed; open: the mutant check,
+  25 of 30, and the busy goal, both on the pending list), with DRC, the
+  project's TopMetal2 deck among its items, and LVS clean and every figure
+  equal to rel15's; its TopMetal2, keep-out, utilization and clock-lead
+  checks pass;
+- the compact level was built again, and its TopMetal2, keep-out and
+  utilization checks pass on its final GDS. Of sign-off, only a run of its
+  DRC, LVS and antenna checks was started (after its fill, at 01:39), and
+  only the antenna check had ended when the session's work was landed; its
+  timing, power, IR and function were not judged on this build, so its
+  figures below are rel14's, on the earlier grid;
+- the ECO level was not built on the new grid. Its figures below are
+  rel16's, on the earlier grid, which breaks TM2.bR.
 
 The busy goal, 32.8% against 90%, is open at every level: the architecture
 sets it (the specification's Throughput section), not the layout; it is on
@@ -86,7 +87,7 @@ whose final database route17's main level rebuilt byte for byte
 the clean build and sign-off of the compact level from a clean checkout of
 1d9deae (`runs/rel12.rst`). A row names another run where it uses one.
 
-| Target | Specification | Repaired RTL: main level (rel15, sign-off on rel14's database of 79b051b, which a clean build of 5d62b4f and 23f6ce2's ECO stage give byte for byte), ECO level (rel16, 23f6ce2), compact level (rel14, 5788614, which 23f6ce2 gives byte for byte) | Release 1.1: ECO level, route17, af58e31 | Release 1.0.2: route16, 594252c | Release 1.2: compact level, rel12, 1d9deae | State |
+| Target | Specification | Repaired RTL, on the earlier grid, which breaks TM2.bR: main level (rel15, sign-off on rel14's database of 79b051b, which a clean build of 5d62b4f and 23f6ce2's ECO stage give byte for byte), ECO level (rel16, 23f6ce2), compact level (rel14, 5788614, which 23f6ce2 gives byte for byte). Rel17's builds on the grid of b4287df: `runs/rel17.rst` and the DRC row | Release 1.1: ECO level, route17, af58e31 | Release 1.0.2: route16, 594252c | Release 1.2: compact level, rel12, 1d9deae | State |
 |---|---|---|---|---|---|---|
 | Setup, every mode and corner | WNS >= 0 at 8.695 ns (core), 20 ns (NAND), 50 ns (SPI), slow corner with 5% OCV | main: func and bist +0.139 ns slow, +2.272 typical, +2.793 fast; shift +3.228 slow. ECO: func and bist +0.094 ns slow, +2.252 typical, +2.778 fast; shift +3.184 slow. Compact: func and bist +0.207 ns slow, +2.115 typical, +2.708 fast; shift +0.948 slow. TNS 0 | func and bist +0.009 ns slow, +2.329 typical, +2.822 fast; shift +2.478 slow; TNS 0 | func and bist +0.151 ns slow, +2.348 typical, +2.838 fast; shift +2.518 slow; TNS 0 | func and bist +0.024 ns slow, +2.150 typical, +2.716 fast; shift +3.898 slow; TNS 0 | closed at rel16 |
 | Hold, every mode and corner | >= 0 | main +0.166 ns slow, +0.098 typical, +0.050 fast; ECO +0.114 / +0.058 / +0.003 ns; compact +0.142 / +0.087 / +0.051 ns | +0.038 ns slow, +0.057 ns typical, +0.013 ns fast in every mode | +0.083 / +0.093 / +0.050 ns | +0.177 / +0.085 / +0.050 ns | closed at rel16 |
@@ -99,7 +100,7 @@ the clean build and sign-off of the compact level from a clean checkout of
 | Die area | at most 8,579,041 um2 (2929 um square) | main and ECO 8,579,041 um2; compact 7,354,944 um2 | 8,579,041 um2 | same | 7,354,944 um2 (2712 um square) against at most 7,360,369 | closed |
 | Signal and clock wire on TopMetal1 and TopMetal2 | 0 um | 0 um on both at every level | 0 um on both | 0 um | 0 um on both | closed |
 | Global-route overflow, router violations | 0 | main: 0 tiles (22.16% used); compact: 0 tiles (26.94% used, Metal5 at 0.05); 0 after detailed routing and after each ECO pass at every level | 0 (the release's wires) | 0 tiles; 0 after detailed routing and after each ECO pass | 0 tiles; 0 after detailed routing and after each ECO pass | closed |
-| DRC, LVS, antennas | clean | main: DRC 0 markers with fill and seal ring (591 rules and density; Activ 35.58%, GatPoly 16.33%), LVS passes (504,902 instances, 45,921 nets, 70 ports), antennas pass. ECO: DRC 0 markers with fill and seal ring (Activ 35.65%, GatPoly 15.51%), LVS passes (504,890 instances, 45,922 nets, 70 ports), antennas pass. Compact: DRC 0 markers, LVS passes (269,920 instances, 44,413 nets, 70 ports), antennas pass (rel14) | DRC 0 markers with density fill and seal ring (Activ 35.60%, GatPoly 15.53%, no 800 um window under its minimum), LVS 27 of 27, antennas pass | DRC 0 (Activ 35.53%), LVS 27 of 27, antennas pass | DRC 0 markers with fill and seal ring (Activ 35.68%, GatPoly 15.75%, no density window rule marker), no pad marker inside the pad cells; kit's maximal deck on the pad ring 0 Pad.kR, Pad.d1R, Pad.fR (run on compact4's GDS, clone of bbf8dda, which shows no difference from rel12's in KLayout's comparison); LVS 27 of 27; antennas pass | closed at rel16 |
+| DRC, LVS, antennas | clean | rel17 (b4287df): TM2.bR 0 markers at the main and compact levels (the project's deck in sign-off and `make check-tm2-rules`), main level DRC 0 markers in 4 of 4 items with fill and seal ring and LVS 27 of 27 (sign-off), compact level antennas pass (sign-off), its DRC and LVS run not ended in the session. Earlier grid: main: DRC 0 markers with fill and seal ring (591 rules and density; Activ 35.58%, GatPoly 16.33%), LVS passes (504,902 instances, 45,921 nets, 70 ports), antennas pass. ECO: DRC 0 markers with fill and seal ring (Activ 35.65%, GatPoly 15.51%), LVS passes (504,890 instances, 45,922 nets, 70 ports), antennas pass. Compact: DRC 0 markers, LVS passes (269,920 instances, 44,413 nets, 70 ports), antennas pass (rel14) | DRC 0 markers with density fill and seal ring (Activ 35.60%, GatPoly 15.53%, no 800 um window under its minimum), LVS 27 of 27, antennas pass | DRC 0 (Activ 35.53%), LVS 27 of 27, antennas pass | DRC 0 markers with fill and seal ring (Activ 35.68%, GatPoly 15.75%, no density window rule marker), no pad marker inside the pad cells; kit's maximal deck on the pad ring 0 Pad.kR, Pad.d1R, Pad.fR (run on compact4's GDS, clone of bbf8dda, which shows no difference from rel12's in KLayout's comparison); LVS 27 of 27; antennas pass | TM2.bR closed at rel17 (main and compact levels); the ECO level not built on the new grid |
 | Keep-out | no cells, macros or wires below TopMetal2 | no cell, macro, wire or via below TopMetal2 at any level; no fill there at the ECO and compact levels, fill on every layer at the main level (`scripts/keepout_gds.py` on the final GDS) | none, and no fill below TopMetal2 | no cells, macros or wires; fill on every layer | none, and no fill below TopMetal2 | closed at rel16 |
 | Static IR drop per rail at the virus power | <= 1.6% (24 mV at 1.25 times) | main: sign-off 0.234% (2.81 mV), project maps at 1.25 times VDD 2.98 mV, VSS 3.56 mV; ECO: sign-off VDD 0.198% (2.38 mV), VSS 0.235% (2.82 mV), maps 3.00 / 3.57 mV; compact: sign-off VDD 0.191% (2.29 mV), VSS 0.238% (2.85 mV), maps 2.89 / 3.60 mV | sign-off VDD 0.206% (2.47 mV), VSS 0.248% (2.97 mV), fed at the pads; project maps at 1.25 times 3.11 / 3.76 mV | 0.205% (2.46 mV), 0.247% (2.96 mV); maps 3.09 / 3.75 mV | VDD 0.180% (2.16 mV), VSS 0.225% (2.69 mV); maps at 1.25 times 2.73 / 3.43 mV | closed at rel16 |
 | Virus power against the workload | >= 1.3 | main 3.659 (virus 86.50 mW, workload 23.64 mW of core power; sign-off 93.15 mW on the virus window, pads included); ECO 3.643 (86.78 / 23.82 mW; sign-off 93.41 mW on the virus window); compact 3.726 (86.32 / 23.17 mW; sign-off 92.95 mW) | 3.764: virus 85.17 mW, workload 22.63 mW of core power (kit Liberty, hand-off netlist); sign-off 91.81 mW on the virus window, pads included | 3.782: virus 84.91 mW, workload 22.45 mW of core power; sign-off 91.55 mW | 3.820: virus 84.65 mW, workload 22.16 mW of core power; sign-off 91.32 mW | closed at rel16 |
@@ -141,6 +142,21 @@ libraries' differences) and `runs/route16.rst`; every run is listed in
   gate and the command FIFO's entry gate at the slow corner (a level-3
   buffer driving 0.57 pF to leaves 750 um apart); its first ECO pass
   answers it with 312 hold buffers. The tree was not changed.
+- `fsa_chip:drc:rule/TM2.bR`, the kit's recommended TopMetal2 wide-line
+  space, which sign-off's run of the kit's deck leaves out and the kit's
+  own measure of it cannot find in this KLayout: every release (1.0 to
+  1.2) breaks it, with TopMetal2 mesh pairs 4.0 um apart and supply straps
+  3.0 um from the shapes beside them (32 markers at the main level from a
+  clean checkout of 7f6edb7). The grid now keeps 5.0 um (b4287df), sign-off
+  runs the project's deck for the rule (`signoff/tm2_wide_space.drc`) and
+  `make checks` runs it on each final GDS (`runs/rel17.rst`); no release
+  has been made of that grid.
+- On the grid of b4287df the ECO level has not been built, and the
+  compact level has been built but judged by sign-off only for antennas
+  (rel17); both levels' sign-off figures in this file are of the earlier
+  grid. The main level's scan shift, four-state check, power ratio and IR
+  maps were not run on rel17's build either (its other project checks
+  were).
 - The die-plane busy goal (32.8% against 90%), as above, at every level.
 - The bench's run time over 40 s (project row).
 - Release 1.1's ECO level was never judged by sign-off's frozen check,
@@ -247,13 +263,14 @@ make ci
 
 runs `signoff validate` on the ECO and compact levels' configurations,
 `signoff run signoff/fsa_chip.toml --only lock,design,bench,coverage,mutants`, every
-unit bench (`tests/unit/run.sh`), and at the main and the compact level the
+unit bench (`tests/unit/run.sh`), the TopMetal2 wide-line rule's failing
+case (`make check-tm2-rules-fails`), and at the main and the compact level the
 flow through placement with the floorplan check, its failing cases and
 `signoff run --early` on the placed database, then the placement checks'
 failing case. `.ci/run` installs what these use and calls it.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`,
-`make grt` (through global route, to judge a floorplan), `make eco` (the four ECO passes on the routed database, and up to two more while the last one leaves a net over the antenna ratio, `flow/eco_passes.sh`; part of the `gds` chain), `make keepout-gds FLOW_VARIANT=eco` or `FLOW_VARIANT=compact` (that level to its GDS, with the keep-out free of fill), `make check-eco-diode-fails` (the ECO passes' diode step on a routed database, in the compact level's `make checks`), `make check-eco-kit-fails` and `make check-eco-unchanged` (with `FLOW_VARIANT=eco`, both in that level's `make checks`), `make check-power-window-fails` (after `make checks`: the power ratio's window cut must stop on a broken SAIF), `make check-ir-lef-fails` (after `make checks`, which also runs both cases: the IR maps must stop on a technology LEF without a layer's resistance), `make handoff` (the hand-off views in `build/handoff/`, or `build/handoff-eco/` with `FLOW_VARIANT=eco` and `build/handoff-compact/` with `FLOW_VARIANT=compact`, which `make handoff-readback` reads back), `make check-pad-rules FLOW_VARIANT=compact` and `make check-pad-rules-fails` (the kit's pad rules on the pad ring of the final GDS, and their failing case; outside `make checks`, 10 to 15 minutes), `make check-keepout` and `make check-keepout-fails` (the keep-out of the final GDS, `scripts/keepout_gds.py`, and its failing case; both in `make checks`), `make model` (Murphi models, outside CI), `make cells` (cell count per unit)
+`make grt` (through global route, to judge a floorplan), `make eco` (the four ECO passes on the routed database, and up to two more while the last one leaves a net over the antenna ratio, `flow/eco_passes.sh`; part of the `gds` chain), `make keepout-gds FLOW_VARIANT=eco` or `FLOW_VARIANT=compact` (that level to its GDS, with the keep-out free of fill), `make check-eco-diode-fails` (the ECO passes' diode step on a routed database, in the compact level's `make checks`), `make check-eco-kit-fails` and `make check-eco-unchanged` (with `FLOW_VARIANT=eco`, both in that level's `make checks`), `make check-power-window-fails` (after `make checks`: the power ratio's window cut must stop on a broken SAIF), `make check-ir-lef-fails` (after `make checks`, which also runs both cases: the IR maps must stop on a technology LEF without a layer's resistance), `make handoff` (the hand-off views in `build/handoff/`, or `build/handoff-eco/` with `FLOW_VARIANT=eco` and `build/handoff-compact/` with `FLOW_VARIANT=compact`, which `make handoff-readback` reads back), `make check-pad-rules FLOW_VARIANT=compact` and `make check-pad-rules-fails` (the kit's pad rules on the pad ring of the final GDS, and their failing case; outside `make checks`, 10 to 15 minutes), `make check-keepout` and `make check-keepout-fails` (the keep-out of the final GDS, `scripts/keepout_gds.py`, and its failing case; both in `make checks`), `make check-tm2-rules` (the kit's recommended TopMetal2 wide-line space, TM2.bR, on the final GDS with `signoff/tm2_wide_space.drc`, which sign-off also runs as the project's own deck; in `make checks`), `make model` (Murphi models, outside CI), `make cells` (cell count per unit)
 `make signoff` (rebuilds the three levels from a clean checkout and runs the
 whole sign-off and the project's own checks at each), `make signoff-build` (the same
 on the build as it stands, redoing only the stages whose inputs changed) and

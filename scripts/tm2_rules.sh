@@ -53,21 +53,22 @@ names = {category.rdb_id(): category.name() for category in report.each_category
 if "TM2.bR" not in names.values():
     sys.exit("TM2 RULES FAIL: no TM2.bR category in the report")
 counts = collections.Counter(names[item.category_id()] for item in report.each_item())
-places = collections.defaultdict(list)
+# A pair of wide lines gives one marker from each side, at the same place,
+# so places are kept once each, in report order
+places = {}
 for item in report.each_item():
     if names[item.category_id()] != "TM2.bR":
         continue
     for value in item.each_value():
         if value.is_edge_pair():
             center = value.edge_pair().bbox().center()
-            places["TM2.bR"].append(f"({center.x:.2f}, {center.y:.2f})")
+            places[f"({center.x:.2f}, {center.y:.2f})"] = None
         else:
-            places["TM2.bR"].append(value.to_s())
+            places[value.to_s()] = None
         break
 for rule in sorted(names.values()):
     print(f"{rule:10s} {counts[rule]:6d}")
-# A pair of wide lines gives one marker from each side, at the same place
-distinct = sorted(set(places["TM2.bR"]), key=places["TM2.bR"].index)
+distinct = list(places)
 for place in distinct[:10]:
     print(f"TM2.bR at {place}")
 bad = counts["TM2.bR"]

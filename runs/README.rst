@@ -105,6 +105,9 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 `rel17`_ CI       2026-12-27  b4287df  CI                --       --         --        --        --             --  --
 `rel17`_ main     2026-12-28  b4287df  sign-off          +0.14    0          +0.05     0         0         931,616  52.7%
 `rel17`_ compact  2026-12-28  b4287df  antennas (part)   --       --         --        --        --        912,879  65.3%
+`rel18`_ compact  2026-12-28  f7bd33a  sign-off, kit     +0.17    0          +0.05     0         0         912,879  65.3%
+`rel18`_ main     2026-12-28  f7bd33a  project checks    --       --         --        --        --        931,616  52.7%
+`rel18`_ ECO      2026-12-28  f7bd33a  sign-off, kit     +0.09    0          +0.003    0         0         931,662  52.7%
 ================  ==========  =======  ================  =======  =========  ========  ========  =====  ==========  ===========
 
 .. _synth_w16: synth_w16.rst
@@ -158,3 +161,4 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 .. _rel15: rel15.rst
 .. _rel16: rel16.rst
 .. _rel17: rel17.rst
+.. _rel18: rel18.rst

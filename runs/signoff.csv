@@ -23,20 +23,20 @@ fsa_chip-compact,bench_virus_end_ns,990592
 fsa_chip-compact,bench_virus_start_ns,938442
 fsa_chip-compact,bench_workload_end_ns,4.16369e+06
 fsa_chip-compact,bench_workload_start_ns,1.80374e+06
-fsa_chip-compact,cell_area_um2,900998
+fsa_chip-compact,cell_area_um2,912879
 fsa_chip-compact,core_area_um2,3.65582e+06
 fsa_chip-compact,die_area_um2,7.35494e+06
-fsa_chip-compact,excepted_endpoints,4200
-fsa_chip-compact,exceptions,21
-fsa_chip-compact,hold_slack_ns,0.050103
-fsa_chip-compact,max_delays_ns,16.695
+fsa_chip-compact,excepted_endpoints,4460
+fsa_chip-compact,exceptions,24
+fsa_chip-compact,hold_slack_ns,0.051406
+fsa_chip-compact,max_delays_ns,28.89
 fsa_chip-compact,multicycles,41
 fsa_chip-compact,period_ns,8.695
-fsa_chip-compact,power_mw,91.3229
-fsa_chip-compact,setup_slack_ns,0.023948
-fsa_chip-compact,synth_cells,38416
-fsa_chip-compact,timed_endpoints,63301
-fsa_chip-compact,wire_length_um,4.57076e+06
+fsa_chip-compact,power_mw,92.9548
+fsa_chip-compact,setup_slack_ns,0.169435
+fsa_chip-compact,synth_cells,38656
+fsa_chip-compact,timed_endpoints,64308
+fsa_chip-compact,wire_length_um,4.63993e+06
 fsa_chip-eco,bench_dieplane_busy_pct,32.8
 fsa_chip-eco,bench_virus_end_ns,990592
 fsa_chip-eco,bench_virus_start_ns,938442

@@ -16,28 +16,23 @@ for the analog team's process monitor and temperature sensor.
 review L10 to L12: a LUN's reservation moves onto its own arrived read
 buffer, the channels' core sides and the FIFOs take the other domain's
 reset only as a synchronized level, and the release of `tgt_dq` is timed
-against the four core cycles that the interface document promises. Since
-b4287df the power grid keeps the kit's recommended TopMetal2 wide-line
-space (TM2.bR), which sign-off now judges with the project's own deck. On
-that RTL and grid (`runs/rel17.rst`, from an empty build at b4287df):
+against the four core cycles that the interface document promises. The
+power grid keeps the kit's recommended TopMetal2 wide-line space (TM2.bR),
+which sign-off judges with the project's own deck. On that RTL and grid
+(b4287df) every level is built and judged whole: the main level in rel17,
+the compact level's sign-off and checks in rel18, and the ECO level's
+sign-off and checks on one build in rel19 (`runs/rel17.rst`,
+`runs/rel18.rst`, `runs/rel19.rst`):
 
-- the main level ends `SIGNOFF OPEN` (27 passed; open: the mutant check,
-  25 of 30, and the busy goal, both on the pending list), with DRC, the
-  project's TopMetal2 deck among its items, and LVS clean and every figure
-  equal to rel15's; its TopMetal2, keep-out, utilization and clock-lead
-  checks pass;
-- the compact level was built again, and its TopMetal2, keep-out and
-  utilization checks pass on its final GDS. Of sign-off, only a run of its
-  DRC, LVS and antenna checks was started (after its fill, at 01:39), and
-  only the antenna check had ended when the session's work was landed; its
-  timing, power, IR and function were not judged on this build, so its
-  figures below are rel14's, on the earlier grid;
-- the ECO level was not built on the new grid. Its figures below are
-  rel16's, on the earlier grid, which breaks TM2.bR.
+- each level ends `SIGNOFF OPEN` under pending rows only: the main and
+  compact levels on the mutant check (25 of 30) and the busy goal, the
+  ECO level (rel19, 29 passed) on the busy goal alone, with DRC
+  (the project's TopMetal2 deck among its items) and LVS clean;
+- `make checks` passes at each level, `make check-tm2-rules` included.
 
 The busy goal, 32.8% against 90%, is open at every level: the architecture
 sets it (the specification's Throughput section), not the layout; it is on
-the pending list. Releases 1.0 to 1.2 predate the mends.
+the pending list. Releases 1.0 to 1.2 predate the mends and the grid.
 
 ## Levels
 
@@ -53,7 +48,7 @@ level keeps it as it is (release 1.1: route17, `runs/kit16.rst`);
 otherwise the main level's ECO passes go on with the kit's libraries
 (the main level's final database has 3 setup endpoints at up to -0.063 ns
 there). Its passes repair hold only where it fails, as its frozen goals ask
-(`ECO_HOLD_MARGIN` 0 against the main level's 0.05 ns); in rel16 passes 5
+(`ECO_HOLD_MARGIN` 0 against the main level's 0.05 ns); in rel18 passes 5
 to 7 change 12, 1 and 1 cells. Its GDS differs in its fill: the keep-out carries
 none below TopMetal2, and the Activ fill squares are wider.
 
@@ -73,13 +68,12 @@ with the exit metal that the kit's pad rules ask for.
 
 ## Targets
 
-The repaired RTL's figures come from rel15 (`runs/rel15.rst`): the main
-level of a clean build of the final flow (its routed database equals
-rel14's at 79b051b byte for byte, and sign-off judged that database in
-whole) and the compact level of rel14 at 5788614 (`runs/rel14.rst`), whose
-project checks and hand-off rel15 ran; rel16 (`runs/rel16.rst`) rebuilt
-both levels' ECO stages at 23f6ce2 and got the same databases, and built
-and judged the ECO level.
+The repaired RTL's figures are those of the grid of b4287df, each level
+built from an empty `build/`: the main level of rel17 (`runs/rel17.rst`),
+judged whole by sign-off there and by its last project checks in rel18;
+the ECO level of rel18, built on rel17's main-level database; and the
+compact level of rel17, judged whole by sign-off and `make checks` in rel18
+(`runs/rel18.rst`).
 The State column is that of the repaired design. Release 1.1's figures come
 from route17's ECO level (af58e31), release 1.0.2's from route16 (594252c),
 whose final database route17's main level rebuilt byte for byte
@@ -87,35 +81,35 @@ whose final database route17's main level rebuilt byte for byte
 the clean build and sign-off of the compact level from a clean checkout of
 1d9deae (`runs/rel12.rst`). A row names another run where it uses one.
 
-| Target | Specification | Repaired RTL, on the earlier grid, which breaks TM2.bR: main level (rel15, sign-off on rel14's database of 79b051b, which a clean build of 5d62b4f and 23f6ce2's ECO stage give byte for byte), ECO level (rel16, 23f6ce2), compact level (rel14, 5788614, which 23f6ce2 gives byte for byte). Rel17's builds on the grid of b4287df: `runs/rel17.rst` and the DRC row | Release 1.1: ECO level, route17, af58e31 | Release 1.0.2: route16, 594252c | Release 1.2: compact level, rel12, 1d9deae | State |
+| Target | Specification | Repaired RTL on the grid of b4287df: main level (rel17: sign-off; project checks rel17 and rel18), ECO level (rel19: sign-off and project checks on one build; rel18's sign-off gave the same figures), compact level (rel17's layout; sign-off and project checks rel18) | Release 1.1: ECO level, route17, af58e31 | Release 1.0.2: route16, 594252c | Release 1.2: compact level, rel12, 1d9deae | State |
 |---|---|---|---|---|---|---|
-| Setup, every mode and corner | WNS >= 0 at 8.695 ns (core), 20 ns (NAND), 50 ns (SPI), slow corner with 5% OCV | main: func and bist +0.139 ns slow, +2.272 typical, +2.793 fast; shift +3.228 slow. ECO: func and bist +0.094 ns slow, +2.252 typical, +2.778 fast; shift +3.184 slow. Compact: func and bist +0.207 ns slow, +2.115 typical, +2.708 fast; shift +0.948 slow. TNS 0 | func and bist +0.009 ns slow, +2.329 typical, +2.822 fast; shift +2.478 slow; TNS 0 | func and bist +0.151 ns slow, +2.348 typical, +2.838 fast; shift +2.518 slow; TNS 0 | func and bist +0.024 ns slow, +2.150 typical, +2.716 fast; shift +3.898 slow; TNS 0 | closed at rel16 |
-| Hold, every mode and corner | >= 0 | main +0.166 ns slow, +0.098 typical, +0.050 fast; ECO +0.114 / +0.058 / +0.003 ns; compact +0.142 / +0.087 / +0.051 ns | +0.038 ns slow, +0.057 ns typical, +0.013 ns fast in every mode | +0.083 / +0.093 / +0.050 ns | +0.177 / +0.085 / +0.050 ns | closed at rel16 |
-| Slew, capacitance, fanout | Liberty, 300 fF, 8 | no miss at any level (main and compact 28 of 28 items; ECO 28 of 28 items) | no miss (28 of 28 items) | no miss | no miss (28 of 28 items) | closed at rel16 |
+| Setup, every mode and corner | WNS >= 0 at 8.695 ns (core), 20 ns (NAND), 50 ns (SPI), slow corner with 5% OCV | main: func and bist +0.139 ns slow, +2.272 typical, +2.793 fast; shift +3.228 slow. ECO: func and bist +0.094 ns slow, +2.252 typical, +2.778 fast; shift +3.184 slow. Compact: func and bist +0.169 ns slow, +2.113 typical, +2.707 fast; shift +0.950 slow. TNS 0 | func and bist +0.009 ns slow, +2.329 typical, +2.822 fast; shift +2.478 slow; TNS 0 | func and bist +0.151 ns slow, +2.348 typical, +2.838 fast; shift +2.518 slow; TNS 0 | func and bist +0.024 ns slow, +2.150 typical, +2.716 fast; shift +3.898 slow; TNS 0 | closed at rel16 |
+| Hold, every mode and corner | >= 0 | main +0.166 ns slow, +0.098 typical, +0.050 fast; ECO +0.114 / +0.058 / +0.003 ns; compact +0.143 / +0.087 / +0.051 ns | +0.038 ns slow, +0.057 ns typical, +0.013 ns fast in every mode | +0.083 / +0.093 / +0.050 ns | +0.177 / +0.085 / +0.050 ns | closed at rel16 |
+| Slew, capacitance, fanout | Liberty, 300 fF, 8 | no miss at any level (sign-off's limits check passes at each) | no miss (28 of 28 items) | no miss | no miss (28 of 28 items) | closed at rel16 |
 | Clock-pin slew | 150 ps at typical | main 114.7 ps; ECO 115.7 ps; compact 100.6 ps | worst 84.2 ps | 83.5 ps | 103.3 ps | closed at rel16 |
-| Port skew | 0.5 ns core, 0.6 ns NAND | main 0.285 ns worst (core 0.247, NAND 0.266 at the slow corner); ECO 0.285 ns worst (slow corner); compact 0.274 ns worst (slow corner) | 0.255 ns core, 0.246 ns NAND (slow) | 0.254 / 0.246 ns | 0.276 ns core, 0.148 ns NAND (slow) | closed at rel16 |
-| SRAM clock lead over the registers | about 1 ns | main 1.201 ns; ECO 1.215 ns (rel16); compact 1.142 ns (mean at the slow corner, `scripts/clock_skew.tcl`) | 1.098 ns | 1.084 ns | 1.104 ns | closed at rel16 |
+| Port skew | 0.5 ns core, 0.6 ns NAND | main 0.285 ns worst (core 0.247, NAND 0.266 at the slow corner); ECO 0.285 ns worst; compact 0.280 ns worst (slow corner) | 0.255 ns core, 0.246 ns NAND (slow) | 0.254 / 0.246 ns | 0.276 ns core, 0.148 ns NAND (slow) | closed at rel16 |
+| SRAM clock lead over the registers | about 1 ns | main 1.201 ns; ECO 1.215 ns; compact 1.141 ns (mean at the slow corner, `scripts/clock_skew.tcl`) | 1.098 ns | 1.084 ns | 1.104 ns | closed at rel16 |
 | Logic cells at the first synthesis | about 31,000, `WINDOW` 8 to 32 | 30,324 logic cells at `WINDOW` = 17 (sign-off's count) | 30,134 logic cells at `WINDOW` = 17 (sign-off's count; 30,871 in run window, aabb156) | same netlist | same netlist (copied, compared) | closed |
-| Utilization (cells and macros over the core less the keep-out) | 52% | main 52.69% (931,616 um2 of cells); ECO 52.69% (rel16); compact 65.32% against the level's 65% (`scripts/utilization.tcl`) | 51.97% (`scripts/utilization.tcl`) | 51.97% | 64.98% against the level's 65% | closed at rel16 |
+| Utilization (cells and macros over the core less the keep-out) | 52% | main 52.69% (931,616 um2 of cells); ECO 52.69% (931,662 um2); compact 65.32% (912,879 um2) against the level's 65% (`scripts/utilization.tcl`) | 51.97% (`scripts/utilization.tcl`) | 51.97% | 64.98% against the level's 65% | closed at rel16 |
 | Die area | at most 8,579,041 um2 (2929 um square) | main and ECO 8,579,041 um2; compact 7,354,944 um2 | 8,579,041 um2 | same | 7,354,944 um2 (2712 um square) against at most 7,360,369 | closed |
 | Signal and clock wire on TopMetal1 and TopMetal2 | 0 um | 0 um on both at every level | 0 um on both | 0 um | 0 um on both | closed |
 | Global-route overflow, router violations | 0 | main: 0 tiles (22.16% used); compact: 0 tiles (26.94% used, Metal5 at 0.05); 0 after detailed routing and after each ECO pass at every level | 0 (the release's wires) | 0 tiles; 0 after detailed routing and after each ECO pass | 0 tiles; 0 after detailed routing and after each ECO pass | closed |
-| DRC, LVS, antennas | clean | rel17 (b4287df): TM2.bR 0 markers at the main and compact levels (the project's deck in sign-off and `make check-tm2-rules`), main level DRC 0 markers in 4 of 4 items with fill and seal ring and LVS 27 of 27 (sign-off), compact level antennas pass (sign-off), its DRC and LVS run not ended in the session. Earlier grid: main: DRC 0 markers with fill and seal ring (591 rules and density; Activ 35.58%, GatPoly 16.33%), LVS passes (504,902 instances, 45,921 nets, 70 ports), antennas pass. ECO: DRC 0 markers with fill and seal ring (Activ 35.65%, GatPoly 15.51%), LVS passes (504,890 instances, 45,922 nets, 70 ports), antennas pass. Compact: DRC 0 markers, LVS passes (269,920 instances, 44,413 nets, 70 ports), antennas pass (rel14) | DRC 0 markers with density fill and seal ring (Activ 35.60%, GatPoly 15.53%, no 800 um window under its minimum), LVS 27 of 27, antennas pass | DRC 0 (Activ 35.53%), LVS 27 of 27, antennas pass | DRC 0 markers with fill and seal ring (Activ 35.68%, GatPoly 15.75%, no density window rule marker), no pad marker inside the pad cells; kit's maximal deck on the pad ring 0 Pad.kR, Pad.d1R, Pad.fR (run on compact4's GDS, clone of bbf8dda, which shows no difference from rel12's in KLayout's comparison); LVS 27 of 27; antennas pass | TM2.bR closed at rel17 (main and compact levels); the ECO level not built on the new grid |
-| Keep-out | no cells, macros or wires below TopMetal2 | no cell, macro, wire or via below TopMetal2 at any level; no fill there at the ECO and compact levels, fill on every layer at the main level (`scripts/keepout_gds.py` on the final GDS) | none, and no fill below TopMetal2 | no cells, macros or wires; fill on every layer | none, and no fill below TopMetal2 | closed at rel16 |
-| Static IR drop per rail at the virus power | <= 1.6% (24 mV at 1.25 times) | main: sign-off 0.234% (2.81 mV), project maps at 1.25 times VDD 2.98 mV, VSS 3.56 mV; ECO: sign-off VDD 0.198% (2.38 mV), VSS 0.235% (2.82 mV), maps 3.00 / 3.57 mV; compact: sign-off VDD 0.191% (2.29 mV), VSS 0.238% (2.85 mV), maps 2.89 / 3.60 mV | sign-off VDD 0.206% (2.47 mV), VSS 0.248% (2.97 mV), fed at the pads; project maps at 1.25 times 3.11 / 3.76 mV | 0.205% (2.46 mV), 0.247% (2.96 mV); maps 3.09 / 3.75 mV | VDD 0.180% (2.16 mV), VSS 0.225% (2.69 mV); maps at 1.25 times 2.73 / 3.43 mV | closed at rel16 |
-| Virus power against the workload | >= 1.3 | main 3.659 (virus 86.50 mW, workload 23.64 mW of core power; sign-off 93.15 mW on the virus window, pads included); ECO 3.643 (86.78 / 23.82 mW; sign-off 93.41 mW on the virus window); compact 3.726 (86.32 / 23.17 mW; sign-off 92.95 mW) | 3.764: virus 85.17 mW, workload 22.63 mW of core power (kit Liberty, hand-off netlist); sign-off 91.81 mW on the virus window, pads included | 3.782: virus 84.91 mW, workload 22.45 mW of core power; sign-off 91.55 mW | 3.820: virus 84.65 mW, workload 22.16 mW of core power; sign-off 91.32 mW | closed at rel16 |
+| DRC, LVS, antennas | clean | DRC 0 markers in 4 of 4 items with fill and seal ring at every level (the kit's 591 rules, density and wells, and the project's TopMetal2 deck: 0 TM2.bR in 3,821 TopMetal2 polygons at the main and ECO levels and 3,521 at the compact level); `make check-tm2-rules` 0 TM2.bR on each final GDS (rel17 and rel19 main, rel19 ECO, rel18 compact); LVS 27 of 27 and antennas pass at every level (sign-off) | DRC 0 markers with density fill and seal ring (Activ 35.60%, GatPoly 15.53%, no 800 um window under its minimum), LVS 27 of 27, antennas pass | DRC 0 (Activ 35.53%), LVS 27 of 27, antennas pass | DRC 0 markers with fill and seal ring (Activ 35.68%, GatPoly 15.75%, no density window rule marker), no pad marker inside the pad cells; kit's maximal deck on the pad ring 0 Pad.kR, Pad.d1R, Pad.fR (run on compact4's GDS, clone of bbf8dda, which shows no difference from rel12's in KLayout's comparison); LVS 27 of 27; antennas pass | closed: TM2.bR at rel17 (main level) and rel18 (ECO and compact levels) |
+| Keep-out | no cells, macros or wires below TopMetal2 | no cell, macro, wire or via below TopMetal2 at any level; no fill there at the ECO and compact levels, fill on every layer at the main level (`scripts/keepout_gds.py` on the final GDS; rel19 main and ECO, rel18 compact) | none, and no fill below TopMetal2 | no cells, macros or wires; fill on every layer | none, and no fill below TopMetal2 | closed at rel16 |
+| Static IR drop per rail at the virus power | <= 1.6% (24 mV at 1.25 times) | main: sign-off VDD 0.198% (2.38 mV), VSS 0.234% (2.81 mV), project maps at 1.25 times VDD 3.01 mV, VSS 3.56 mV; ECO: sign-off VDD 0.199% (2.39 mV), VSS 0.235% (2.82 mV), maps 3.03 / 3.57 mV; compact: sign-off VDD 0.193% (2.31 mV), VSS 0.238% (2.85 mV), maps 2.93 / 3.60 mV | sign-off VDD 0.206% (2.47 mV), VSS 0.248% (2.97 mV), fed at the pads; project maps at 1.25 times 3.11 / 3.76 mV | 0.205% (2.46 mV), 0.247% (2.96 mV); maps 3.09 / 3.75 mV | VDD 0.180% (2.16 mV), VSS 0.225% (2.69 mV); maps at 1.25 times 2.73 / 3.43 mV | closed at rel16 |
+| Virus power against the workload | >= 1.3 | main 3.659 (virus 86.50 mW, workload 23.64 mW of core power; sign-off 93.15 mW on the virus window, pads included); ECO 3.643 (86.78 / 23.82 mW) (sign-off 93.41 mW); compact 3.726 (86.32 / 23.17 mW; sign-off 92.95 mW) | 3.764: virus 85.17 mW, workload 22.63 mW of core power (kit Liberty, hand-off netlist); sign-off 91.81 mW on the virus window, pads included | 3.782: virus 84.91 mW, workload 22.45 mW of core power; sign-off 91.55 mW | 3.820: virus 84.65 mW, workload 22.16 mW of core power; sign-off 91.32 mW | closed at rel16 |
 | Die-plane busy share on the sustained workload | >= 90% | 32.8% | 32.8% (derived 32.8) | 32.8% | 32.8% (derived 32.8) | open: pending row, the specification's derivation |
-| ECO changes | none needed on the kit's libraries | main: five passes, 723, 82, 29, 7 and 1 cells, the fifth for one net that the fourth left over the antenna ratio; ECO: the main level's final database has 3 setup endpoints at up to -0.063 ns on the kit's libraries, and passes 5 to 7 change 12, 1 and 1 cells, which the frozen check counts as 1 cell added, 8 resized, 5 moved and 39 nets rerouted (goals 1,000, 1,000, 1,000 and 2,000; rel15, with the main level's hold margin: 394, 9, 125 and 2,004); compact: five passes, 266, 25, 21, 12 and 1 cells | 0 failing endpoints before the ECO; final database equal to the release's byte for byte (`make check-eco-unchanged`) | not applicable | four passes on the level's own routed database: 371, 84, 23 and 2 cells | frozen goals met at rel16; the ECO level needs an ECO (3 setup endpoints on the kit's libraries) |
-| Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL (71 s in the main level's sign-off, 67 s in the compact level's, 69 s in the ECO level's of rel16, 70 s in CI's run of 23f6ce2); 24 of 24 gate-level runs on each level's netlists | 12 pass on RTL in 41.2 s (45.9 s in route17's main level, beside the ECO level's build); 24 of 24 gate-level runs, `+test=bist` on the final netlist among them | 12 pass on RTL in 59.3 s beside the other checks; 24 of 24 gate-level runs | 12 pass on RTL in 44 s beside the other checks; 24 of 24 gate-level runs | open: time (project row) |
-| Scan shift on the final netlist | every chain flushes | 4 chains of 2313, 2313, 2314 and 1193 flops flush at every level (the hand-off netlist at the ECO and compact levels); four-state check passes | on the hand-off netlist with its antenna diodes: 4 chains of 2290, 2290, 2290 and 1129 flops | same chains on the flow's netlist | hand-off netlist: 2290, 2290, 2290, 1129 | closed at rel16 |
-| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 (3 equivalent), control 20 of 20 in the main level's sign-off on its final database, in the check run alone again in the clean clone, in the compact level's sign-off (rel14), in rel16's CI run of 23f6ce2 and in its run of the check alone; 25 of 30 where sign-off's proof that mutant 30 changes no output ran out of its 20 s of processor time: the clean clone's main-level sign-off, rel15's and rel16's ECO-level sign-offs, CI's runs of 3dc3881 and 1b406c3, and others listed in `runs/rel16.rst` | 26 of 30 (3 equivalent), control 19 of 20; the survivors and why each stands are in `doc/checks.rst` | same | same RTL and bench; mutants check passes | open: pending row (tool); the verdict turns on that proof's time |
+| ECO changes | none needed on the kit's libraries | main: five passes, 723, 82, 29, 7 and 1 cells, the fifth for one net that the fourth left over the antenna ratio; ECO: the main level's final database has 3 setup endpoints at up to -0.063 ns on the kit's libraries, and passes 5 to 7 change 12, 1 and 1 cells, which the frozen check counts as 1 cell added, 8 resized, 5 moved and 39 nets rerouted (goals 1,000, 1,000, 1,000 and 2,000); compact: six passes, 266, 21, 23, 12, 1 and 1 cells, the last two for nets left over the antenna ratio | 0 failing endpoints before the ECO; final database equal to the release's byte for byte (`make check-eco-unchanged`) | not applicable | four passes on the level's own routed database: 371, 84, 23 and 2 cells | frozen goals met at rel16; the ECO level needs an ECO (3 setup endpoints on the kit's libraries) |
+| Bench runs on RTL and on the final netlist | 12 pass, under 40 s | 12 pass on RTL (101 s in rel17's main-level sign-off, 88 s in rel18's ECO-level one and 108 s in its compact-level one, each beside other builds or checks; 50 s in rel19's CI run of f7bd33a and 53 s in its ECO-level sign-off); 24 of 24 gate-level runs on each level's netlists | 12 pass on RTL in 41.2 s (45.9 s in route17's main level, beside the ECO level's build); 24 of 24 gate-level runs, `+test=bist` on the final netlist among them | 12 pass on RTL in 59.3 s beside the other checks; 24 of 24 gate-level runs | 12 pass on RTL in 44 s beside the other checks; 24 of 24 gate-level runs | open: time (project row) |
+| Scan shift on the final netlist | every chain flushes | 4 chains of 2313, 2313, 2314 and 1193 flops flush at every level (the hand-off netlist at the ECO and compact levels); four-state check passes at every level | on the hand-off netlist with its antenna diodes: 4 chains of 2290, 2290, 2290 and 1129 flops | same chains on the flow's netlist | hand-off netlist: 2290, 2290, 2290, 1129 | closed at rel16 |
+| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 (3 equivalent), control 20 of 20, in rel19's ECO-level sign-off and CI run of f7bd33a, where sign-off's proof that mutant 30 changes no output ended; 25 of 30 in rel17's and rel18's sign-offs, where it ran out of its 20 s of processor time | 26 of 30 (3 equivalent), control 19 of 20; the survivors and why each stands are in `doc/checks.rst` | same | same RTL and bench; mutants check passes | open: pending row (tool); the verdict turns on that proof's time |
 | Equivalence, RTL to final netlist | equal | 6 of 6 items, scan held off, at every level | 6 of 6 items, scan held off | same | 6 of 6 items | closed at rel16 |
 | Coverage | 90% of lines and branches | lines 98.9%, branches 97.4% (sign-off of every level, CI) | lines 98.8%, branches 97.5% | same | passes | closed |
 | Scheduler select, issue and mark | one core cycle | RTL assertion and unit bench pass (CI, rel14) | RTL assertion and unit bench pass (tests/unit, in the CI run of c777a58) | same | same | closed |
 | Page-buffer read to channel FIFO | <= 5 core cycles | 5, RTL assertion and unit bench (CI, rel14) | 5, RTL assertion and unit bench (tests/unit, in the CI run of c777a58) | same | same | closed |
 | Protocol models | no error, each under 5 min | no error: operation model 3 runs (246 s at most), scheduler model 1 run (129 s); the ten planted faults caught (rel14, rumur 2025.02.02) | not run again (RTL and models unchanged); operation model 3 runs, scheduler model 1 run, no error, planted faults caught at 8ab0ec8 and 01cf0d2 | same records | same | closed (rel14) |
 
-The runs and their figures are in `runs/rel16.rst`, `runs/rel15.rst` and `runs/rel14.rst` (the repaired RTL), `runs/rel13.rst`, `runs/rel12.rst` (release 1.2), `runs/route17.rst`, `runs/kit16.rst`
+The runs and their figures are in `runs/rel19.rst`, `runs/rel18.rst` and `runs/rel17.rst` (the grid of b4287df), `runs/rel16.rst`, `runs/rel15.rst` and `runs/rel14.rst` (the repaired RTL), `runs/rel13.rst`, `runs/rel12.rst` (release 1.2), `runs/route17.rst`, `runs/kit16.rst`
 (release 1.0.2's database on the kit's libraries, path classes and the
 libraries' differences) and `runs/route16.rst`; every run is listed in
 `runs/README.rst`.
@@ -127,10 +121,9 @@ libraries' differences) and `runs/route16.rst`; every run is listed in
   prover shows that. Sign-off's proof command gives the prover 20 s of
   processor time, and this proof needed 21 to 30 s when the command was
   repeated by hand (rel16), so it ends in time in only some runs. The
-  check then reads 25 of 30, as in five of rel16's seven runs (both of
-  the ECO level's sign-offs, the check alone on the idle machine and CI's
-  run of 8154af9 among them); it passed in rel16's CI run of 23f6ce2 and
-  in one run of the check alone.
+  check then reads 25 of 30, as in every sign-off of rel17 and rel18 and
+  in five of rel16's seven runs; it passed in rel16's CI run of 23f6ce2
+  and in one run of the check alone.
   The miss stands in the pending list as a fault of the command
   (`fsa_chip*:mutants:all`, a 'tool:' row). In a run where the proof ends,
   sign-off reports that row as unused and the check fails on it instead,
@@ -151,12 +144,12 @@ libraries' differences) and `runs/route16.rst`; every run is listed in
   runs the project's deck for the rule (`signoff/tm2_wide_space.drc`) and
   `make checks` runs it on each final GDS (`runs/rel17.rst`); no release
   has been made of that grid.
-- On the grid of b4287df the ECO level has not been built, and the
-  compact level has been built but judged by sign-off only for antennas
-  (rel17); both levels' sign-off figures in this file are of the earlier
-  grid. The main level's scan shift, four-state check, power ratio and IR
-  maps were not run on rel17's build either (its other project checks
-  were).
+- The seal ring's GDS carries the date on which the kit's script wrote it,
+  and the finish step's stamp reads its bytes. A fresh checkout has newer
+  configuration files than a kept `build/`, so make writes the ring again
+  and each level's finish step and fill run again, though the stream
+  differs only in its date fields (rel18: about an hour at the main
+  level). The stamps were left as they are.
 - The die-plane busy goal (32.8% against 90%), as above, at every level.
 - The bench's run time over 40 s (project row).
 - Release 1.1's ECO level was never judged by sign-off's frozen check,

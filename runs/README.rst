@@ -108,6 +108,9 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 `rel18`_ compact  2026-12-28  f7bd33a  sign-off, kit     +0.17    0          +0.05     0         0         912,879  65.3%
 `rel18`_ main     2026-12-28  f7bd33a  project checks    --       --         --        --        --        931,616  52.7%
 `rel18`_ ECO      2026-12-28  f7bd33a  sign-off, kit     +0.09    0          +0.003    0         0         931,662  52.7%
+`rel19`_ CI       2026-12-28  f7bd33a  CI                --       --         --        --        --             --  --
+`rel19`_ main     2026-12-28  f7bd33a  project checks    --       --         --        --        --        931,616  52.7%
+`rel19`_ ECO      2026-12-28  f7bd33a  sign-off, kit     +0.09    0          +0.003    0         0         931,662  52.7%
 ================  ==========  =======  ================  =======  =========  ========  ========  =====  ==========  ===========
 
 .. _synth_w16: synth_w16.rst
@@ -162,3 +165,4 @@ Run               Date        Commit   Stage reached     WNS      TNS        Hol
 .. _rel16: rel16.rst
 .. _rel17: rel17.rst
 .. _rel18: rel18.rst
+.. _rel19: rel19.rst

@@ -71,7 +71,9 @@ with the exit metal that the kit's pad rules ask for.
 The repaired RTL's figures are those of the grid of b4287df, each level
 built from an empty `build/`: the main level of rel17 (`runs/rel17.rst`),
 judged whole by sign-off there and by its last project checks in rel18;
-the ECO level of rel18, built on rel17's main-level database; and the
+the ECO level of rel19 (f7bd33a's flow, `runs/rel19.rst`), built on a
+main-level database that repeats rel17's ECO passes, cells and area, and
+judged whole by sign-off and `make checks` on that one build; and the
 compact level of rel17, judged whole by sign-off and `make checks` in rel18
 (`runs/rel18.rst`).
 The State column is that of the repaired design. Release 1.1's figures come
